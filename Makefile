@@ -1,0 +1,142 @@
+# Garnierite forwarding engine
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE all lint bench bench-slice bench-engine synth synth-slice synth-engine \
+	equivalence equiv-slice equiv-engine equiv-placed equiv-slice-placed equiv-engine-placed \
+	early early-slice early-engine ci signoff clean
+
+all: synth
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# build folder
+# build/ is never committed. A developer may make it a link to a cache folder by hand; a clean
+# checkout gets an empty folder.
+build:
+	mkdir -p build
+
+# sources, in the order of each level's design file
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_RTL := $(call design_files,designs/slice.json)
+ENGINE_RTL := $(call design_files,designs/engine.json)
+
+# constraints by mode
+SLICE_FUNC_SDC = constraints/slice_func.sdc constraints/port_drivers.sdc
+SLICE_SHIFT_SDC = constraints/slice_shift.sdc constraints/port_drivers.sdc
+ENGINE_FUNC_SDC = constraints/engine_func.sdc constraints/port_drivers.sdc
+ENGINE_SHIFT_SDC = constraints/engine_shift.sdc constraints/port_drivers.sdc
+
+# layouts from the flow
+# The flow's include may name its placed DEF and netlist of each level.
+SLICE_PLACED_DEF ?= build/slice/place/lookup_slice.def
+SLICE_PLACED_NETLIST ?= build/slice/place/lookup_slice.v
+ENGINE_PLACED_DEF ?= build/engine/place/forwarding_engine.def
+ENGINE_PLACED_NETLIST ?= build/engine/place/forwarding_engine.v
+
+# content stamps
+# A stage depends on a stamp of its inputs' content and its tool's version. The stamp is
+# rewritten only when that changes, so a fresh checkout with new file dates reruns nothing.
+define stamp_content
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# lint
+lint:
+	$(call LINT,lookup_slice) $(SLICE_RTL)
+	$(call LINT,forwarding_engine) $(ENGINE_RTL)
+
+# bench on the RTL
+bench: bench-slice bench-engine
+
+bench-slice bench-engine: bench-%:
+	signoff run signoff/$*.toml --only design,bench
+
+# slice synthesis
+SLICE_SYNTH = build/slice/synth
+
+$(SLICE_SYNTH)/inputs.sha256: $(SLICE_RTL) tools/synth.tcl $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) FORCE | build
+	$(call stamp_content,$(SYNTH_VERSION))
+
+$(SLICE_SYNTH)/lookup_slice.v: $(SLICE_SYNTH)/inputs.sha256
+	rm -rf $(@D)/stages
+	$(SYNTH_RUN) lookup_slice $(@D) $(SYNTH_THREADS) "$(SLICE_RTL)" "$(SLICE_FUNC_SDC)" "" 2>&1 | tee $(@D)/synth.log
+	cat $(SLICE_FUNC_SDC) > $(@D)/lookup_slice.sdc
+	cat $(SLICE_SHIFT_SDC) > $(@D)/lookup_slice_shift.sdc
+	cp constraints/slice_func.sdc $(@D)/lookup_slice_views.sdc
+	cp $(@D)/summary.txt $(@D)/excerpt.txt
+	grep -h -e 'FLOW-04[0-2]' $(@D)/synth.log >> $(@D)/excerpt.txt
+
+synth-slice: $(SLICE_SYNTH)/lookup_slice.v
+
+# engine synthesis, with the hardened slice as a black box
+ENGINE_SYNTH = build/engine/synth
+
+$(ENGINE_SYNTH)/inputs.sha256: $(ENGINE_RTL) tools/synth.tcl $(ENGINE_FUNC_SDC) $(ENGINE_SHIFT_SDC) FORCE | build
+	$(call stamp_content,$(SYNTH_VERSION))
+
+$(ENGINE_SYNTH)/forwarding_engine.v: $(ENGINE_SYNTH)/inputs.sha256
+	rm -rf $(@D)/stages
+	$(SYNTH_RUN) forwarding_engine $(@D) $(SYNTH_THREADS) "$(ENGINE_RTL)" "$(ENGINE_FUNC_SDC)" lookup_slice 2>&1 | tee $(@D)/synth.log
+	cat $(ENGINE_FUNC_SDC) > $(@D)/forwarding_engine.sdc
+	cat $(ENGINE_SHIFT_SDC) > $(@D)/forwarding_engine_shift.sdc
+	cp $(@D)/summary.txt $(@D)/excerpt.txt
+	grep -h -e 'FLOW-04[0-2]' $(@D)/synth.log >> $(@D)/excerpt.txt
+
+synth-engine: $(ENGINE_SYNTH)/forwarding_engine.v
+
+synth: synth-slice synth-engine
+
+# equivalence with the RTL
+equivalence: equiv-slice equiv-engine
+
+equiv-slice: $(SLICE_SYNTH)/lookup_slice.v
+	$(call prove_equal,slice,lookup_slice,$<,$(SLICE_RTL),,synth)
+
+equiv-engine: $(ENGINE_SYNTH)/forwarding_engine.v
+	$(call prove_equal,engine,forwarding_engine,$<,$(ENGINE_RTL),lookup_slice,synth)
+
+equiv-placed: equiv-slice-placed equiv-engine-placed
+
+equiv-slice-placed: $(SLICE_PLACED_NETLIST) $(SLICE_SYNTH)/lookup_slice.v
+	$(call prove_equal,slice,lookup_slice,$<,$(SLICE_RTL),,placed)
+
+equiv-engine-placed: $(ENGINE_PLACED_NETLIST) $(ENGINE_SYNTH)/forwarding_engine.v
+	$(call prove_equal,engine,forwarding_engine,$<,$(ENGINE_RTL),lookup_slice,placed)
+
+# early sign-off of constraints
+# It reads the placed DEF where the flow has written one, else the synthesized netlist.
+early: early-slice early-engine
+
+early-slice: $(if $(wildcard $(SLICE_PLACED_DEF)),,$(SLICE_SYNTH)/lookup_slice.v)
+	signoff run signoff/slice.toml --early $(or $(wildcard $(SLICE_PLACED_DEF)),$(SLICE_SYNTH)/lookup_slice.v)
+
+early-engine: $(if $(wildcard $(ENGINE_PLACED_DEF)),,$(ENGINE_SYNTH)/forwarding_engine.v)
+	signoff run signoff/engine.toml --early $(or $(wildcard $(ENGINE_PLACED_DEF)),$(ENGINE_SYNTH)/forwarding_engine.v)
+
+# continuous integration
+# The flow's include names its placement targets in CI_PLACE, and the last netlist of
+# those is proved equal to the RTL.
+CI_CHECKS ?= lock,design,bench
+
+ci: lint
+	signoff run signoff/slice.toml --only $(CI_CHECKS)
+	signoff run signoff/engine.toml --only $(CI_CHECKS)
+	$(MAKE) synth equivalence
+	$(if $(CI_PLACE),$(MAKE) $(CI_PLACE) equiv-slice-placed)
+	$(MAKE) early
+
+# full sign-off
+# The flow's include names the layouts, ECOs and own checks in SIGNOFF_BUILD and SIGNOFF_CHECKS.
+signoff: $(SIGNOFF_BUILD)
+	signoff run signoff/slice.toml
+	signoff run signoff/engine.toml
+	$(foreach config,$(wildcard signoff/*_eco.toml),signoff run $(config);)
+	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS))
+
+clean:
+	rm -rf build/slice build/engine build/signoff

@@ -1,0 +1,55 @@
+# Lookup slice, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# core clock
+create_clock -name core_clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# Hold scan_en low, so the clock gates follow their stage enables and every flop loads its functional data.
+set_case_analysis 0 [get_ports scan_en]
+
+# output loads
+set_load 10 [get_ports {res_valid res_desc*}]
+set_load 5 [get_ports {rbk_valid rbk_data* evt_* scan_out*}]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have only a typical view, so they take twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
+
+# budgets count from the mean clock arrival
+set core [at_mean_arrival core_clk]
+
+# header from the ingress parser
+set header [get_ports {hdr_valid hdr_start hdr_port* hdr_data*}]
+set_input_delay {*}$core -max 400 $header
+set_input_delay {*}$core -min 0 $header
+
+# result to the queue manager
+set result [get_ports {res_valid res_desc*}]
+set_output_delay {*}$core -max 500 $result
+set_output_delay {*}$core -min 0 $result
+
+# table updates from the broadcaster
+set update [get_ports {upd_valid upd_op* upd_table* upd_row* upd_data*}]
+set_input_delay {*}$core -max 500 $update
+set_input_delay {*}$core -min 0 $update
+
+# read-back and events to the engine's north strip
+set reply [get_ports {rbk_valid rbk_data* evt_*}]
+set_output_delay {*}$core -max 500 $reply
+set_output_delay {*}$core -min 0 $reply
+
+# reset and scan pins
+set control [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$core -max 500 $control
+set_input_delay {*}$core -min 0 $control
+set_output_delay {*}$core -max 500 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
