@@ -1,0 +1,170 @@
+Design review
+=============
+
+The design was reviewed twice before RTL and layout work, against the
+requirements alone. Each fault below was shown with a concrete case worked
+through the design, and the specification carries every fix. Rows R1 to R12
+come from the first review and S1 to S5 from the review of the design with
+those fixes. The last column names the test or run that shows the fix holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The control-clock divider had no working reset. Reset to the
+       gate-closed value by the core reset, it stopped ``ctrl_clk`` while
+       both resets were low, so the control domain never saw an edge and its
+       valids and ``irq`` stayed unknown. Reset to the gate-open value, a core
+       reset alone ran ``ctrl_clk`` at 1 GHz on paths timed at 500 MHz.
+     - high
+     - The divider is reset by ``ctrl_rst_n`` alone and runs through a core
+       reset unchanged. Its value during a control reset is set by S2. Every
+       clock gate is held open during reset.
+     - four-state reset simulation (no control output unknown), and engine
+       bench, +test=reset_both and +test=reset_core
+   * - R2
+     - A core reset alone cut a broadcast in flight, so slices 4 to 7 held
+       the new row and slices 0 to 3 the old one. The stash was cleared while
+       bank rows survived, and a read-back in flight never answered.
+     - high
+     - A core reset loses all table state. Every slice answers
+       ``NOT_READY`` until a clear-all has completed in it. A cut command
+       ends with the error status bit set, and read-back registers answer
+       ``SLVERR`` until the next command. The reload status bit and
+       interrupt ask software to reload.
+     - engine bench, +test=reset_core (reset during a write, a clear-all and
+       a read-back)
+   * - R3
+     - The stash compare ran from e4 to e7 while stash entries could change
+       in any cycle. An entry overwritten at e5 after matching at e4 gave the
+       new entry's permit to the old key. Double matches were ORed, so ports
+       5 and 9 gave port 13.
+     - high
+     - The stash compare and the matched payload are registered together at
+       e5. A fixed priority picks one match (bank 0 slots, bank 1 slots,
+       stash 0 to 3), and matches are never combined.
+     - slice bench, +test=stash (overwrites in each cycle from e3 to e7,
+       double matches across banks, slots and stash)
+   * - R4
+     - The load was rated by one build from empty. Under churn a blocked key
+       stays in the stash, so long update runs at the rated forwarding load
+       overflowed it. Consecutive host and target IDs overflowed where random
+       IDs did not.
+     - medium
+     - Each table is rated by the blocking of one insert at the full rated
+       load. Software moves stash entries back to freed slots. The CRC
+       polynomials are chosen by Monte Carlo on random and structured ID sets.
+     - model: table-load Monte Carlo, and slice bench, +test=load
+   * - R5
+     - Reset crossed the engine through about four register stages to slice 0
+       and none to slice 7, so slice 0 left reset three cycles later and
+       dropped headers that slice 7 took.
+     - medium
+     - Every reset reaches each slice and the top through a pipeline of the
+       same depth D = 4. Headers are taken from cycle 5 after release, and
+       AXI handshakes from the first control edge from cycle 5 on.
+     - engine bench, +test=reset_core, +test=reset_ctrl and +test=reset_both
+       (headers to slices 0 and 7 and an AXI access in cycles 4 and 5)
+   * - R6
+     - ``irq`` came from a core register under the 1.0 ns AXI output delay,
+       which left a negative budget. ``ctrl_phase`` had no budget.
+     - medium
+     - ``irq`` is registered on ``ctrl_clk``. ``ctrl_phase`` is timed on
+       ``core_clk`` with the other core-clock ports.
+     - engine sign-off timing, and the early sign-off run in CI
+   * - R7
+     - One ``upd_op`` bit could not carry three commands. A clear-all took
+       512 cycles under traffic with no completion signal, so a row written
+       during it was lost in some slices only.
+     - medium
+     - ``upd_op`` has two bits. The top expands a clear-all into 256
+       clear-row commands and runs one command at a time, at most one every
+       two cycles, with a fixed landing time in every slice.
+     - engine bench, +test=broadcast (a row written right after a clear-all,
+       read back from slices 0 and 7)
+   * - R8
+     - A 2.25% engine share could not hold 4.1 W/mm2 over a slice, and the
+       drop along the slice's M6 between the engine's M7 straps was counted at
+       neither level.
+     - medium
+     - The 3% is split 0.5% in the slice and 2.5% in the engine. The slice is
+       fed where the engine's M7 straps cross its M6 pins, so its M6 drop is
+       counted once. The engine grid is sized for 4.1 W/mm2.
+     - slice and engine sign-off static IR with the feed model
+   * - R9
+     - The specification's 56% counts cells over the core outside the SRAMs,
+       while the sign-off command's figure counts the SRAMs and reads about
+       77% for the same slice.
+     - medium
+     - The specification defines its own measure, and the README gives both
+       figures.
+     - own utilization script in CI
+   * - R10
+     - The ECO flag is decoded at e1 and used at e7, so it needs six flops,
+       not three, spread from the south strip to the zoning channel.
+     - low
+     - The ECO has six flops and about 40 gates. The base layout leaves free
+       sites beside each stage's registers, and chains hold at most 590
+       flops.
+     - ECO sign-off, slice_eco (at most 150 cells added or moved, every
+       chain at most 600 flops)
+   * - R11
+     - The sizing rule picks seven slices once a slice passes 26,667 cells,
+       7% over its estimate.
+     - low
+     - None, because the rule is the requirements'. The count is taken at the
+       first synthesis with every register kept, and is recorded with the
+       slice count it gives.
+     - first synthesis record in runs/
+   * - R12
+     - Eight read-back buses along the north strip (about 1,200 wires) would
+       overflow its horizontal tracks.
+     - low
+     - One 128-bit read-back chain runs through the north strip, and each
+       slice's reply joins it in turn.
+     - engine global route (no overflow in the north strip)
+   * - S1
+     - A lookup meeting a stash write could take the old key's match and the
+       new entry's payload.
+     - high
+     - The stash compare and payload are registered at one edge, e5, which is
+       the stash's only read edge.
+     - slice bench, +test=stash (overwrite landing at each edge from e3 to
+       e7)
+   * - S2
+     - With the divider held open, ``ctrl_clk`` ran at 1 GHz during a control
+       reset, on paths timed at 500 MHz, while an outside AXI master kept
+       advancing on ``ctrl_phase``.
+     - high
+     - The divider keeps dividing during both resets. It is loaded with its
+       gate-closed value in the first cycle in which the top sees a control
+       reset, and then divides on.
+     - engine bench, +test=reset_ctrl (``ctrl_phase`` alternates, each write
+       accepted once), and the four-state reset simulation
+   * - S3
+     - VF_IDs and VLAN IDs shared one map index, so VF_ID 10 took the fabric
+       that software had mapped to VLAN 10.
+     - high
+     - A VFT header's VF_ID is the fabric index and bypasses the map. A VF_ID
+       of 128 or more is a lookup miss. The map is indexed by VLAN ID only.
+     - slice bench, +test=parse, and model directed cases (VLAN 10 mapped to
+       fabric 20, and VF_ID 10) in slice bench, +test=cases
+   * - S4
+     - A VLAN with no map entry fell into fabric 0 and was forwarded by
+       fabric 0's entries.
+     - medium
+     - Fabric 0 is reserved, and a lookup in it always misses.
+     - model directed cases in slice bench, +test=cases, and slice bench,
+       +test=parse
+   * - S5
+     - The table rating ignored stash occupancy under churn.
+     - medium
+     - Each table is rated by the probability that an insert finds both
+       buckets and the stash full under steady churn with move-back.
+     - model: table-load Monte Carlo

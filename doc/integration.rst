@@ -1,0 +1,154 @@
+Integration notes
+=================
+
+The forwarding engine is delivered as one hard block, ``forwarding_engine``,
+with SLICES lookup slices inside it. You place one engine for each ingress
+pipeline. It needs one clock, two synchronous resets, one supply pair fed from
+the chip grid, a header and result port for each slice, and an AXI4-Lite
+master on its control port. The ports and registers are specified in
+doc/interface.rst and the design in doc/plan.rst.
+
+Two revisions are delivered with the same outline, pins and timing budgets.
+The base revision applies the zoning table to all frames. The ECO revision
+also forwards each frame that hits in the forwarding table with a D_ID in
+FFFFF0 to FFFFFF, whatever the zoning table holds. You choose one by the views you take.
+
+Clocks
+------
+
+``clk`` enters at the centre of the north edge. In functional mode it carries
+the 1.0 GHz core clock. The engine makes its 500 MHz control clock itself with
+a clock gate on ``clk``, so you provide no second clock. The AXI4-Lite ports
+and ``irq`` are timed on that control clock, whose rising edges are every
+other rising edge of ``clk``. The output ``ctrl_phase`` is high in each cycle
+of ``clk`` that ends at a control-clock edge. Your AXI master must change its
+outputs just after those edges and sample the engine's outputs at them. It can do that with a
+500 MHz clock kept in phase with ``ctrl_phase``, or on ``clk`` with
+``ctrl_phase`` as its enable.
+
+In scan shift mode ``clk`` carries the 100 MHz shift clock, and ``scan_en``
+high opens all clock gates, the control clock gate too, and all flops shift
+on each edge.
+
+.. list-table:: Port timing budgets
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Ports
+     - Clock
+     - Budget outside the engine
+   * - ``hdr_*``
+     - core
+     - input delay 400 ps (the ingress parser is adjacent)
+   * - ``res_*``
+     - core
+     - output delay 500 ps, 10 fF load (the queue manager is across the
+       pipeline)
+   * - ``axi_*``, ``irq``
+     - control
+     - input and output delay 1.0 ns
+   * - ``ctrl_phase``, ``rst_n``, ``ctrl_rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - core
+     - input and output delay 500 ps
+   * - all ports in shift mode
+     - shift
+     - input and output delay 4.0 ns
+
+Each input is modelled as driven by ``BUFx4_ASAP7_75t_R`` and each output
+other than the results as loaded with 5 fF. The corners, derates and clock
+uncertainties are given in doc/plan.rst.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ctrl_rst_n`` the control domain. Both
+are active low and sampled on rising edges of ``clk``, so you must
+synchronize them to ``clk`` before the engine. Neither reaches a flop
+asynchronously. You can assert either alone, for example ``ctrl_rst_n`` alone
+to recover the control port without losing the tables. A core reset loses the
+tables. After it, software must run a clear-all and reload them, and all
+lookups miss until the clear-all is done.
+
+``rst_n`` must stay low for at least 5 cycles of ``clk`` and ``ctrl_rst_n``
+for at least 2. Both reach the logic through a pipeline of depth 4, so
+headers are taken from the fifth cycle after ``rst_n`` rises, and AXI
+handshakes from the first control edge from the fifth cycle after
+``ctrl_rst_n`` rises. What each reset clears is specified in
+doc/interface.rst.
+
+In silicon the control clock divider starts from either value and divides
+from the first cycle. In a four-state simulation of the chip it stays unknown
+until ``ctrl_rst_n`` has been seen high and then low, so hold ``ctrl_rst_n``
+high for two cycles of ``clk`` before the power-on reset.
+
+Power
+-----
+
+The engine has one supply pair. The chip grid must feed each rail at points
+on a 50 um square pitch, with the VSS points offset by half a pitch, on the
+engine's M9 straps. The engine's IR analysis models each point as a 16 um pad.
+Of the 3% static drop allowed on each rail below the feed points, 2.5% is
+taken by the engine's own grid (M7 to M9) down to the slices' pins and 0.5% by
+the slices. Drop above the feed points belongs to the chip.
+
+The engine uses M8 and M9 for power only and routes signals on M1 to M7, so
+no chip signal can cross it on those layers. Its power is estimated at about
+0.5 W at TT, which is about 4.1 W/mm2 over each slice and about 3.1 W/mm2
+over the whole block.
+
+Pins
+----
+
+.. list-table:: Pin sides of the engine
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - south
+     - ``hdr_valid``, ``hdr_start``, ``hdr_port`` and ``hdr_data`` of each
+       slice below that slice, in slice order from the west, with the
+       slice's ``scan_in`` bits beside them
+   * - north
+     - ``res_valid`` and ``res_desc`` of each slice above that slice, with
+       the slice's ``scan_out`` bits beside them, and ``clk`` at the centre
+   * - east
+     - AXI4-Lite, ``irq``, ``ctrl_phase``, ``rst_n``, ``ctrl_rst_n``,
+       ``scan_en``, and the top's own ``scan_in`` and ``scan_out`` bits
+   * - west
+     - none
+
+Header and result ports are wide (264 and 49 pins a slice), so place the
+ingress parser south of the engine and run the result buses north to the
+queue manager.
+
+Test
+----
+
+Scan is full, with chains of at most 600 flops. Each chain lies inside one
+slice or the top, and runs from one ``scan_in`` bit to the ``scan_out`` bit
+of the same index. The scan flops have an inverting output only, so the data
+is inverted between consecutive flops of a chain. The chains shift at
+100 MHz with ``scan_en`` high. Only the functional and shift modes are
+timed.
+
+Views
+-----
+
+The Makefile builds the hand-off views of each revision from a clean
+checkout: GDS, LEF, Liberty, the netlist, SPEF, and the SDC of each mode. The
+run records in runs/ give the figures that each build reached, and the README
+lists the targets against the measured results. A view is taken from the
+engine as a whole, and the slices inside it are not delivered as separate
+blocks.
+
+What is estimated
+-----------------
+
+The SRAMs are abstract models, so some figures are estimates:
+
+* SRAM power is modelled at 6 mW for each 256x128 SRAM and 1.5 mW for the
+  64x28, accessed in each cycle, so the engine's power and all IR figures are
+  estimates.
+* The SRAMs have a typical timing view only. Timing through them at the SS and
+  FF corners uses the typical view with twice the cells' OCV derate.
