@@ -11,6 +11,8 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/engine/engine.mk
+-include scripts/checks.mk
 
 # build folder
 # build/ is never committed. A developer may make it a link to a cache folder by hand; a clean

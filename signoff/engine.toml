@@ -4,8 +4,8 @@ design = "designs/engine.json"
 
 [files]
 synth = "build/engine/synth/forwarding_engine.v"
-def = "build/engine/final/forwarding_engine.def"
-gds = "build/engine/final/forwarding_engine.gds"
+def = "build/engine/pnr/6_1_fill.def"
+gds = "build/engine/pnr/forwarding_engine.gds"
 
 # hardened slice, placed SLICES times
 [[macro]]

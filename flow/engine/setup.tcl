@@ -38,10 +38,16 @@ set dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFL* DFFL* DFFAS
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# north strip
+# A band of rows along the north edge stays outside the group fences for the result port
+# buffers and the repeaters of the strip's buses.
+set port_band 2.16
+
 # Return the slice group whose north strip takes a top register, or -1 for the east region
-# Groups count from the east: group g serves slices 2g' with g = (SLICES-1-slice)/2. An event
-# bit moves one group east in each stage, so stage s of a slice in group g sits above group g-s.
+# Groups count from the east, and slice i belongs to group (SLICES-1-i)/2. An event bit moves
+# one group east in each stage, so stage s of a slice in group g sits above group g-s.
 proc strip_group {name slices} {
+  set name [string map {\\ {}} $name]
   if {[regexp {^u_update_pipeline\.stage\[([0-9]+)\]\.} $name -> group]} {
     return $group
   }
@@ -64,68 +70,83 @@ proc strip_group {name slices} {
   return -1
 }
 
-# Return a dict from group to the instances of that group's north strip cells
-# Registers go by name. Unnamed logic joins a group when all of its loads are in that group,
-# which takes in the read-back merge gates and the valid and enable logic of each stage.
-proc strip_cells {block} {
-  set slices 0
+# Return the slices in slice order
+proc find_slices {block} {
+  set slices {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "lookup_slice"} {
-      incr slices
+      regexp {slice\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> index
+      lappend slices [list $index $inst]
     }
   }
-  set groups [dict create]
+  return [lmap entry [lsort -integer -index 0 $slices] {lindex $entry 1}]
+}
+
+# Return the group of a cell's pins in one direction, or -1 when they are not all in one group
+# A pin counts by the cells at the other end of its net, ports and slices being outside.
+proc pins_group {inst direction members} {
+  upvar $members member
+  set group ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getIoType] ne $direction
+        || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return -1
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst || [$other getIoType] eq $direction} {
+        continue
+      }
+      set cell [$other getInst]
+      if {![info exists member($cell)] || ($group ne "" && $member($cell) != $group)} {
+        return -1
+      }
+      set group $member($cell)
+    }
+  }
+  return [expr {$group eq "" ? -1 : $group}]
+}
+
+# Return a dict from group to the instances of that group's north strip cells
+# Registers go by name. Unnamed logic joins a group when all of its loads, or all of its
+# drivers, are in that group: the read-back merge gates, the valid and enable logic of each
+# stage, and the inverters behind the registers' inverted outputs.
+proc strip_cells {block} {
+  set slices [llength [find_slices $block]]
   foreach inst [$block getInsts] {
     set group [strip_group [$inst getName] $slices]
     if {$group >= 0} {
       set member($inst) $group
-      dict lappend groups $group $inst
     }
   }
   for {set depth 0} {$depth < 4} {incr depth} {
     set added {}
-    foreach inst [array names member] {
-      foreach input [$inst getITerms] {
-        if {![$input isInputSignal] || [set net [$input getNet]] eq "NULL"} {
-          continue
-        }
-        foreach driver [$net getITerms] {
-          set source [$driver getInst]
-          if {![$driver isOutputSignal] || [info exists member($source)] || [[$source getMaster] isSequential]
-              || [[$source getMaster] isBlock]} {
-            continue
-          }
-          set group $member($inst)
-          set shared 0
-          foreach output [$source getITerms] {
-            if {![$output isOutputSignal] || [set load_net [$output getNet]] eq "NULL"} {
-              continue
-            }
-            if {[llength [$load_net getBTerms]] > 0} {
-              set shared 1
-            }
-            foreach load [$load_net getITerms] {
-              if {[$load isInputSignal] && (![info exists member([$load getInst])]
-                  || $member([$load getInst]) != $group)} {
-                set shared 1
-              }
-            }
-          }
-          if {!$shared} {
-            lappend added $source $group
-          }
-        }
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[info exists member($inst)] || [$master isBlock] || [$master isSequential]
+          || [$master getType] ne "CORE"} {
+        continue
+      }
+      set group [pins_group $inst OUTPUT member]
+      if {$group < 0} {
+        set group [pins_group $inst INPUT member]
+      }
+      if {$group >= 0} {
+        lappend added $inst $group
       }
     }
     if {[llength $added] == 0} {
       break
     }
     foreach {inst group} $added {
-      if {![info exists member($inst)]} {
-        set member($inst) $group
-        dict lappend groups $group $inst
-      }
+      set member($inst) $group
     }
+  }
+  set groups [dict create]
+  foreach inst [array names member] {
+    dict lappend groups $member($inst) $inst
   }
   return $groups
 }

@@ -1,0 +1,66 @@
+# Engine physical flow
+# The stage template, the picture command and the thread count come from flow/flow.mk, which
+# must be included first.
+
+.PHONY: floorplan-engine swap-engine global-engine stitch-engine place-engine clock-engine route-engine \
+	fill-engine gds-engine picture-engine
+
+ENGINE_PNR = build/engine/pnr
+ENGINE_NETLIST = build/engine/synth/forwarding_engine.v
+
+# slice views
+# The slice's final abstract and its Liberty view of every corner come from the slice flow.
+SLICE_VIEW_FILES = $(SLICE_FINAL)/lookup_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL)/lookup_slice_$(corner).lib)
+
+# engine stages
+# Every stage reads the slice's views of its corners, so each one reruns when they change.
+$(ENGINE_PNR)/%.odb: export FLOW_SLICE_VIEWS = $(SLICE_FINAL)
+
+$(eval $(call pnr_stage,engine,1_floorplan,flow/engine/floorplan.tcl,flow/engine/pdn.tcl $(ENGINE_NETLIST) $(SLICE_VIEW_FILES),$(ENGINE_NETLIST),ENGINE_FUNC_SDC))
+$(eval $(call pnr_stage,engine,2_scan_swap,flow/scan/swap.tcl,$(ENGINE_PNR)/1_floorplan.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
+$(eval $(call pnr_stage,engine,3_1_global,flow/engine/place.tcl,$(ENGINE_PNR)/2_scan_swap.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
+$(eval $(call pnr_stage,engine,3_2_scan_stitch,flow/engine/stitch.tcl,$(ENGINE_PNR)/3_1_global.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
+$(eval $(call pnr_stage,engine,3_3_place,flow/engine/detail.tcl,$(ENGINE_PNR)/3_2_scan_stitch.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
+$(eval $(call pnr_stage,engine,4_clock,flow/engine/clock.tcl,$(ENGINE_PNR)/3_3_place.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
+$(eval $(call pnr_stage,engine,5_2_route,flow/engine/route.tcl,$(ENGINE_PNR)/4_clock.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
+$(eval $(call pnr_stage,engine,6_1_fill,flow/engine/fill.tcl,$(ENGINE_PNR)/5_2_route.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
+
+floorplan-engine: $(ENGINE_PNR)/1_floorplan.odb
+swap-engine: $(ENGINE_PNR)/2_scan_swap.odb
+global-engine: $(ENGINE_PNR)/3_1_global.odb
+stitch-engine: $(ENGINE_PNR)/3_2_scan_stitch.odb
+place-engine: $(ENGINE_PNR)/3_3_place.odb $(ENGINE_PNR)/engine_placed.png
+clock-engine: $(ENGINE_PNR)/4_clock.odb
+route-engine: $(ENGINE_PNR)/5_2_route.odb
+fill-engine: $(ENGINE_PNR)/6_1_fill.odb
+gds-engine: $(ENGINE_PNR)/forwarding_engine.gds
+
+# GDS merge
+# The slice comes in as its own merged GDS, with its SRAMs as empty cells.
+ENGINE_LEFS = $(filter-out %fakeram_256x128.lef %fakeram7_64x28.lef,$(SLICE_LEFS)) $(SLICE_FINAL)/lookup_slice.lef
+ENGINE_GDS = $(SLICE_GDS) $(SLICE_FINAL)/lookup_slice.gds
+
+$(ENGINE_PNR)/forwarding_engine.gds.sha256: flow/stream_gds.py $(ENGINE_PNR)/6_1_fill.def \
+		$(SLICE_FINAL)/lookup_slice.gds FORCE | build
+	$(call stamp_content,$(STREAM_VERSION))
+
+$(ENGINE_PNR)/forwarding_engine.gds: $(ENGINE_PNR)/forwarding_engine.gds.sha256
+	$(STREAM) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$(ENGINE_PNR)/6_1_fill.def \
+		-rd top=forwarding_engine -rd lefs="$(ENGINE_LEFS)" -rd gds="$(ENGINE_GDS)" -rd black_boxes='^fakeram' \
+		-rd out=$@ 2>&1 | tee $(ENGINE_PNR)/gds.log
+
+$(ENGINE_PNR)/6_1_fill.def $(ENGINE_PNR)/6_1_fill.v: $(ENGINE_PNR)/6_1_fill.odb
+
+# placed views for the equivalence and early checks
+ENGINE_PLACED_DEF = $(ENGINE_PNR)/3_3_place.def
+ENGINE_PLACED_NETLIST = $(ENGINE_PNR)/3_3_place.v
+
+$(ENGINE_PNR)/3_3_place.def $(ENGINE_PNR)/3_3_place.v: $(ENGINE_PNR)/3_3_place.odb
+
+# layout picture
+picture-engine: $(ENGINE_PNR)/engine_placed.png
+
+$(ENGINE_PNR)/engine_placed.png: $(ENGINE_PNR)/3_3_place.odb flow/engine/picture.tcl
+	FLOW_CORNERS= FLOW_RESULTS=$(ENGINE_PNR) FLOW_SETUP=flow/engine/setup.tcl FLOW_SLICE_VIEWS=$(SLICE_FINAL) \
+	FLOW_DEF=$(ENGINE_PNR)/3_3_place.def FLOW_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PICTURE) flow/engine/picture.tcl > $(ENGINE_PNR)/picture.log 2>&1
