@@ -2,7 +2,7 @@
 
 # thread counts
 SYNTH_THREADS = 8
-PNR_THREADS = 8
+PNR_THREADS = 4
 EQUIV_THREADS = 8
 
 # synthesis
@@ -19,6 +19,7 @@ LINT = $(SYNTH) lint --rules chip $(addprefix --ours ,$(LINT_MODELS)) --top $(1)
 # place and route, simulation
 PNR = laypnr
 PNR_VERSION = $(PNR) --version
+PNR_HOOK = tools/pnr_hook.tcl
 SIM = poppy
 SIM_VERSION = $(SIM) --version
 
