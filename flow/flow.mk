@@ -1,10 +1,11 @@
 # Physical flow
 
 .PHONY: floorplan-slice swap-slice global-slice stitch-slice place-slice clock-slice route-slice \
-	picture-slice check-floorplan-slice check-floorplan-bad-slice
+	fill-slice final-slice views-slice gds-slice picture-slice check-floorplan-slice check-floorplan-bad-slice
 
 PNR_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PNR_HOOK ?=
 
 # Stage template: level, stage, script, inputs, netlist, name of the constraints variable
 # A stage reruns when the content of its script, the flow library, the level's setup, its
@@ -14,12 +15,12 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 .SECONDEXPANSION:
 
 define pnr_stage
-build/$(1)/pnr/$(2).sha256: $(3) flow/lib.tcl flow/$(1)/setup.tcl $(4) $$$$($(6)) FORCE | build
+build/$(1)/pnr/$(2).sha256: $(3) flow/lib.tcl flow/$(1)/setup.tcl $(4) $$$$($(6)) $$(PNR_HOOK) FORCE | build
 	$$(call stamp_content,$$(PNR_VERSION))
 
 build/$(1)/pnr/$(2).odb: build/$(1)/pnr/$(2).sha256
 	FLOW_RESULTS=build/$(1)/pnr FLOW_SETUP=flow/$(1)/setup.tcl FLOW_NETLIST=$(5) \
-	FLOW_SDC="$$($(6))" PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_SDC="$$($(6))" FLOW_HOOK=$$(PNR_HOOK) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$$(PNR) -threads $$(PNR_THREADS) -exit $(3) 2>&1 | tee build/$(1)/pnr/$(2).log
 endef
 
@@ -34,6 +35,8 @@ $(eval $(call pnr_stage,slice,3_2_scan_stitch,flow/scan/stitch.tcl,$(SLICE_PNR)/
 $(eval $(call pnr_stage,slice,3_3_place,flow/slice/detail.tcl,$(SLICE_PNR)/3_2_scan_stitch.odb,,SLICE_FUNC_SDC))
 $(eval $(call pnr_stage,slice,4_clock,flow/slice/clock.tcl,$(SLICE_PNR)/3_3_place.odb,,SLICE_FUNC_SDC))
 $(eval $(call pnr_stage,slice,5_2_route,flow/slice/route.tcl,$(SLICE_PNR)/4_clock.odb,,SLICE_FUNC_SDC))
+$(eval $(call pnr_stage,slice,5_3_repair,flow/slice/repair.tcl,$(SLICE_PNR)/5_2_route.odb,,SLICE_FUNC_SDC))
+$(eval $(call pnr_stage,slice,6_1_fill,flow/slice/fill.tcl,$(SLICE_PNR)/5_3_repair.odb,,SLICE_FUNC_SDC))
 
 floorplan-slice: $(SLICE_PNR)/1_floorplan.odb
 swap-slice: $(SLICE_PNR)/2_scan_swap.odb
@@ -41,7 +44,60 @@ global-slice: $(SLICE_PNR)/3_1_global.odb
 stitch-slice: $(SLICE_PNR)/3_2_scan_stitch.odb
 place-slice: $(SLICE_PNR)/3_3_place.odb $(SLICE_PNR)/slice_placed.png
 clock-slice: $(SLICE_PNR)/4_clock.odb
-route-slice: $(SLICE_PNR)/5_2_route.odb
+route-slice: $(SLICE_PNR)/5_3_repair.odb
+fill-slice: $(SLICE_PNR)/6_1_fill.odb
+
+# final layout and hand-off views
+# The views are timed without the port drivers, since a timing model would count the clock
+# port's driver into every arc. Each corner's Liberty comes from a session with only that
+# corner loaded, because with several the fast view takes the slow clock-to-output.
+SLICE_FINAL = build/slice/final
+SLICE_VIEWS_SDC = constraints/slice_func.sdc
+SLICE_CORNERS = SS TT FF
+FINAL_ENV = FLOW_RESULTS=$(SLICE_PNR) FLOW_FINAL=$(SLICE_FINAL) FLOW_SETUP=flow/slice/setup.tcl \
+	FLOW_SDC="$(SLICE_VIEWS_SDC)" PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(SLICE_FINAL)/lookup_slice.sha256: flow/slice/final.tcl flow/lib.tcl flow/slice/setup.tcl \
+	$(SLICE_PNR)/6_1_fill.odb $(SLICE_VIEWS_SDC) FORCE | build
+	$(call stamp_content,$(PNR_VERSION))
+
+$(SLICE_FINAL)/lookup_slice.odb: $(SLICE_FINAL)/lookup_slice.sha256
+	FLOW_CORNERS=SS $(FINAL_ENV) $(PNR) -threads $(PNR_THREADS) -exit flow/slice/final.tcl 2>&1 | tee $(@D)/final.log
+
+$(addprefix $(SLICE_FINAL)/lookup_slice.,def v lef sdc): $(SLICE_FINAL)/lookup_slice.odb
+
+define slice_view
+$(SLICE_FINAL)/lookup_slice_$(1).sha256: flow/slice/views.tcl flow/lib.tcl flow/slice/setup.tcl \
+	$(SLICE_FINAL)/lookup_slice.odb $(SLICE_VIEWS_SDC) FORCE | build
+	$$(call stamp_content,$$(PNR_VERSION))
+
+$(SLICE_FINAL)/lookup_slice_$(1).lib: $(SLICE_FINAL)/lookup_slice_$(1).sha256
+	FLOW_CORNERS=$(1) $$(FINAL_ENV) $$(PNR) -threads $$(PNR_THREADS) -exit flow/slice/views.tcl 2>&1 | tee $$(@D)/views_$(1).log
+
+$(SLICE_FINAL)/lookup_slice_$(1).spef: $(SLICE_FINAL)/lookup_slice_$(1).lib
+endef
+$(foreach corner,$(SLICE_CORNERS),$(eval $(call slice_view,$(corner))))
+
+# GDS merge
+# The router writes no GDS, so KLayout merges the routed DEF with the cells' GDS. The SRAMs
+# have no GDS in the platform and stay empty cells, checked at their LEF pins.
+STREAM = klayout -zz -r flow/stream_gds.py
+STREAM_VERSION = klayout -v
+SLICE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x28.lef)
+SLICE_GDS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(SLICE_FINAL)/lookup_slice.gds.sha256: flow/stream_gds.py $(SLICE_FINAL)/lookup_slice.def FORCE | build
+	$(call stamp_content,$(STREAM_VERSION))
+
+$(SLICE_FINAL)/lookup_slice.gds: $(SLICE_FINAL)/lookup_slice.gds.sha256
+	$(STREAM) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$(SLICE_FINAL)/lookup_slice.def \
+		-rd top=lookup_slice -rd lefs="$(SLICE_LEFS)" -rd gds="$(SLICE_GDS)" -rd black_boxes='^fakeram' \
+		-rd out=$@ 2>&1 | tee $(@D)/gds.log
+
+final-slice: $(SLICE_FINAL)/lookup_slice.odb
+views-slice: $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL)/lookup_slice_$(corner).lib)
+gds-slice: $(SLICE_FINAL)/lookup_slice.gds
 
 # placed views for the equivalence and early checks
 SLICE_PLACED_DEF = $(SLICE_PNR)/3_3_place.def
@@ -62,16 +118,17 @@ $(SLICE_PNR)/slice_placed.png: $(SLICE_PNR)/3_3_place.odb flow/picture.tcl
 
 # floorplan and scan targets
 # The check reads the routed slice, whose utilization the specification gives.
+SLICE_ROUTED = $(SLICE_PNR)/5_3_repair
 FLOOR_CHECK = FLOW_CORNERS= FLOW_RESULTS=$(SLICE_PNR) FLOW_SETUP=flow/slice/setup.tcl \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -threads 1 -exit
 
-check-floorplan-slice: $(SLICE_PNR)/5_2_route.odb flow/check_floorplan.tcl
-	FLOW_DEF=$(SLICE_PNR)/5_2_route.def $(FLOOR_CHECK) flow/check_floorplan.tcl 2>&1 | tee $(SLICE_PNR)/check_floorplan.log
+check-floorplan-slice: $(SLICE_ROUTED).odb flow/check_floorplan.tcl
+	FLOW_DEF=$(SLICE_ROUTED).def $(FLOOR_CHECK) flow/check_floorplan.tcl 2>&1 | tee $(SLICE_PNR)/check_floorplan.log
 
 # The check must fail on a copy of the slice with a turned SRAM, a moved pin, a cut chain and a
 # cell in a keep-out.
-check-floorplan-bad-slice: $(SLICE_PNR)/5_2_route.odb flow/check_floorplan.tcl tests/cases/bad_floorplan.tcl
-	FLOW_DEF=$(SLICE_PNR)/5_2_route.def FLOW_BAD_DEF=$(SLICE_PNR)/bad_floorplan.def \
+check-floorplan-bad-slice: $(SLICE_ROUTED).odb flow/check_floorplan.tcl tests/cases/bad_floorplan.tcl
+	FLOW_DEF=$(SLICE_ROUTED).def FLOW_BAD_DEF=$(SLICE_PNR)/bad_floorplan.def \
 	$(FLOOR_CHECK) tests/cases/bad_floorplan.tcl > $(SLICE_PNR)/bad_floorplan.log 2>&1
 	if FLOW_DEF=$(SLICE_PNR)/bad_floorplan.def $(FLOOR_CHECK) flow/check_floorplan.tcl \
 		> $(SLICE_PNR)/check_bad_floorplan.log 2>&1; then \
@@ -82,3 +139,4 @@ check-floorplan-bad-slice: $(SLICE_PNR)/5_2_route.odb flow/check_floorplan.tcl t
 
 # continuous integration and sign-off
 CI_PLACE = place-slice clock-slice route-slice check-floorplan-slice check-floorplan-bad-slice
+SIGNOFF_BUILD += final-slice views-slice gds-slice

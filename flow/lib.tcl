@@ -36,6 +36,11 @@ proc read_constraints {} {
   }
 }
 
+# Pad the ends that miss the hold margin
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+
 # Read a stage's database with its constraints
 proc read_stage {name} {
   puts "Reading $name"

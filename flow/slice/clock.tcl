@@ -8,9 +8,91 @@ read_stage 3_3_place
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# detach the SRAM clock pins
+# The tree builder puts the SRAMs on a tree of their own, which clocked them about 140 ps before the
+# registers and made the register tree about 45 ps longer, so every input port needed more hold
+# padding. The SRAMs are hung on the register tree once it is built.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    [$inst findITerm clk] disconnect
+    lappend srams $inst
+  }
+}
+puts "Detached [llength $srams] SRAM clock pins"
+
 # build the tree
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable
+
+# Return the net that feeds a cell's input pin
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Return 1 if a net is reached from the clock port through buffers alone
+proc ungated {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [input_net $driver]
+  }
+  return [expr {$net ne "NULL"}]
+}
+
+# find the leaf buffers outside the clock gates
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf* [$inst getName]] && [ungated [input_net $inst]]} {
+    lappend leaves $inst
+  }
+}
+
+# hang each SRAM on the register tree
+# Each SRAM gets a buffer of its own beside its clock pin, fed where the nearest ungated leaf
+# buffer is fed, so it is clocked with the registers and never through a clock gate.
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set clearance [$block micronsToDbu 1.5]
+foreach sram $srams {
+  set clock_pin [$sram findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set distance 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) < $distance} {
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      set nearest $leaf
+    }
+  }
+  set name clkbuf_sram_[regsub -all {\W} [$sram getName] _]
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [input_net $nearest]
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  set box [$sram getBBox]
+  set x [expr {$pin_x < [$box xCenter] ? [$box xMin] - 2 * $clearance : [$box xMax] + $clearance}]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM %s clocked beside %s, %.1f um away" [$sram getName] [$nearest getName] [$block dbuToMicrons $distance]]
+}
+global_connect
+detailed_placement
 
 # time ports against the built tree
 # The constraints count port budgets from the mean clock arrival once the tree is built.
@@ -25,7 +107,7 @@ report_clock_skew
 # in hand, because flat timing at the engine reads hold inside a block 4 to 6 ps worse.
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 check_placement -verbose
 

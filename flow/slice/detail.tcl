@@ -14,6 +14,25 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 read_constraints
 
+# keep the scan enable buffers
+# Later repairs see scan_en as a constant and took its buffers out, so that one scan enable net
+# grew from 10 to 50 loads.
+set block [ord::get_db_block]
+set scan_nets [list [[$block findBTerm scan_en] getNet]]
+set scan_buffers 0
+while {[llength $scan_nets] > 0} {
+  set scan_nets [lassign $scan_nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend scan_nets [[$inst findITerm Y] getNet]
+      incr scan_buffers
+    }
+  }
+}
+puts "Kept $scan_buffers scan enable buffers"
+
 # legalize
 detailed_placement
 improve_placement

@@ -83,16 +83,31 @@ foreach {column gap orientation} [list \
 }
 set core_width [expr {[sites [expr {$x - $core_margin}]]}]
 
+# Die width on the engine's strap pitch
+# The engine sets the slices 10 um apart under M7 supply straps 19.2 um apart per net. A die
+# width that makes whole pitches with the channel puts the straps at the same place over every
+# copy. The update column takes the extra sites, and the rest of a site goes to the east margin.
+set engine_channel 10.0
+set strap_pitch 19.2
+set pitches [expr {ceil(($core_width + 2 * $core_margin + $engine_channel) / $strap_pitch)}]
+set die_width [expr {round(($pitches * $strap_pitch - $engine_channel) * 1000) / 1000.0}]
+set extra [expr {floor(($die_width - 2 * $core_margin - $core_width) / $site_width + 1e-6) * $site_width}]
+foreach column [array names sram_x] {
+  set sram_x($column) [expr {$sram_x($column) + $extra}]
+}
+set core_width [expr {$core_width + $extra}]
+
 # Cell area when routed
 # Scan flops and taps come on top of synthesis, and the other growth is a share of the logic:
 # the placer's repairs and the port buffers about 7.5%, the clock tree and the hold padding of
-# every input port and SRAM input about 10.5%. Every row in the SRAM row is cut into four pieces with a tap at each end. The strips are
-# taken as 30 um of rows with a tap every 50 um besides the two endcaps.
+# the input ports, scan chains and SRAM inputs about 7.5%. Every row in the SRAM row is cut into
+# four pieces with a tap at each end. The strips are taken as 30 um of rows with a tap every
+# 50 um besides the two endcaps.
 lassign [cell_area *] synthesis_area flops
 set scan_area [expr {$flops * ($scan_flop_area - $flop_area)}]
 set tap_count [expr {8 * $sram_height / $row_height + 30 / $row_height * (2 + $core_width / 50)}]
 set taps_area [expr {$tap_count * $tap_area}]
-set growth 0.18
+set growth 0.15
 set routed_area [expr {($synthesis_area + $scan_area) * (1 + $growth) + $taps_area}]
 set utilization 0.56
 
@@ -107,11 +122,10 @@ set north_strip [expr {$trunk_height + 2 * $halo}]
 set south_strip [expr {$core_height - $north_strip - $sram_height}]
 puts [format "Cells %.1f um2 after synthesis, %.1f with scan, %.1f expected when routed" \
   $synthesis_area [expr {$synthesis_area + $scan_area}] $routed_area]
-puts [format "Core %.3f x %.3f um, south strip %.2f um, north strip %.2f um" \
-  $core_width $core_height $south_strip $north_strip]
+puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, south strip %.2f um, north strip %.2f um" \
+  $die_width [expr {$core_height + 2 * $core_margin}] $core_width $core_height $south_strip $north_strip]
 
 # initialize the floorplan
-set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -13,12 +13,21 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_report_file $results/5_1_global_route.congestion.rpt
 estimate_parasitics -global_routing
 
-# repair setup and hold on the global routes
-# Only the nets that the repair and legalization touch are routed again.
+# open the global routes for repair
+# Only the nets that the repairs and legalization touch are routed again.
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 global_route -start_incremental
+
+# repair slew and load on the global routes
+# The scan enable nets reach 65 flops over 150 um of thin wire, whose slew the placement's
+# estimate put at a fifth of the routed one. The case on scan_en is lifted as before placement.
+unset_case_analysis [get_ports scan_en]
+repair_design
+read_constraints
+
+# repair setup and hold
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_global_route.congestion.rpt
 estimate_parasitics -global_routing
@@ -29,10 +38,13 @@ save_stage 5_1_global_route
 detailed_route -output_drc $results/5_2_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
 check_antennas
 
+# save before extraction, which drops the router's patches
+save_stage 5_2_route
+
 # report setup and hold on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_2_route.spef
+read_spef $results/5_2_route.spef
 report_stage 5_2_route
 report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 >> $results/5_2_route.timing.rpt
 puts [format "5_2_route: worst hold slack %.1f ps" [sta::worst_slack -min]]
-
-save_stage 5_2_route

@@ -5,6 +5,12 @@ set results $::env(FLOW_RESULTS)
 set platform $::env(PLATFORM_DIR)
 source [file dirname [info script]]/../lib.tcl
 
+# router hook
+# The make include may name a file of the router's own settings, kept with the tools.
+if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
+  source $::env(FLOW_HOOK)
+}
+
 # technology, cells and SRAMs
 set vts {L SL}
 set macros {fakeram_256x128 fakeram7_64x28}
