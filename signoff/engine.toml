@@ -1,5 +1,6 @@
 # Forwarding engine
-include = "signoff/engine.limits.toml"
+# The supply feed points come from flow/feed_points.py.
+include = ["signoff/engine.limits.toml", "signoff/engine_feed.toml"]
 design = "designs/engine.json"
 
 [files]
