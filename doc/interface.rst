@@ -278,16 +278,16 @@ polynomial in the table below.
      - Polynomial
    * - forwarding bank 0
      - {fabric[6:0], D_ID[23:0]}, 31 bits
-     - 0x07
+     - 0xDF
    * - forwarding bank 1
      - same
-     - 0x9B
+     - 0x4D
    * - zoning bank 0
      - {fabric[6:0], key[95:0]}, 103 bits
-     - 0x1D
+     - 0x6F
    * - zoning bank 1
      - same
-     - 0x2F
+     - 0x7F
    * - trunk
      - {S_ID[23:0], D_ID[23:0], OX_ID[15:0]}, 64 bits
      - 0x31

@@ -3,10 +3,10 @@
 package fwd_pkg;
 
   // Hash polynomials, x^8 term implied
-  parameter logic [7:0] FWD0_POLY = 8'h07;
-  parameter logic [7:0] FWD1_POLY = 8'h9B;
-  parameter logic [7:0] ZONE0_POLY = 8'h1D;
-  parameter logic [7:0] ZONE1_POLY = 8'h2F;
+  parameter logic [7:0] FWD0_POLY = 8'hDF;
+  parameter logic [7:0] FWD1_POLY = 8'h4D;
+  parameter logic [7:0] ZONE0_POLY = 8'h6F;
+  parameter logic [7:0] ZONE1_POLY = 8'h7F;
   parameter logic [7:0] TRUNK_POLY = 8'h31;
 
   // Frame type values
