@@ -23,6 +23,10 @@ PNR_HOOK = tools/pnr_hook.tcl
 SIM = poppy
 SIM_VERSION = $(SIM) --version
 
+# simulation of one top from a file list: RTL in four states, netlists with cell models
+SIM_FOUR_STATE = $(SIM) sim --top $(1) -f $(2)
+SIM_GATES = $(SIM) sim -nospecify --top $(1) -f $(2)
+
 # equivalence
 EQUIV = eqcheck
 EQUIV_VERSION = $(EQUIV) --version
