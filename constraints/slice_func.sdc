@@ -28,13 +28,16 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set core [at_mean_arrival core_clk]
 
 # header from the ingress parser
+# Header and result budgets are 50 ps tighter here than at the engine's pins, because the engine
+# counts them from its own mean clock arrival, which may differ from the slice's by up to 5% of
+# the period.
 set header [get_ports {hdr_valid hdr_start hdr_port* hdr_data*}]
-set_input_delay {*}$core -max 400 $header
+set_input_delay {*}$core -max 450 $header
 set_input_delay {*}$core -min 0 $header
 
 # result to the queue manager
 set result [get_ports {res_valid res_desc*}]
-set_output_delay {*}$core -max 500 $result
+set_output_delay {*}$core -max 550 $result
 set_output_delay {*}$core -min 0 $result
 
 # table updates from the broadcaster

@@ -32,17 +32,17 @@ stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and the chains are stitched by place after global placement"
 
 # Port budgets
-# Headers and results pass between the engine's pins and the slice's through buffers only,
-# so the slice keeps the engine's budgets at its own pins.
+# Headers and results pass between the engine's pins and the slice's through buffers only, so
+# the slice takes the engine's budgets, 50 ps tighter for the clock offset between the levels.
 [[timing.port]]
 name = ["hdr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["res_*"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.55]
 load_ff = 10.0
 
 # updates, read-back, events, reset and scan pins on the core clock

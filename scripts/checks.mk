@@ -1,0 +1,176 @@
+# Own checks
+
+.PHONY: checks checks-bad check-scan check-scan-slice check-scan-engine check-reset check-reset-slice \
+	check-reset-engine check-slvt check-flat-timing check-clock-skew check-engine-floorplan \
+	check-bad-scan check-bad-reset check-bad-slvt check-bad-flat-timing check-bad-clock-skew \
+	check-bad-engine-floorplan
+
+# The RTL lists are set by the Makefile after this file may have been read.
+.SECONDEXPANSION:
+
+CHECKS = build/checks
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIM_MODELS = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv
+STA ?= sta -no_splash -exit
+comma := ,
+SIGNOFF_CHECKS += checks
+
+# Stop with a clear message where the tool include lacks a command
+need = $(if $($(1)),,$(error $(1) is not defined, the tool include must define it))
+
+# Run a check that must fail on a bad input: name, command, log
+define expect_failure
+	@echo "$(1): running on a bad input"
+	@if $(2) > $(3) 2>&1; then cat $(3); echo "$(1): passed a bad input"; exit 1; fi
+	@grep -v -e '^$(1): reading' -e 'bits compared, 0 wrong' $(3) | tail -n 25
+	@grep -q '^$(1): FAIL$$' $(3)
+	@echo "$(1): failed the bad input, as it must"
+endef
+
+checks: check-scan check-reset check-slvt check-flat-timing check-clock-skew check-engine-floorplan
+
+checks-bad: check-bad-scan check-bad-reset check-bad-slvt check-bad-flat-timing check-bad-clock-skew \
+	check-bad-engine-floorplan
+
+# scan shift through every chain
+# The engine's slices are simulated as the slice netlist that its layout was built with.
+SCAN_SLICE_NETLIST ?= build/slice/final/lookup_slice.v
+SCAN_ENGINE_NETLIST ?= build/engine/pnr/6_1_fill.v
+SCAN_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram_256x128.lef fakeram7_64x28.lef)
+
+# Trace and shift the chains of a netlist: name, top, netlists
+scan_shift = python3 scripts/scan_shift.py --top $(2) $(addprefix --netlist ,$(3)) $(addprefix --lef ,$(SCAN_LEFS)) \
+	--kit-models $(PLATFORM_DIR)/verilog/stdcell --models $(SIM_MODELS) --bench scripts/scan_shift_tb.sv \
+	--out $(CHECKS)/scan/$(1) --simulate "$(call SIM_GATES,scan_shift_tb,$(CHECKS)/scan/$(1)/files.f)"
+
+check-scan: check-scan-slice check-scan-engine
+
+check-scan-slice:
+	$(call need,SIM_GATES)
+	$(call scan_shift,slice,lookup_slice,$(SCAN_SLICE_NETLIST))
+
+check-scan-engine:
+	$(call need,SIM_GATES)
+	$(call scan_shift,engine,forwarding_engine,$(SCAN_ENGINE_NETLIST) $(SCAN_SLICE_NETLIST))
+
+# One netlist has two scan inputs crossed, the other a flop whose scan enable is tied low.
+check-bad-scan:
+	$(call need,SIM_GATES)
+	mkdir -p $(CHECKS)/bad
+	python3 scripts/break_scan.py --fault cross $(SCAN_SLICE_NETLIST) > $(CHECKS)/bad/scan_cross.v
+	python3 scripts/break_scan.py --fault cut $(SCAN_SLICE_NETLIST) > $(CHECKS)/bad/scan_cut.v
+	$(call expect_failure,scan shift,$(call scan_shift,bad_cross,lookup_slice,$(CHECKS)/bad/scan_cross.v),$(CHECKS)/bad/scan_cross.log)
+	$(call expect_failure,scan shift,$(call scan_shift,bad_cut,lookup_slice,$(CHECKS)/bad/scan_cut.v),$(CHECKS)/bad/scan_cut.log)
+
+# four-state reset simulation
+# Write the file list of a run: name, RTL files, bench level
+reset_files = mkdir -p $(CHECKS)/reset/$(1) && \
+	printf '%s\n' $(2) $(SIM_MODELS) scripts/reset_xcheck_$(3)_tb.sv > $(CHECKS)/reset/$(1)/files.f
+
+# Run the bench of a file list: name, bench level
+reset_xcheck = python3 scripts/runner.py --name "reset x-check" --prefix XCHECK \
+	--log $(CHECKS)/reset/$(1)/simulation.log "$(call SIM_FOUR_STATE,reset_xcheck_$(2)_tb,$(CHECKS)/reset/$(1)/files.f)"
+
+check-reset: check-reset-slice check-reset-engine
+
+check-reset-slice: $$(SLICE_RTL)
+	$(call need,SIM_FOUR_STATE)
+	$(call reset_files,slice,$(SLICE_RTL),slice)
+	$(call reset_xcheck,slice,slice)
+
+check-reset-engine: $$(ENGINE_RTL)
+	$(call need,SIM_FOUR_STATE)
+	$(call reset_files,engine,$(ENGINE_RTL),engine)
+	$(call reset_xcheck,engine,engine)
+
+# The copy loses the reset of the result pipeline's valid bits.
+BAD_RTL = $(CHECKS)/bad/rtl
+
+check-bad-reset: $$(SLICE_RTL)
+	$(call need,SIM_FOUR_STATE)
+	rm -rf $(BAD_RTL)
+	mkdir -p $(BAD_RTL)
+	cp $(SLICE_RTL) $(BAD_RTL)/
+	sed -i "s/stage_valid\[s\] <= 1'b0;/stage_valid[s] <= stage_valid[s-1];/" $(BAD_RTL)/result_builder.sv
+	! cmp -s rtl/result_builder.sv $(BAD_RTL)/result_builder.sv
+	$(call reset_files,bad_slice,$(patsubst rtl/%,$(BAD_RTL)/%,$(SLICE_RTL)),slice)
+	$(call expect_failure,reset x-check,$(call reset_xcheck,bad_slice,slice),$(CHECKS)/bad/reset.log)
+
+# SLVT share of the synthesized and final netlists
+SLVT_NETLISTS ?= lookup_slice=build/slice/synth/lookup_slice.v forwarding_engine=build/engine/synth/forwarding_engine.v \
+	lookup_slice=build/slice/final/lookup_slice.v forwarding_engine=build/engine/pnr/6_1_fill.v
+
+check-slvt:
+	python3 scripts/vt_share.py --limit 25 $(SLVT_NETLISTS)
+
+# The copy has every AND, OR, AO and OA cell in SLVT.
+check-bad-slvt:
+	mkdir -p $(CHECKS)/bad
+	sed 's/^\( *[AO][A-Za-z0-9]*\)_ASAP7_75t_L /\1_ASAP7_75t_SL /' build/slice/synth/lookup_slice.v > $(CHECKS)/bad/slvt.v
+	$(call expect_failure,SLVT share,python3 scripts/vt_share.py --limit 25 lookup_slice=$(CHECKS)/bad/slvt.v,$(CHECKS)/bad/slvt.log)
+
+# flat timing across the levels
+# Each slice copy takes the final slice netlist and that corner's parasitics under its instance.
+FLAT_ENGINE_NETLIST ?= build/engine/pnr/6_1_fill.v
+FLAT_ENGINE_SPEF ?= build/engine/pnr/5_2_route.spef
+FLAT_SLICE_NETLIST ?= build/slice/final/lookup_slice.v
+FLAT_SLICE_SPEF ?= build/slice/final/lookup_slice_{corner}.spef
+FLAT_JOBS ?= 4
+FLAT_COMMON = --kit-lib $(PLATFORM_DIR)/lib/NLDM --macro fakeram_256x128 --macro fakeram7_64x28 \
+	--script scripts/flat_timing.tcl --sta "$(STA)" --jobs $(FLAT_JOBS) --corner SS --corner FF
+
+check-flat-timing:
+	python3 scripts/flat_timing.py --top forwarding_engine --netlist $(FLAT_ENGINE_NETLIST) \
+		--netlist $(FLAT_SLICE_NETLIST) --top-spef '$(FLAT_ENGINE_SPEF)' --block 'lookup_slice=$(FLAT_SLICE_SPEF)' \
+		--mode func=constraints/engine_func.sdc,constraints/port_drivers.sdc \
+		--mode shift=constraints/engine_shift.sdc,constraints/port_drivers.sdc \
+		$(FLAT_COMMON) --out $(CHECKS)/flat/engine
+
+# The final slice alone, with its clock 300 ps short
+check-bad-flat-timing:
+	mkdir -p $(CHECKS)/bad
+	sed 's/-period 1000 /-period 700 /' constraints/slice_func.sdc > $(CHECKS)/bad/slice_func_tight.sdc
+	! cmp -s constraints/slice_func.sdc $(CHECKS)/bad/slice_func_tight.sdc
+	$(call expect_failure,flat timing,python3 scripts/flat_timing.py --top lookup_slice \
+		--netlist $(FLAT_SLICE_NETLIST) --top-spef '$(FLAT_SLICE_SPEF)' \
+		--mode func=$(CHECKS)/bad/slice_func_tight.sdc$(comma)constraints/port_drivers.sdc \
+		$(FLAT_COMMON) --out $(CHECKS)/bad/flat,$(CHECKS)/bad/flat_timing.log)
+
+# clock skew across the levels, from the flat timing sessions
+# Every register of every level must be clocked within 5% of the period (50 ps) of the mean
+# arrival over all of them, at SS and at FF. The port budgets of the engine (headers 400 ps,
+# results 500 ps, AXI 1 ns) and of the slice (500 ps at the update, read-back and event pins)
+# count from the mean clock arrival of their own level, and headers and results pass between
+# the engine's pins and the slice's through buffers only. A register clocked a time d from the
+# common mean therefore takes d from one of those budgets, and 5% of the period is the window
+# that sign-off grants a port register about its own level's mean on this kit. The SRAMs are
+# clocked early on purpose inside the slice, so they are reported and not bound.
+SKEW_WINDOW_PCT = 5
+
+check-clock-skew:
+	python3 scripts/clock_skew.py --period-ps 1000 --window-pct $(SKEW_WINDOW_PCT) \
+		SS=$(CHECKS)/flat/engine/func_SS/arrivals.tsv FF=$(CHECKS)/flat/engine/func_FF/arrivals.tsv
+
+# The bad session's arrivals, with ten registers clocked 80 ps late
+check-bad-clock-skew: check-bad-flat-timing
+	awk -F '\t' -v OFS='\t' 'NR > 1 && NR <= 11 { $$4 += 80; $$5 += 80 } { print }' \
+		$(CHECKS)/bad/flat/func_SS/arrivals.tsv > $(CHECKS)/bad/late_arrivals.tsv
+	$(call expect_failure,clock skew,python3 scripts/clock_skew.py --period-ps 1000 \
+		--window-pct $(SKEW_WINDOW_PCT) SS=$(CHECKS)/bad/late_arrivals.tsv,$(CHECKS)/bad/clock_skew.log)
+
+# channels and pin sides of the engine
+ENGINE_FLOORPLAN_DEF ?= build/engine/pnr/3_3_place.def
+ENGINE_FLOORPLAN_LEF ?= build/slice/final/lookup_slice.lef
+
+check-engine-floorplan:
+	python3 scripts/engine_floorplan.py --def $(ENGINE_FLOORPLAN_DEF) --lef $(ENGINE_FLOORPLAN_LEF) --max-channel 10
+
+# The copy has the last slice 2 um further east.
+check-bad-engine-floorplan:
+	mkdir -p $(CHECKS)/bad
+	awk '/^ *- slice\\\[7\\\]\.u_lookup_slice lookup_slice / { $$7 += 2000 } { print }' \
+		$(ENGINE_FLOORPLAN_DEF) > $(CHECKS)/bad/engine_moved.def
+	! cmp -s $(ENGINE_FLOORPLAN_DEF) $(CHECKS)/bad/engine_moved.def
+	$(call expect_failure,engine floorplan,python3 scripts/engine_floorplan.py --def $(CHECKS)/bad/engine_moved.def \
+		--lef $(ENGINE_FLOORPLAN_LEF) --max-channel 10,$(CHECKS)/bad/engine_floorplan.log)

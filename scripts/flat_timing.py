@@ -1,0 +1,141 @@
+# Flat timing across the levels
+
+import argparse
+import concurrent.futures
+import glob
+import pathlib
+import re
+import sys
+
+import runner
+
+# A port wider than its net, a parasitics name that the netlist lacks, or a cell without a view
+MISMATCH = re.compile(r"does not match net size|\.spef line|not found\. Creating black box")
+PHYSICAL_ONLY = re.compile(r"module (FILLER|TAPCELL|DECAP)\w* not found")
+
+
+def liberty_files(kit, corner, macros):
+    """Return the kit's LVT and SLVT cells, the RVT port drivers and the SRAMs of a corner."""
+    patterns = [f"{kit}/asap7sc7p5t_{group}_{vt}_{corner}_nldm_2*.lib.gz"
+                for vt in ("LVT", "SLVT") for group in ("AO", "INVBUF", "OA", "SIMPLE")]
+    patterns += [f"{kit}/asap7sc7p5t_SEQ_{vt}_{corner}_nldm_2*.lib" for vt in ("LVT", "SLVT")]
+    patterns += [f"{kit}/asap7sc7p5t_INVBUF_RVT_{corner}_nldm_2*.lib.gz"]
+    patterns += [f"{kit}/{macro}.lib" for macro in macros]
+    return [path for pattern in patterns for path in sorted(glob.glob(pattern)) or [pattern]]
+
+
+def tcl_list(items):
+    return " ".join("{" + item + "}" for item in items)
+
+
+def run_session(args, mode, sdc_files, corner):
+    """Write and run one session; return its name, figures and problems."""
+    name = f"{mode}_{corner}"
+    folder = pathlib.Path(args.out) / name
+    folder.mkdir(parents=True, exist_ok=True)
+    problems = []
+
+    # Remove the last run's outputs, so that a failed session leaves nothing for the skew check.
+    report = folder / "paths.rpt"
+    arrivals = folder / "arrivals.tsv"
+    report.unlink(missing_ok=True)
+    arrivals.unlink(missing_ok=True)
+
+    # check every input
+    top_spef = args.top_spef.format(corner=corner)
+    blocks = []
+    for entry in args.block:
+        block, pattern = entry.split("=", 1)
+        blocks += [block, pattern.format(corner=corner)]
+    libraries = liberty_files(args.kit_lib, corner, args.macro)
+    inputs = args.netlist + sdc_files + [top_spef] + blocks[1::2] + libraries
+    missing = [path for path in inputs if not pathlib.Path(path).is_file()]
+    if missing:
+        return name, {}, [f"missing {path}" for path in missing]
+
+    # write the session's inputs and run it
+    session = folder / "session.tcl"
+    session.write_text(
+        f"set liberty_files [list {tcl_list(libraries)}]\n"
+        f"set netlists [list {tcl_list(args.netlist)}]\n"
+        f"set top {args.top}\n"
+        f"set top_spef {{{top_spef}}}\n"
+        f"set block_spefs [list {tcl_list(blocks)}]\n"
+        f"set sdc_files [list {tcl_list(sdc_files)}]\n"
+        f"set report {{{report}}}\n"
+        f"set arrivals {{{arrivals}}}\n"
+        f"source {args.script}\n")
+    code, log = runner.run(f"{args.sta} {session}", folder / "session.log", args.timeout)
+
+    # read the figures and the signs of views that disagree
+    figures = {}
+    mismatches = [line for line in log.splitlines() if MISMATCH.search(line) and not PHYSICAL_ONLY.search(line)]
+    if mismatches:
+        problems.append(f"{len(mismatches)} netlist or parasitics mismatches, such as: {mismatches[0]}")
+    for line in log.splitlines():
+        match = re.match(r"FLAT slack (setup|hold) (\S+)$", line)
+        if match:
+            figures[match.group(1)] = float(match.group(2))
+        match = re.match(r"Found (\d+) unannotated drivers", line)
+        if match:
+            figures["unannotated"] = int(match.group(1))
+    if code != 0 or "FLAT done" not in log:
+        problems.append(f"session ended with {code}, see {folder / 'session.log'}")
+    for check in ("setup", "hold"):
+        if check not in figures:
+            problems.append(f"no {check} slack in {folder / 'session.log'}")
+        elif abs(figures[check]) > 1e6:
+            problems.append(f"no {check} path was timed")
+        elif figures[check] < 0:
+            problems.append(f"{check} slack {figures[check]:.1f} ps, see {report}")
+    return name, figures, problems
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", action="append", required=True)
+    parser.add_argument("--top-spef", required=True, help="path with {corner}")
+    parser.add_argument("--block", action="append", default=[], help="MODULE=SPEF path with {corner}")
+    parser.add_argument("--mode", action="append", required=True, help="NAME=SDC,SDC")
+    parser.add_argument("--corner", action="append", required=True)
+    parser.add_argument("--kit-lib", required=True)
+    parser.add_argument("--macro", action="append", default=[])
+    parser.add_argument("--script", required=True)
+    parser.add_argument("--sta", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=3600)
+    args = parser.parse_args()
+
+    # run one session for each mode and corner
+    sessions = []
+    for entry in args.mode:
+        mode, files = entry.split("=", 1)
+        for corner in args.corner:
+            sessions.append((mode, files.split(","), corner))
+    print(f"flat timing: {args.top}, {len(sessions)} sessions, {args.jobs} at a time")
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        results = list(pool.map(lambda session: run_session(args, *session), sessions))
+
+    # report each session
+    failed = 0
+    for name, figures, problems in results:
+        setup = f"{figures['setup']:8.1f}" if "setup" in figures else "       -"
+        hold = f"{figures['hold']:8.1f}" if "hold" in figures else "       -"
+        unannotated = figures.get("unannotated", "-")
+        print(f"flat timing: {name:10s} setup {setup} ps  hold {hold} ps  unannotated drivers {unannotated}")
+        for problem in problems:
+            print(f"flat timing: {name}: {problem}")
+        failed += bool(problems)
+    print(f"flat timing: {'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, ValueError, IndexError, KeyError) as error:
+        print(f"flat timing: cannot read an input: {error!r}")
+        print("flat timing: FAIL")
+        sys.exit(1)
