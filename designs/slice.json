@@ -16,13 +16,28 @@
     "rtl/lookup_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "slice_tb",
-    "files": ["tb/slice_tb_pkg.sv", "tb/slice_tb.sv"],
+    "files": [
+      "tb/slice_tb_pkg.sv",
+      "tb/slice_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 15,
     "plusargs": [
       "+test=workload",
@@ -31,18 +46,29 @@
       "+test=stash",
       "+test=update",
       "+test=reset",
+      "+test=reset +seed=2",
+      "+test=reset +seed=3",
       "+test=trunk",
       "+test=load"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/slice_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
-    "sdc": ["constraints/slice_func.sdc", "constraints/port_drivers.sdc"]
+    "sdc": [
+      "constraints/slice_func.sdc",
+      "constraints/port_drivers.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
