@@ -16,6 +16,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 SLICE_M6_PITCH = 5.4
 SLICE_M6_FIRST = {"VDD": 1.977, "VSS": 1.593}
 SLICE_M6_COUNT = 19
+SLICE_M6_SPAN = (1.080, 104.112)
 
 # Engine M7 straps over a slice, slice coordinates in um
 ENGINE_M7_PITCH = 2.88
@@ -36,7 +37,9 @@ def slice_points(net):
         y = SLICE_M6_FIRST[net] + SLICE_M6_PITCH * row
         for column in range(ENGINE_M7_COUNT[net]):
             x = ENGINE_M7_FIRST[net] + ENGINE_M7_PITCH * column
-            points.append(("M6", x, y))
+            # Skip the straps that cross the margin outside the slice's M6 straps.
+            if SLICE_M6_SPAN[0] < x < SLICE_M6_SPAN[1]:
+                points.append(("M6", x, y))
     return points
 
 

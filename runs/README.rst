@@ -1,0 +1,86 @@
+Run records
+===========
+
+Each run below decided something. The table gives the stage it reached and its main
+figures, and the record named in the first column gives the failing paths or report
+lines, the diagnosis, the fix that followed and the figures before and after. Slack is in
+ps at SS for setup and at FF for hold, as the flow's own timing report gave it unless the
+record says the sign-off command measured it. Area is the die in um. A dash marks a
+figure that the run did not produce.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 9 9 9 10 9 16
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `synthesis-1 <synthesis-1.rst>`_
+     - synthesis, both levels
+     - +7 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 7,772 and 9,524 cells
+   * - `slice-trunk <slice-trunk.rst>`_ (before)
+     - slice global route
+     - -
+     - -
+     - -
+     - 428
+     - -
+     - 105.0 x 105.3
+   * - `slice-trunk <slice-trunk.rst>`_ (after)
+     - slice detailed route
+     - +28.8
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 105.0 x 105.3
+   * - `slice-hold <slice-hold.rst>`_
+     - slice GDS and views
+     - +72.0 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 105.2 x 104.22
+   * - `engine-first <engine-first.rst>`_
+     - engine GDS
+     - +51.0
+     - 0
+     - -1.0
+     - 0
+     - 0
+     - 940.6 x 130.7
+   * - `table-load <table-load.rst>`_
+     - model Monte Carlo
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `flat-timing <flat-timing.rst>`_ (before)
+     - flat timing, both levels
+     - -8.0
+     - -
+     - +5.9
+     - -
+     - -
+     - -
+   * - `flat-timing <flat-timing.rst>`_ (after)
+     - flat timing, both levels
+     - +97.2
+     - 0
+     - +5.1
+     - -
+     - -
+     - 940.6 x 131.2
