@@ -3,6 +3,8 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
+
+.PHONY: model-test
 .PHONY: FORCE all lint bench bench-slice bench-engine synth synth-slice synth-engine \
 	equivalence equiv-slice equiv-engine equiv-placed equiv-slice-placed equiv-engine-placed \
 	early early-slice early-engine ci signoff clean
@@ -123,14 +125,18 @@ early-engine: $(if $(wildcard $(ENGINE_PLACED_DEF)),,$(ENGINE_SYNTH)/forwarding_
 # continuous integration
 # The flow's include names its placement targets in CI_PLACE, and the last netlist of
 # those is proved equal to the RTL.
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
-ci: lint
+ci: lint model-test
 	signoff run signoff/slice.toml --only $(CI_CHECKS)
 	signoff run signoff/engine.toml --only $(CI_CHECKS)
 	$(MAKE) synth equivalence
 	$(if $(CI_PLACE),$(MAKE) $(CI_PLACE) equiv-slice-placed)
 	$(MAKE) early
+
+# reference model self-test
+model-test:
+	python3 tests/test_model.py
 
 # full sign-off
 # The flow's include names the layouts, ECOs and own checks in SIGNOFF_BUILD and SIGNOFF_CHECKS.

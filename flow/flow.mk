@@ -137,6 +137,26 @@ check-floorplan-bad-slice: $(SLICE_ROUTED).odb flow/check_floorplan.tcl tests/ca
 	grep FAIL $(SLICE_PNR)/check_bad_floorplan.log
 	@echo "floorplan check failed the bad floorplan, as it must"
 
+# placed design check
+# The placed slice must have every endpoint constrained, no constraint that matches nothing,
+# legal macros and every supply pin connected. The check must fail on a broken copy.
+PLACED_CHECK = FLOW_SETUP=flow/slice/setup.tcl PLATFORM_DIR=$(PLATFORM_DIR) FLOW_STAGE=3_3_place
+
+check-placed-slice: $(SLICE_PNR)/3_3_place.odb flow/check_placed.tcl
+	$(PLACED_CHECK) FLOW_RESULTS=$(SLICE_PNR) FLOW_SDC="$(SLICE_FUNC_SDC)" \
+	$(PNR) -threads 1 -exit flow/check_placed.tcl 2>&1 | tee $(SLICE_PNR)/check_placed.log
+
+check-placed-bad-slice: $(SLICE_PNR)/3_3_place.odb flow/check_placed.tcl tests/cases/bad_placed.tcl
+	mkdir -p $(SLICE_PNR)/bad
+	$(PLACED_CHECK) FLOW_RESULTS=$(SLICE_PNR) FLOW_SDC="$(SLICE_FUNC_SDC)" \
+	$(PNR) -threads 1 -exit tests/cases/bad_placed.tcl > $(SLICE_PNR)/bad/make.log 2>&1
+	if $(PLACED_CHECK) FLOW_RESULTS=$(SLICE_PNR)/bad FLOW_SDC="$(SLICE_PNR)/bad/bad.sdc constraints/port_drivers.sdc" \
+		$(PNR) -threads 1 -exit flow/check_placed.tcl > $(SLICE_PNR)/bad/check_placed.log 2>&1; then \
+		echo "placed check passed a broken slice"; exit 1; \
+	else \
+		grep FAIL $(SLICE_PNR)/bad/check_placed.log; echo "placed check failed the broken slice, as it must"; \
+	fi
+
 # continuous integration and sign-off
-CI_PLACE = place-slice clock-slice route-slice check-floorplan-slice check-floorplan-bad-slice
+CI_PLACE = place-slice check-placed-slice check-placed-bad-slice clock-slice route-slice check-floorplan-slice check-floorplan-bad-slice
 SIGNOFF_BUILD += final-slice views-slice gds-slice
