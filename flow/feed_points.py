@@ -16,6 +16,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 SLICE_M6_PITCH = 5.4
 SLICE_M6_FIRST = {"VDD": 1.977, "VSS": 1.593}
 SLICE_M6_COUNT = 19
+SLICE_M6_TOP = {"VDD": 102.834, "VSS": 102.450}
 SLICE_M6_SPAN = (1.080, 104.112)
 
 # Engine M7 straps over a slice, slice coordinates in um
@@ -33,8 +34,9 @@ PAD_POINT_OFFSETS = (-8.0, -4.0, 0.0, 4.0, 8.0)
 
 def slice_points(net):
     points = []
-    for row in range(SLICE_M6_COUNT):
-        y = SLICE_M6_FIRST[net] + SLICE_M6_PITCH * row
+    # The pitch's rows, and the pair along the core's top edge over the trunk SRAM
+    rows = [SLICE_M6_FIRST[net] + SLICE_M6_PITCH * row for row in range(SLICE_M6_COUNT)]
+    for y in rows + [SLICE_M6_TOP[net]]:
         for column in range(ENGINE_M7_COUNT[net]):
             x = ENGINE_M7_FIRST[net] + ENGINE_M7_PITCH * column
             # Skip the straps that cross the margin outside the slice's M6 straps.
