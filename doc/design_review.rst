@@ -6,6 +6,8 @@ requirements alone. Each fault below was shown with a concrete case worked
 through the design, and the specification carries every fix. Rows R1 to R12
 come from the first review and S1 to S5 from the review of the design with
 those fixes. The last column names the test or run that shows the fix holds.
+Bench runs are named by their plusargs, runs by their record in runs/, and
+the project's own checks by their make target.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +28,9 @@ those fixes. The last column names the test or run that shows the fix holds.
      - The divider is reset by ``ctrl_rst_n`` alone and runs through a core
        reset unchanged. Its value during a control reset is set by S2. Every
        clock gate is held open during reset.
-     - four-state reset simulation (no control output unknown), and engine
-       bench, +test=reset_both and +test=reset_core
+     - ``make check-reset`` (four-state reset simulation, no control output
+       unknown), and engine bench, +test=reset_both +seed=1,
+       +test=reset_both +seed=2 and +test=reset_core
    * - R2
      - A core reset alone cut a broadcast in flight, so slices 4 to 7 held
        the new row and slices 0 to 3 the old one. The stash was cleared while
@@ -57,10 +60,12 @@ those fixes. The last column names the test or run that shows the fix holds.
        overflowed it. Consecutive host and target IDs overflowed where random
        IDs did not.
      - medium
-     - Each table is rated by the blocking of one insert at the full rated
-       load. Software moves stash entries back to freed slots. The CRC
-       polynomials are chosen by Monte Carlo on random and structured ID sets.
-     - model: table-load Monte Carlo, and slice bench, +test=load
+     - Each table is rated under steady churn, with software moving stash
+       entries back to freed slots by the rules of doc/table_load.rst. The
+       CRC polynomials are chosen by Monte Carlo on random and structured ID
+       sets.
+     - run table-load (the model's table-load Monte Carlo), and slice bench,
+       +test=load
    * - R5
      - Reset crossed the engine through about four register stages to slice 0
        and none to slice 7, so slice 0 left reset three cycles later and
@@ -69,15 +74,17 @@ those fixes. The last column names the test or run that shows the fix holds.
      - Every reset reaches each slice and the top through a pipeline of the
        same depth D = 4. Headers are taken from cycle 5 after release, and
        AXI handshakes from the first control edge from cycle 5 on.
-     - engine bench, +test=reset_core, +test=reset_ctrl and +test=reset_both
-       (headers to slices 0 and 7 and an AXI access in cycles 4 and 5)
+     - engine bench, +test=reset_core, +test=reset_ctrl, +test=reset_both
+       +seed=1 and +test=reset_both +seed=2 (headers to slices 0 and 7 and
+       an AXI access in cycles 4 and 5)
    * - R6
      - ``irq`` came from a core register under the 1.0 ns AXI output delay,
        which left a negative budget. ``ctrl_phase`` had no budget.
      - medium
      - ``irq`` is registered on ``ctrl_clk``. ``ctrl_phase`` is timed on
        ``core_clk`` with the other core-clock ports.
-     - engine sign-off timing, and the early sign-off run in CI
+     - engine sign-off, slack and constrained checks, and the early sign-off
+       run in CI
    * - R7
      - One ``upd_op`` bit could not carry three commands. A clear-all took
        512 cycles under traffic with no completion signal, so a row written
@@ -94,41 +101,44 @@ those fixes. The last column names the test or run that shows the fix holds.
        neither level.
      - medium
      - The 3% is split 0.5% in the slice and 2.5% in the engine. The slice is
-       fed where the engine's M7 straps cross its M6 pins, so its M6 drop is
-       counted once. The engine grid is sized for 4.1 W/mm2.
-     - slice and engine sign-off static IR with the feed model
+       fed at every crossing of the engine's M7 straps (2.88 um a net) with
+       its M6 pins, so its M6 drop is counted once. The engine grid is sized
+       for the density over the slices, 4.7 W/mm2 by the slice's sign-off
+       power.
+     - slice and engine sign-off, ir check, with the feed points of
+       flow/feed_points.py (both still above their shares)
    * - R9
      - The specification's 56% counts cells over the core outside the SRAMs,
        while the sign-off command's figure counts the SRAMs and reads about
        77% for the same slice.
      - medium
      - The specification defines its own measure, and the README gives both
-       figures.
-     - own utilization script in CI
+       figures (55.5% and 85.9% on the routed slice).
+     - ``make check-floorplan-slice``, in CI
    * - R10
      - The ECO flag is decoded at e1 and used at e7, so it needs six flops,
        not three, spread from the south strip to the zoning channel.
      - low
-     - The ECO has six flops and about 40 gates. The base layout leaves free
-       sites beside each stage's registers, and chains hold at most 590
-       flops.
-     - ECO sign-off, slice_eco (at most 150 cells added or moved, every
-       chain at most 600 flops)
+     - The ECO has six flops and about 40 gates. The base chains hold at
+       most 590 flops, so each has room for all six.
+     - ``make check-scan`` (base chains of 567 and 568 flops). The ECO's own
+       sign-off is not built yet.
    * - R11
      - The sizing rule picks seven slices once a slice passes 26,667 cells,
        7% over its estimate.
      - low
      - None, because the rule is the requirements'. The count is taken at the
-       first synthesis with every register kept, and is recorded with the
-       slice count it gives.
-     - first synthesis record in runs/
+       first synthesis with every register kept. It gave 7,772 cells a slice,
+       far below the bound, and eight slices.
+     - run synthesis-1
    * - R12
      - Eight read-back buses along the north strip (about 1,200 wires) would
        overflow its horizontal tracks.
      - low
      - One 128-bit read-back chain runs through the north strip, and each
        slice's reply joins it in turn.
-     - engine global route (no overflow in the north strip)
+     - run engine-first (0 global-route overflow after adjustment), and the
+       engine sign-off routing check
    * - S1
      - A lookup meeting a stash write could take the old key's match and the
        new entry's payload.
@@ -146,7 +156,7 @@ those fixes. The last column names the test or run that shows the fix holds.
        gate-closed value in the first cycle in which the top sees a control
        reset, and then divides on.
      - engine bench, +test=reset_ctrl (``ctrl_phase`` alternates, each write
-       accepted once), and the four-state reset simulation
+       accepted once), and ``make check-reset``
    * - S3
      - VF_IDs and VLAN IDs shared one map index, so VF_ID 10 took the fabric
        that software had mapped to VLAN 10.
@@ -165,6 +175,7 @@ those fixes. The last column names the test or run that shows the fix holds.
    * - S5
      - The table rating ignored stash occupancy under churn.
      - medium
-     - Each table is rated by the probability that an insert finds both
-       buckets and the stash full under steady churn with move-back.
-     - model: table-load Monte Carlo
+     - Each table is rated by the share of inserts that find both buckets
+       and the stash full under steady churn with move-back
+       (doc/table_load.rst).
+     - run table-load

@@ -11,7 +11,8 @@ doc/interface.rst and the design in doc/plan.rst.
 Two revisions are delivered with the same outline, pins and timing budgets.
 The base revision applies the zoning table to all frames. The ECO revision
 also forwards each frame that hits in the forwarding table with a D_ID in
-FFFFF0 to FFFFFF, whatever the zoning table holds. You choose one by the views you take.
+FFFFF0 to FFFFFF, whatever the zoning table holds. You choose one by the
+views you take. The ECO revision's views have not been built yet.
 
 Clocks
 ------
@@ -85,17 +86,22 @@ high for two cycles of ``clk`` before the power-on reset.
 Power
 -----
 
-The engine has one supply pair. The chip grid must feed each rail at points
-on a 50 um square pitch, with the VSS points offset by half a pitch, on the
-engine's M9 straps. The engine's IR analysis models each point as a 16 um pad.
-Of the 3% static drop allowed on each rail below the feed points, 2.5% is
-taken by the engine's own grid (M7 to M9) down to the slices' pins and 0.5% by
-the slices. Drop above the feed points belongs to the chip.
+The engine has one supply pair. The chip grid must feed each rail under
+16 um pads on a 50 um square grid, on the engine's M9 straps. In engine die
+coordinates the VDD pads are centred at (25 + 50 i, 15 + 50 j) and the VSS
+pads at (50 + 50 i, 40 + 50 j) um, for every pad that lies inside the die
+(57 VDD and 36 VSS pads). The engine's M9 straps stand in bundles of four
+under each column of pads of their net, and its IR analysis feeds each pad at
+20 points on those straps. Of the 3% static drop allowed on each rail below
+the feed points, 2.5% is taken by the engine's own grid (M7 to M9) down to the
+slices' pins and 0.5% by the slices. Drop above the feed points belongs to
+the chip.
 
 The engine uses M8 and M9 for power only and routes signals on M1 to M7, so
-no chip signal can cross it on those layers. Its power is estimated at about
-0.5 W at TT, which is about 4.1 W/mm2 over each slice and about 3.1 W/mm2
-over the whole block.
+no chip signal can cross it on those layers. Each slice draws 51.5 mW at TT
+by its sign-off power check on the workload activity, which is 4.7 W/mm2
+over the slice, and the eight slices draw 412 mW before the top's own logic.
+These figures rest on the abstract SRAM power and are estimates.
 
 Pins
 ----
@@ -125,10 +131,12 @@ queue manager.
 Test
 ----
 
-Scan is full, with chains of at most 600 flops. Each chain lies inside one
-slice or the top, and runs from one ``scan_in`` bit to the ``scan_out`` bit
-of the same index. The scan flops have an inverting output only, so the data
-is inverted between consecutive flops of a chain. The chains shift at
+Scan is full, with 45 chains of at most 600 flops. Each slice has five
+chains of 567 or 568 flops and the top five of 540 to 542 flops. Each chain
+lies inside one slice or the top, and runs from one ``scan_in`` bit to the
+``scan_out`` bit of the same index. The scan flops have an inverting output
+only, so the data is inverted between consecutive flops of a chain, and a
+chain of an odd number of flops inverts from end to end. The chains shift at
 100 MHz with ``scan_en`` high. Only the functional and shift modes are
 timed.
 

@@ -124,8 +124,8 @@ Slice ports
      - west
      - one of these is high with each result, by its action
 
-SCAN_CHAINS is a parameter, set to ceil(slice flops / 590) after the first
-synthesis. All outputs are driven from flops.
+SCAN_CHAINS is a parameter of ``lookup_slice``, and is 5. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. All outputs are driven from flops.
 
 Headers
 ~~~~~~~
@@ -701,10 +701,9 @@ Engine ports
 
 The header and result ports of slice i are the slice's own, through buffers,
 so everything specified for the slice holds at them, and the engine's latency
-is also 11 cycles. SCAN_PORTS is SLICES times the slice's SCAN_CHAINS (C)
-plus the top's own chains. Scan bits [C i + C - 1 : C i] belong to slice i,
-and the top's chains take the highest bits. The AXI4-Lite port has no PROT
-signals.
+is also 11 cycles. SCAN_PORTS is 5 x SLICES + 5, which is 45 with eight
+slices. Scan bits [5i+4:5i] belong to slice i, and the top's five chains take
+the highest five bits. The AXI4-Lite port has no PROT signals.
 
 Below, slice i belongs to group g = floor((SLICES - 1 - i) / 2), so slices
 SLICES - 1 and SLICES - 2 are group 0, at the east end. G = ceil(SLICES / 2)

@@ -9,14 +9,14 @@ queue, or why not. The engine (module ``forwarding_engine``) contains SLICES
 identical lookup slices (module ``lookup_slice``), hardened once and placed
 SLICES times in one row, and shared top logic that holds the AXI4-Lite
 control port, the table-write broadcaster and the event counters. It is built
-in ASAP7 for a 1.0 GHz core clock. SLICES is 8 unless the first synthesis
-gives another value by the rule in `Number of slices`_.
+in ASAP7 for a 1.0 GHz core clock. SLICES is 8, the value that the first
+synthesis gave by the rule in `Number of slices`_.
 
 Each slice accepts one header in two cycles and does not stall. The
-engine therefore carries 0.5 x SLICES headers a cycle, which is 4 G headers/s with
-eight slices. Each slice keeps a copy of all the tables. Software writes
+engine therefore carries 0.5 x SLICES headers a cycle, which is
+4 G headers/s with eight slices. Each slice keeps a copy of all the tables. Software writes
 the tables through the AXI4-Lite port, and the broadcaster applies each
-command to all copies in the SRAM cycles that lookups leave idle, and updates
+command to all copies in the SRAM cycles that lookups leave idle, so updates
 do not slow lookups.
 
 You will find the ports, registers, table formats and outcomes in
@@ -91,28 +91,23 @@ priority of the outer tag.
 Each bank is indexed by its own 8-bit CRC of the key, with a different
 polynomial for each bank, so a key has one candidate row in each bank, which
 gives it four slots in forwarding and two in zoning. Software puts a key
-whose slots are all taken into the stash. A key can match more than once while software moves an entry,
-because the new place is written before the old one is cleared. The first
+whose slots are all taken into the stash. A key can match more than once
+while software moves an entry, because the new place is written before the
+old one is cleared. The first
 match in a fixed order then wins, and matches are never combined.
 
 Table load
 ~~~~~~~~~~
 
-The bank slots behave like the selector cells of "The Hashnet
-Interconnection Scheme", Section 2. With a fraction L of the slots busy and
-each key's rows chosen independently, all the slots of a new key are busy
-with a probability of about L^4 in forwarding and L^2 in zoning (the
-paper's unused fraction U is 1 - L). Each table is rated at the load at which
-an insert, under steady churn, finds both buckets and the stash full with the
-target probability. A rating by one build from empty would be too high,
-because under churn a blocked key stays in the stash until software moves it
-back. Software must therefore move a stash entry back into a bank slot as
-soon as one of its slots frees.
-
-The model's table-load Monte Carlo runs the real CRCs on random IDs and on
-consecutive host and target IDs, to which a linear hash is least kind, and
-the CRC polynomials are chosen from that run. The target probability, the
-rated loads and the run that gives them are in doc/table_load.rst.
+An insert fails only when the key's bank slots and the stash are all full.
+Each table is therefore rated for the number of entries that you can keep in
+it while entries come and go, provided that software places and moves entries
+by the rules that go with the rating. The rating rests on the blocking
+analysis of "The Hashnet Interconnection Scheme", Section 2, and on the
+model's table-load Monte Carlo, which runs the real CRCs on random and on
+consecutive IDs. The bank polynomials were chosen from that run. The rated
+loads, the placement rules and the run are in doc/table_load.rst, and the
+polynomials in doc/interface.rst.
 
 Pipeline
 ~~~~~~~~
@@ -181,8 +176,9 @@ Each slice takes write-row, read-row and clear-row commands on its update
 port. A clear-row clears the row in all tables of the slice at once. The
 stash entries are written and read as rows 0 to 3 of two extra table codes.
 The SRAMs write whole rows, so software writes whole buckets. A command
-lands in each SRAM it concerns one or two cycles after it arrives, and a read
-answers on the read-back port a cycle after it lands.
+lands in each SRAM it concerns one or two cycles after it arrives. A read
+that arrives in cycle c answers on the read-back port in cycle c + 3 or
+c + 4, because the row read is registered before the port.
 
 A core reset cuts commands in flight, so after it the copies of the tables in
 the slices may differ, and the stash has been cleared while the banks kept
@@ -195,14 +191,16 @@ Number of slices
 
 SLICES is the value from 6 to 8 whose engine total, SLICES times the slice
 cell count plus the top cell count, comes nearest 212,000 cells. The counts
-are taken from the first synthesis with all registers kept. No unit is
-padded or cut to move the total. With t top cells, eight slices are chosen
-while a slice has fewer than (212,000 - t) / 7.5 cells, seven while it has
-fewer than (212,000 - t) / 6.5, and six above that. At the planned 12,000 top
-cells these bounds are 26,667 and 30,769 cells a slice. The run records in
-runs/ hold the counts from the first synthesis and the value of SLICES they
-give. Each slice carries 0.5 header a cycle whatever the count, and seven
-slices carry 3.5 G headers/s.
+are taken from the first synthesis with all registers kept, and no unit is
+padded or cut to move the total.
+
+The first synthesis gave 7,772 cells a slice and 9,524 at the top
+(runs/synthesis-1.rst), about a third of the 25,000 cells planned for a
+slice. The totals are 56,156, 63,928 and 71,700 cells for six, seven and
+eight slices, so the rule gives 8. The engine is about 72,000 cells, not the
+212,000 that the specification expected. Nothing was added to make up the
+difference. Each slice carries 0.5 header a cycle, and the engine 4 G
+headers/s.
 
 Forwarding engine
 -----------------
@@ -236,9 +234,9 @@ clock ``ctrl_clk`` is the output of one clock gate (``clock_gate`` wrapper)
 on ``clk`` whose enable toggles in each core cycle. It runs at half the core
 rate on the same tree, and the paths between the domains are timed as
 synchronous paths. The gate's test enable is ``scan_en``, which lets all
-registers see the shift clock in shift mode. The output ``ctrl_phase`` is a core-clock
-register that is high in each core cycle that ends at a rising edge of
-``ctrl_clk``. It tells the outside AXI master which core edges are control
+registers see the shift clock in shift mode. The output ``ctrl_phase`` is a
+core-clock register that is high in each core cycle that ends at a rising
+edge of ``ctrl_clk``. It tells the outside AXI master which core edges are control
 edges. How the divider behaves during a reset is specified with the resets in
 doc/interface.rst.
 
@@ -268,14 +266,51 @@ with 5% OCV derates and an uncertainty of 30 ps for setup and 10 ps for hold,
 in both modes.
 
 Each level has one clock tree. The slice's clock pin is at the centre of its
-north edge, and its tree is built in the slice. The engine's trunk runs along
-the north strip to each slice's clock pin, and balances the slices' insertion
-delay, read from their timing views, against the top's own registers. The
-project's flat timing script checks skew and insertion delay across the two
-levels.
+north edge, and its tree is built in the slice. The SRAM clock pins are hung
+on the register tree once it is built, each from a buffer of its own beside
+the nearest ungated leaf buffer. The tree builder had given the SRAMs a
+branch of their own, clocked about 140 ps before the registers, which made
+the register tree longer and cost hold padding on every input
+(runs/slice-hold.rst).
+
+The engine's trunk runs along the north strip to each slice's clock pin, and
+balances the top's registers against the slices' insertion delay, read from
+their timing views. A step after the tree puts buffers in front of any slice
+clock pin that is more than 10 ps early, and the slice pins then arrive at
+318 to 344 ps (runs/engine-first.rst). The project's flat timing and clock
+skew scripts time every path through the slices' own cells and hold the
+registers of every slice within 50 ps of the common mean arrival.
+
+The engine's port budgets are counted from the mean clock arrival of the
+top's registers, and a slice's from its own. With the engine's budgets at the
+slice pins, the flat timing run found two header paths 8 ps short, because a
+slice's registers arrive up to 25 ps from the engine's mean
+(runs/flat-timing.rst). The skew script allows 50 ps, 5% of the period, so
+each slice takes its header and result budgets 50 ps tighter than the
+engine's. Every other slice pin takes 500 ps.
+
+.. list-table:: Port budgets at the two levels
+   :header-rows: 1
+
+   * - Ports
+     - Engine pins
+     - Slice pins
+   * - headers, input delay
+     - 400 ps
+     - 450 ps
+   * - results, output delay
+     - 500 ps
+     - 550 ps
+   * - all other core-clock ports
+     - 500 ps
+     - 500 ps
 
 Floorplan
 ---------
+
+Both outlines were fixed at RTL freeze. Where the figures of the first cut,
+made before synthesis, help to follow a size, they are given beside the
+frozen ones.
 
 Slice
 ~~~~~
@@ -290,72 +325,180 @@ table face each other across their channel, and the map faces its own.
 
    north: res_, clk at the centre, scan_out
    +------------------------------------------------------------+
-   | north strip: trunk SRAM, member select, result registers   |
-   |  F0 >| chF |< F1 | chM |< M | Z0 >| chZ |< Z1               |
+   | north strip: member select, result registers | trunk SRAM  |
+   | W | F0 >| chF |< F1 | chM |< M | Z0 >| chZ |<     Z1       |
    | south strip: input registers, header aligner               |
    +------------------------------------------------------------+
    south: hdr_, scan_in          west: upd_, rbk_, evt_, rst_n, scan_en
 
 The arrows mark each macro's pin edge. F0 and F1 are the forwarding banks
-around chF, Z0 and Z1 the zoning banks around chZ, and M the map facing chM.
-Each macro is mirrored or flipped so that its address end faces the south
-strip, where the addresses are made, and its read data faces north, towards
-the compares and the trunk read that follow. Write data comes from the west
-edge over the macros on M5 and M6. The first-cut outline is 140 x 105 um.
-The slice routes on M1 to M6.
+around chF, Z0 and Z1 the zoning banks around chZ, M the map facing chM, and
+W the column of the table port at the west edge. The map and Z0 stand back
+to back. Each macro is mirrored or turned so that its address end faces the
+south strip, where the addresses are made, and its read data faces north,
+towards the compares and the trunk read that follow. Write data comes from
+the west edge over the macros on M5 and M6. The 64x28 trunk SRAM
+(14.63 x 6.0 um) sits flush in the north-east corner, over Z1, and leaves the
+strip above the forwarding banks to the member select and the result
+registers. Placed above chF, it left 428 gcell edges over capacity in the
+strip. In the corner global routing left 25, and detailed routing finished
+with no violations (runs/slice-trunk.rst). The slice routes on M1 to M6.
 
-The outline is fixed at RTL freeze, at the size that gives the routed slice
-a utilization of 56%, within 2 points. The floorplan script derives it from
-the synthesized cell area. Its core area is the SRAM area plus the routed
-cell area over 0.56, and the run record of that floorplan gives the outline
-and the measured utilization. The figures below are for the first cut.
-Utilization is the standard-cell area
-(logic, buffers, clock tree and tap cells, without fill or decap cells) over
-the core area outside the SRAMs. The project's own utilization script
-measures it on the placed and routed slice.
+The frozen outline is a die of 105.200 x 104.220 um, with the core from
+(1.080, 1.080) to (104.112, 103.140). The floorplan script derives it from the
+synthesized netlist, in three steps.
 
-.. list-table:: Slice area at the first-cut outline
+1. Each column gets the width that holds its table's registers as scan
+   flops, with 20% more for the compares and selects, at 75% over the SRAM
+   height, plus a 1.08 um halo at each SRAM edge. The channels are filled
+   above the average because their registers line the pin edges.
+2. The die width is rounded up so that the slice and one 10 um engine
+   channel make 115.2 um, which is 40 pitches of the engine's M7 straps. The
+   extra sites go to the west column.
+3. The core height holds the SRAMs and the expected routed cell area at 56%
+   outside the SRAMs, in whole rows. The north strip is the trunk SRAM's
+   height and two halos (8.16 um), and the south strip takes the rest
+   (9.90 um).
+
+.. list-table:: Slice columns from west to east
+   :header-rows: 1
+
+   * - Column
+     - Between
+     - Flops
+     - Width (um)
+   * - W
+     - core edge and F0
+     - 291
+     - 3.29
+   * - chF
+     - F0 and F1
+     - 463
+     - 5.40
+   * - chM
+     - F1 and M
+     - 160
+     - 3.29
+   * - chZ
+     - Z0 and Z1
+     - 748
+     - 7.40
+   * - east margin
+     - Z1 and core edge
+     -
+     - 0.05
+   * - five SRAMs
+     -
+     -
+     - 83.60
+   * - core
+     -
+     -
+     - 103.03
+
+Utilization is the standard-cell area (logic, buffers, clock tree and tap
+cells, without fill or decap cells) over the core area outside the SRAMs.
+The specification asks for 56%, and the floorplan check accepts 54% to 58%.
+The first cut assumed the planned 25,000 cells and a 140 x 105 um core. The
+first synthesis gave 7,772 cells a slice, so that outline would have been
+about a quarter full, and the frozen outline was derived from the netlist
+instead.
+
+.. list-table:: Slice area
    :header-rows: 1
 
    * - Item
-     - Area (um2)
-   * - core, 140 x 105 um
-     - 14,700
+     - First cut (um2)
+     - Frozen (um2)
+   * - core
+     - 14,700 (140 x 105 um)
+     - 10,515 (103.032 x 102.060 um)
    * - five 256x128 SRAMs
      - 7,022
-   * - one 64x28 SRAM (14.63 x 6.0 um)
+     - 7,022
+   * - one 64x28 SRAM
+     - 88
      - 88
    * - core outside the SRAMs
      - 7,590
+     - 3,405
    * - standard cells at 56%
      - 4,250
+     - 1,907
    * - standard cells at 54% and 58%
      - 4,099 and 4,402
+     - 1,839 and 1,975
+   * - standard cells, routed
+     -
+     - 1,891 (55.5%)
 
-The outline is therefore right when the routed cell area is known to about
-3.5% at freeze. The sign-off command's own utilization figure counts the
-SRAMs as used area. It reads 0.56 + 0.44 x (SRAM area / core area), about 77%
-at the first cut, and is not the specification's figure. The README gives
-both.
+The floorplan script expected 1,896 um2 of routed cells from 1,367 um2 after
+synthesis, with the scan flops, 15% for repair, clock tree and hold padding,
+and the taps. The routed slice has 1,891 um2, 55.5% by the specification's
+measure (runs/slice-hold.rst, and ``make check-floorplan-slice``). The
+sign-off command's ``utilisation_pct`` counts the SRAMs as used area, and
+reads 85.9% on the same slice, because the SRAMs fill 68% of the core. It is
+not the specification's figure, and the README gives both.
 
-Of the 140 um width, 83.6 um are SRAM, which leaves 56.4 um for the three
-channels and the margins at the west and east edges. Each channel's width is
-set by the cells it must hold at 56% (the data registers, compares and stash
-of its table), not by routing. The read data of both banks enters a channel
-on M4 over a 37 um span, which holds 770 M4 tracks for 256 wires.
+The read data of both banks enters a channel on M4 over a 37 um span, which
+holds 770 M4 tracks for 256 wires, so the cells, not the tracks, set the
+channel widths.
 
 Engine
 ~~~~~~
 
-The slices stand in one row from west to east, with 10 um channels between
-them and a 10 um margin at the west edge. A strip along the north edge, about
-20 um high, carries the broadcast bus, the read-back chain, the event
-pipelines, the reset pipelines, the clock trunk and the result port buffers.
-Long wires in the strip are registered about every 300 um. A 3 um strip along
-the south edge holds the header port buffers. The control logic and counters
-sit in a region at the east end beside the AXI4-Lite pins. The engine routes
-on M1 to M7, with M7 running vertically over the slices. The first-cut
-outline is about 1,240 x 130 um.
+The slices stand in one row from west to east, lower-left corners at
+x = 11.088 + 115.2 i and y = 4.608 um, with 10.000 um channels between them.
+A strip along the north edge carries the broadcast bus, the read-back chain,
+the event pipelines, the reset pipelines, the clock trunk and the result port
+buffers. A 3.5 um strip along the south edge holds the header port buffers.
+The control logic and counters sit in a region at the east end beside the
+AXI4-Lite pins. The engine routes on M1 to M7, with M7 running vertically over
+the slices.
+
+The frozen outline is a die of 940.626 x 131.220 um, with a 1.08 um core
+margin. The engine's floorplan script derives it from the slice outline and
+the top's cell area.
+
+.. list-table:: Engine outline
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Derived from
+   * - west margin
+     - 10.008
+     - 10 um, on the 0.048 um pin pitch
+   * - slice row
+     - 911.600
+     - eight slices of 105.2 um and seven 10 um channels
+   * - east region
+     - 15.768
+     - 6,788 cells, 1,220 um2 when routed, at 60% over the core height
+   * - die width
+     - 940.626
+     - the above, a 1.08 um halo, the core margins and whole sites
+   * - south strip
+     - 3.528
+     - a row of buffers under each slice pin, on the pin pitch
+   * - slice height
+     - 104.220
+     - the slice outline
+   * - north strip
+     - 21.312
+     - 341 wires at the busiest group boundary over 18.2 tracks a um,
+       and a 2.16 um port band, which give 21.06 um, rounded up to whole
+       rows of the core
+   * - die height
+     - 131.220
+     - the above and the core margins
+
+The north strip's buses run on M4 and M6 with half of each layer's tracks,
+and the other half is left to the power straps and the vias of the vertical
+wires. The update bus and the read-back chain are registered once every two
+slices (230 um). One read-back bus per slice would add about 900 wires and take the
+strip to about 70 um, which is why the replies share one chain. The first cut
+was about 1,240 x 130 um, for slices of 140 um.
 
 The channels between slices are limited to 10 um by the specification. Each
 channel, and the west margin for slice 0, carries the west-edge signals of the
@@ -382,25 +525,16 @@ slice to its east between the north strip and that slice's pins. These are
      - 641
 
 The 277 wires take 43% of the channel's vertical tracks before the power
-straps, which leaves room for the M7 power straps and for detours.
-
-The north strip's horizontal demand is the 142-bit broadcast bus, the 129-bit
-read-back chain, 4 event wires from each slice and the reset and scan-enable
-wires, about 310 wires at the east end where they all arrive. A 20 um strip
-has 416 M4 and 312 M6 tracks, and the M2 tracks between the cell rails that
-the strip's own registers leave free, about 880 usable tracks in all. One
-read-back bus per slice would need about 1,200, which is why the replies share
-one chain.
+straps, which leaves room for the M7 straps and for detours.
 
 Pins per edge
 ~~~~~~~~~~~~~
 
-C is the number of scan chains of a slice, and T that of the top (see
-`Scan`_). C starts at 6.
+A slice has five scan chains and the top five (see `Scan`_).
 
 .. list-table:: Pins per edge
    :header-rows: 1
-   :widths: 10 8 40 16 12 14
+   :widths: 10 8 40 12 12 14
 
    * - Level
      - Edge
@@ -411,104 +545,154 @@ C is the number of scan chains of a slice, and T that of the top (see
    * - slice
      - south
      - header (264 pins), ``scan_in``
-     - 264 + C
-     - 140
-     - 0.52
+     - 269
+     - 105.2
+     - 0.39
    * - slice
      - north
      - result (49 pins), ``clk``, ``scan_out``
-     - 50 + C
-     - 140
-     - 2.5
+     - 55
+     - 105.2
+     - 1.9
    * - slice
      - west
      - update (142 pins), read-back (129 pins), events (4 pins), ``rst_n``,
        ``scan_en``
      - 277
-     - 105
+     - 104.2
      - 0.38
    * - engine
      - south
      - each slice's header and ``scan_in`` pins, below that slice
-     - SLICES x (264 + C)
-     - 140 a slice
-     - 0.52
+     - 2,152
+     - 105.2 a slice
+     - 0.39
    * - engine
      - north
      - each slice's result and ``scan_out`` pins, above that slice, and
        ``clk``
-     - SLICES x (49 + C) + 1
-     - 140 a slice
-     - 2.5
+     - 433
+     - 105.2 a slice
+     - 1.9
    * - engine
      - east
      - AXI4-Lite (106 pins), ``irq``, ``ctrl_phase``, ``rst_n``,
        ``ctrl_rst_n``, ``scan_en``, the top's scan ports
-     - 111 + 2T
-     - 130
+     - 121
+     - 131.2
      - 1.1
 
-Mean pitches are given for six chains in each slice and six in the top. The
-densest edges, the slice's and engine's south edges, put one pin on about every tenth M5 track, and the
-slice's west edge one on every eighth M4 track. A header pin of the engine
-sits directly south of its slice pin, and a header crosses the south strip
-in a straight line.
+The densest edges, the slice's and engine's south edges, put one pin on
+about every eighth M5 track. On the slice's west edge the update pins face
+the 39 um write-data span of the SRAM pins and the read-back pins the 37 um
+read-data span, which puts one pin on about every sixth M4 track. A header
+pin of the engine sits directly south of its slice pin, and a header crosses
+the south strip in a straight line.
 
 Power
 -----
 
-Each 256x128 SRAM is modelled at 6 mW and the 64x28 at 1.5 mW, accessed
-every cycle, which is 31.5 mW a slice. With the logic, a slice is estimated at
-about 60 mW and the engine at about 0.5 W at TT. Over the first-cut slice
-outline (0.0147 mm2) this is 4.1 W/mm2, and the engine averages about
-3.1 W/mm2 over its 0.161 mm2. These figures rest on abstract SRAM models and
-are estimates.
+The specification models each 256x128 SRAM at 6 mW and the 64x28 at 1.5 mW,
+accessed every cycle. The slice's sign-off power check reads 51.5 mW at TT on
+the activity of the workload run, almost all of it in the SRAMs. Over the
+frozen slice outline (105.2 x 104.22 um) this is 4.7 W/mm2, and the eight
+slices draw 412 mW. The first cut planned 60 mW a slice and 4.1 W/mm2. All
+these figures rest on the abstract SRAM power and are estimates.
 
 The specification allows 3% static drop per rail, and the drops of the two
 levels add. The slice takes 0.5%, measured from the points where the engine's
 M7 straps cross its M6 pins down to the cells, and the engine takes 2.5%,
-from the chip's feed points down to the slice pins. The chip grid feeds each
-rail at points on a 50 um square pitch, the VSS points offset by half a pitch,
-and each point is modelled as a 16 um pad on the M9 straps.
+from the chip's feed points down to the slice pins.
 
-The slice grid has M1 and M2 rails, M5 and M6 straps, and M4 power straps on
-the SRAMs joined by M5 over the macros. Its supply pins are its M6 straps. The
-engine puts M7 straps onto those pins and keeps M8 and M9 for power only.
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 10 10 14 20 46
 
-Because the slice is measured from the M7 crossings, the drop along its M6
-between two M7 straps is counted once, in the slice's 0.5%. A strap fed at
-both ends drops i r L^2 / 8 at its middle, where i is the current it collects
-per unit length, r its resistance per unit length and L the M7 pitch of its
-net. At 4.1 W/mm2 and 0.7 V the current density is 5.9 uA/um2. An M6 strap
-0.288 um wide at a 5.4 um pitch (the platform's usual M6 strap) collects
-32 uA/um, and with the M6 resistance that the flow uses (about 0.38 ohm a
-square) has about 1.3 ohm/um. This gives
-2.1 mV (0.30%) at a 20 um M7 pitch and 8.4 mV (1.2%) at 40 um. The M7 straps
-of each net are therefore at most 20 um apart over the slices, which leaves
-about 0.2% for the M1 and M2 rails, the M5 straps and the vias. The drop
-grows with the power density, so a smaller frozen outline needs the M7 pitch
-checked again by the same formula. These are estimates from the layer
-resistance, and the slice's IR run gives the measured figure.
+   * - Level
+     - Layer
+     - Direction
+     - Width and pitch
+     - Use
+   * - slice
+     - M1, M2
+     - horizontal
+     - rails on the rows
+     - cell rails
+   * - slice
+     - M5
+     - vertical
+     - 0.12 um every 2.7 um a net
+     - over the cells and the SRAMs, joined to the SRAMs' M4 supply straps
+   * - slice
+     - M6
+     - horizontal
+     - 0.288 um every 5.4 um a net
+     - the slice's supply pins
+   * - engine
+     - M7
+     - vertical
+     - 0.288 um every 2.88 um a net
+     - over the slices, from a grid laid out from each slice's lower-left
+       corner, and over the standard-cell areas
+   * - engine
+     - M8
+     - horizontal
+     - a 1.6 um strap of each net every 10.8 um, side by side
+     - joins the M7 straps to M9
+   * - engine
+     - M9
+     - vertical
+     - bundles of four 1.6 um straps at 4 um
+     - one bundle centred on each feed column of its net
 
-The engine grid is sized for the slice's 4.1 W/mm2, not the 3.1 W/mm2
-average, because the slices are where the current is drawn. Static drop
-grows in proportion to current density on a given grid. The stock ASAP7
-grid is not enough here, and the engine's M7, M8 and M9 straps have about
-twice its conductance. The engine's IR run with the feed model confirms the
-sizes.
+The widths are those of the grid scripts at RTL freeze. The static IR checks
+of both levels are still above their shares, so the strap widths are not
+final. The structure and the feed points are.
+
+The slice is fed at every crossing of an engine M7 strap with a slice M6
+strap of the same net. Because the slice is measured from those crossings,
+the drop along its M6 between them is counted once, in the slice's 0.5%. A
+strap fed at both ends drops i r L^2 / 8 at its middle, where i is the
+current it collects per unit length, r its resistance per unit length and L
+the distance between feeds. At 4.7 W/mm2 and 0.7 V the current density is
+6.7 uA/um2. An M6 strap of 0.288 um every 5.4 um collects 36 uA/um, and with
+the M6 resistance that the flow uses (about 0.38 ohm a square) has about
+1.3 ohm/um. The first grid fed it every 19.2 um, which gives 2.2 mV (0.3%)
+along M6 alone, and the flow's estimate of the whole slice read about 0.8%
+(runs/slice-hold.rst). At the 2.88 um M7 pitch the M6 drop is under 0.1 mV,
+and the slice's share goes to the M5 straps, the rails, the vias and the SRAM
+straps. These are estimates from the layer resistance, and the slice's IR
+check gives the measured figure.
+
+The chip grid feeds the engine under 16 um pads on a 50 um grid for each
+rail. In engine die coordinates the VDD pads are centred at
+(25 + 50 i, 15 + 50 j) and the VSS pads at (50 + 50 i, 40 + 50 j), every pad
+that lies inside the die, which gives 57 VDD and 36 VSS pads. Each pad feeds
+the four M9 straps of its bundle at five points 4 um apart, 20 points a pad.
+The engine grid is sized for the current density over the slices, not the
+average over the die, because the slices are where the current is drawn.
 
 Scan
 ----
 
-Scan is full. Flops are swapped to scan flops after the
-floorplan and stitched by location after global placement, by script. Each
-chain stays inside one slice or the top and holds at most 590 flops, which
-keeps room for the ECO's six flops under the specification's 600. A slice
-has C = ceil(slice flops / 590) chains, with ``scan_in`` on its south edge and
-``scan_out`` on its north edge, and the top has T = ceil(top flops / 590)
-chains on the east edge. The engine's slice chains leave beside their slice's
-header and result pins. Shift runs at 100 MHz on ``scan_clk``, with
-``scan_en`` forcing the clock gates open. No flop has an asynchronous reset.
+Scan is full. Flops are swapped to scan flops after the floorplan and stitched
+by location after global placement, by script. Each chain stays inside one
+slice or the top and holds at most 590 flops, which keeps room for the ECO's
+six flops under the specification's 600. The first synthesis gave 2,836 flops
+a slice and 2,708 at the top (runs/synthesis-1.rst), so a slice has
+ceil(2,836 / 590) = 5 chains and the top 5. ``lookup_slice`` has
+SCAN_CHAINS = 5, and the engine has 8 x 5 + 5 = 45 scan ports. The stitched
+chains hold 567 or 568 flops in a slice and 540 to 542 at the top
+(``make check-scan``).
+
+A slice's chain i runs from ``scan_in[i]`` on its south edge to
+``scan_out[i]`` on its north edge, both above the i-th fifth of the core
+width. The engine's slice chains leave beside their slice's header and
+result pins. Each top chain takes a share of the east region, runs west along
+one lane of the north strip and comes back east, so that both its ends sit
+near the east-edge scan ports (runs/engine-first.rst). Shift runs at 100 MHz
+on ``scan_clk``, with ``scan_en`` forcing the clock gates open. No flop has an
+asynchronous reset.
 
 Threshold voltage
 -----------------
@@ -522,12 +706,14 @@ ECO revision
 The ECO revision permits frames addressed to the well-known fabric addresses
 (D_ID FFFFF0 to FFFFFF) whatever the zoning table holds. The flag is decoded
 in the aligner at e1 and carried beside the pipeline to the zone decision at
-e7, which takes six flops (registered at e1 to e6) and about 40 gates. The
-base layout leaves free sites beside each stage's registers along that path,
-and its chains have room for the new flops. The ECO is a script on the routed
-slice database that adds or moves at most 150 cells, puts the new flops on
-existing clock leaves and chains, and is proved equal to the patched RTL. It
-has its own sign-off with the same limits.
+e7, which takes six flops (registered at e1 to e6) and about 40 gates. At
+56% utilization the base layout has free sites along that path, and its
+chains have room for the new flops. The ECO is a script on the routed slice
+database that adds or moves at most 150 cells, puts the new flops on existing
+clock leaves and chains, and is proved equal to the patched RTL. It has its
+own sign-off with the same limits. The ECO revision has not been built yet at
+either level, and the engine's revision will take the patched slice's views
+without adding or moving any top cell.
 
 Verification
 ------------
@@ -538,5 +724,6 @@ self-checking testbench written from the specification by someone other than
 the RTL's author, with one sustained run at full rate on all slices that
 measures throughput and latency and gives the activity for power. The
 project's own scripts cover scan shift through each chain, a four-state reset
-simulation, flat timing across the levels, the SLVT share, utilization,
-channel widths and pin sides.
+simulation, flat timing and clock skew across the levels, the SLVT share,
+utilization, the engine's channel widths and the slice's pin sides, macros,
+layers and chains.
