@@ -125,7 +125,7 @@ early-engine: $(if $(wildcard $(ENGINE_PLACED_DEF)),,$(ENGINE_SYNTH)/forwarding_
 # continuous integration
 # The flow's include names its placement targets in CI_PLACE, and the last netlist of
 # those is proved equal to the RTL.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: lint model-test
 	signoff run signoff/slice.toml --only $(CI_CHECKS)
