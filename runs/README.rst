@@ -84,3 +84,19 @@ figure that the run did not produce.
      - -
      - -
      - 940.6 x 131.2
+   * - `slice-ir <slice-ir.rst>`_ (before)
+     - slice whole sign-off
+     - +100.0 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 105.2 x 104.22
+   * - `slice-ir <slice-ir.rst>`_ (after), runs/signoff-slice.txt
+     - slice whole sign-off, SIGNOFF PASS
+     - +89.1 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0
+     - 105.2 x 104.22
