@@ -1353,6 +1353,20 @@ module engine_tb;
   logic [7:0] pending_row;
   logic [127:0] pending_data;
 
+  // Write landing at a planned edge
+  bit timed_write = 1'b0;
+  int timed_landing [PORT_SLICES];
+
+  // Check a timed write against the lookup whose beat 1 is in this cycle
+  function automatic bit write_seen(int s);
+    case (pending_table)
+      TABLE_MAP: return timed_landing[s] < cycle + 2;
+      TABLE_TRUNK: return timed_landing[s] < cycle + 8;
+      TABLE_FORWARD_STASH, TABLE_ZONE_STASH: return timed_landing[s] <= cycle + 4;
+      default: return timed_landing[s] < cycle + 5;
+    endcase
+  endfunction
+
   function automatic int event_kind(logic [1:0] action);
     case (action)
       ACTION_FORWARD: return HIT;
@@ -1438,7 +1452,14 @@ module engine_tb;
       open_port[s] = beat.port;
     end else if (header_open[s]) begin
       frame = {open_beat[s], beat.data};
-      result = expected_result(frame, open_port[s], slice_ready[s]);
+      if (timed_write && write_seen(s)) begin
+        saved = stored_row(pending_table, pending_row);
+        store_row(pending_table, pending_row, pending_data);
+        result = expected_result(frame, open_port[s], slice_ready[s]);
+        store_row(pending_table, pending_row, saved);
+      end else begin
+        result = expected_result(frame, open_port[s], slice_ready[s]);
+      end
       other = result;
       if (pending_write) begin
         saved = stored_row(pending_table, pending_row);
@@ -2283,6 +2304,242 @@ module engine_tb;
     stop_traffic();
   endtask
 
+  // Look up keys one field away from the stash entries
+  task automatic check_stash_keys();
+    logic [6:0] fabric;
+    logic [23:0] destination_id;
+    int first;
+
+    first = flows.size();
+    for (int e = 0; e < 4; e++) begin
+      fabric = 7'(40 + e);
+      destination_id = 24'($urandom);
+      place_forward(fabric, destination_id, 4 + e, 6'(10 + e), 1'b0, 6'd0, 1'b0, 3'd0);
+      place_zone(fabric, 1'b0, {48'h0, 24'h0D0D0D, destination_id}, 1'b1, 2 + e);
+      flows.push_back(fabric_recipe(12'(fabric), 24'h0D0D0D, destination_id));
+      flows.push_back(fabric_recipe(12'(fabric), 24'h0D0D0D, destination_id ^ 24'h000001));
+      flows.push_back(fabric_recipe(12'(fabric), 24'h0D0D0D, destination_id ^ 24'h000200));
+      flows.push_back(fabric_recipe(12'(fabric), 24'h0D0D0D, destination_id ^ 24'h800000));
+      flows.push_back(fabric_recipe(12'(fabric ^ 7'h04), 24'h0D0D0D, destination_id));
+    end
+    write_rows();
+
+    // Look every key up on every slice
+    flow_pool.delete();
+    for (int f = first; f < flows.size(); f++) begin
+      flow_pool.push_back(f);
+    end
+    start_traffic(0, cycle + 1);
+    step(400);
+    stop_traffic();
+  endtask
+
+  // Command timed against scripted lookups
+  typedef struct {
+    logic [1:0]   op;
+    logic [2:0]   table_code;
+    logic [7:0]   row;
+    int           slice;
+    logic [127:0] data;
+    int           first_offset;
+    int           flow [3];
+  } timed_round_t;
+
+  function automatic timed_round_t timed_round(logic [1:0] op, logic [2:0] table_code, logic [7:0] row, int slice,
+                                               logic [127:0] data, int first_offset, int flow0, int flow1, int flow2);
+    timed_round_t round;
+    round.op = op;
+    round.table_code = table_code;
+    round.row = row;
+    round.slice = slice;
+    round.data = data;
+    round.first_offset = first_offset;
+    round.flow = '{flow0, flow1, flow2};
+    return round;
+  endfunction
+
+  // Run a timed command
+  // Lookup k has beat 1 in cycle edge + first_offset + 2k, where edge is the c+1 edge of the slice. A lookup
+  // reading the table's SRAM at that edge defers the command to c+2, which also delays a READ reply by two cycles.
+  task automatic run_timed_round(timed_round_t round);
+    logic [511:0] frame;
+    logic [127:0] data;
+    logic [31:0] word;
+    int read_edge;
+    int effect;
+    int id;
+    int group;
+    int landing;
+    int done_edge;
+    bit deferred;
+
+    case (round.table_code)
+      TABLE_MAP: read_edge = 2;
+      TABLE_TRUNK: read_edge = 8;
+      TABLE_FORWARD_STASH, TABLE_ZONE_STASH: read_edge = 0;
+      default: read_edge = 5;
+    endcase
+    write_register(IRQ_STATUS, IRQ_DONE);
+    if (round.op == OP_WRITE) begin
+      set_command_data(round.data);
+    end
+
+    // Plan the command edge and script the lookups
+    effect = last_control_edge();
+    while (effect < cycle + 24) begin
+      effect += 2;
+    end
+    done_edge = effect + COMMAND_CYCLES;
+    for (int s = 0; s < slices; s++) begin
+      if (round.slice >= 0 && s != round.slice) begin
+        continue;
+      end
+      group = (slices - 1 - s) / 2;
+      landing = effect + 2 + group;
+      deferred = 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        deferred = deferred || (read_edge > 0 && round.first_offset + 2 * k + read_edge == 0);
+      end
+      timed_landing[s] = landing + int'(deferred);
+      if (round.op == OP_READ) begin
+        done_edge = effect + 6 + 2 * group + 2 * int'(deferred);
+      end
+      for (int k = 0; k < 3; k++) begin
+        frame = build_frame(flows[round.flow[k]]);
+        script_beat(s, landing + round.first_offset + 2 * k - 1, 1'b1, 6'($urandom), frame[511:256]);
+        script_beat(s, landing + round.first_offset + 2 * k, 1'b0, 6'($urandom), frame[255:0]);
+      end
+    end
+    pending_table = round.table_code;
+    pending_row = round.row;
+    pending_data = round.data;
+    timed_write = round.op == OP_WRITE;
+
+    // Issue the command at the planned edge
+    id = post_write(CMD, command_word(round.op, round.table_code, round.row, round.slice < 0 ? 0 : round.slice), 4'hF,
+                    effect - 3);
+    wait_transfer(id);
+    check_response(id, OKAY, "timed command");
+    if (write_effect(id) != effect) begin
+      fail($sformatf("timed command took effect in cycle %0d, planned %0d", write_effect(id), effect));
+    end
+    wait_idle();
+    stop_traffic();
+    if (round.op == OP_WRITE) begin
+      store_row(round.table_code, round.row, round.data);
+    end
+    timed_write = 1'b0;
+
+    // Check the done edge and the read-back
+    expect_irq_edge(irq_rise, done_edge + 1, $sformatf("op %0d table %0d done", round.op, round.table_code));
+    if (round.op == OP_READ) begin
+      for (int w = 0; w < 4; w++) begin
+        read_register(RBK_DATA + 12'(4 * w), word);
+        data[32 * w +: 32] = word;
+      end
+      if (data !== stored_row(round.table_code, round.row)) begin
+        fail($sformatf("timed READ of slice %0d table %0d row %0d gave %h, expected %h", round.slice,
+          round.table_code, round.row, data, stored_row(round.table_code, round.row)));
+      end
+    end
+  endtask
+
+  // Land commands at lookup read edges
+  task automatic check_timed_commands();
+    timed_round_t rounds [$];
+    logic [127:0] data;
+    logic [127:0] restore;
+    logic [23:0] trunk_a_id;
+    logic [23:0] trunk_b_id;
+    logic [23:0] zone_id;
+    logic [23:0] stash_id;
+    logic [7:0] bank_row;
+    int trunk_a;
+    int trunk_b;
+    int zoned;
+    int stashed;
+    int mapped;
+
+    // Load the entries
+    write_register(IRQ_ENABLE, IRQ_DONE);
+    trunk_a_id = 24'($urandom);
+    trunk_b_id = 24'($urandom);
+    zone_id = 24'($urandom);
+    stash_id = 24'($urandom);
+    place_trunk(6'd12, 4, {6'd4, 6'd3, 6'd2, 6'd1});
+    place_trunk(6'd13, 4, {6'd8, 6'd7, 6'd6, 6'd5});
+    place_forward(7'd50, trunk_a_id, 0, 6'd0, 1'b1, 6'd12, 1'b0, 3'd0);
+    place_forward(7'd50, trunk_b_id, 3, 6'd0, 1'b1, 6'd13, 1'b0, 3'd0);
+    place_forward(7'd51, zone_id, 0, 6'd33, 1'b0, 6'd0, 1'b0, 3'd0);
+    place_forward(7'd52, stash_id, 5, 6'd34, 1'b0, 6'd0, 1'b0, 3'd0);
+    place_zone(7'd51, 1'b0, {48'h0, 24'h0E0E0E, zone_id}, 1'b1, 2);
+    place_map(12'h123, 7'd51, 1'b0);
+    write_rows();
+    trunk_a = flows.size();
+    flows.push_back(fabric_recipe(12'd50, 24'h0A0A0A, trunk_a_id));
+    trunk_b = flows.size();
+    flows.push_back(fabric_recipe(12'd50, 24'h0B0B0B, trunk_b_id));
+    zoned = flows.size();
+    flows.push_back(fabric_recipe(12'd51, 24'h0E0E0E, zone_id));
+    stashed = flows.size();
+    flows.push_back(fabric_recipe(12'd52, 24'h0F0F0F, stash_id));
+    mapped = flows.size();
+    flows.push_back(plain_recipe(1, 12'h123, 24'h0E0E0E, zone_id));
+
+    // Write trunk rows at the trunk read of a lookup
+    data = random_row();
+    data[27:0] = {2'b00, 6'd16, 6'd15, 6'd14, 6'd13, 2'd3};
+    rounds.push_back(timed_round(OP_WRITE, TABLE_TRUNK, 8'd12, -1, data, -10, trunk_b, trunk_a, trunk_a));
+    data[27:0] = {2'b00, 6'd12, 6'd11, 6'd10, 6'd9, 2'd3};
+    rounds.push_back(timed_round(OP_WRITE, TABLE_TRUNK, 8'd14, -1, data, -10, trunk_b, trunk_a, trunk_a));
+
+    // Read a trunk row from every slice
+    for (int s = 0; s < slices; s++) begin
+      rounds.push_back(timed_round(OP_READ, TABLE_TRUNK, 8'd14, s, '0, -10, trunk_b, trunk_a, trunk_a));
+    end
+    rounds.push_back(timed_round(OP_READ, TABLE_TRUNK, 8'd14, last_slice, '0, -9, trunk_b, trunk_a, trunk_a));
+
+    // Write the stashes around their compare edge
+    restore = stored_row(TABLE_ZONE_STASH, 8'd0);
+    data = restore;
+    data[105] = 1'b0;
+    rounds.push_back(timed_round(OP_WRITE, TABLE_ZONE_STASH, 8'd0, -1, data, -7, zoned, zoned, zoned));
+    rounds.push_back(timed_round(OP_WRITE, TABLE_ZONE_STASH, 8'd0, -1, restore, -6, zoned, zoned, zoned));
+    restore = stored_row(TABLE_FORWARD_STASH, 8'd1);
+    data = restore;
+    data[37:32] = 6'd35;
+    rounds.push_back(timed_round(OP_WRITE, TABLE_FORWARD_STASH, 8'd1, -1, data, -7, stashed, stashed, stashed));
+    rounds.push_back(timed_round(OP_WRITE, TABLE_FORWARD_STASH, 8'd1, -1, restore, -6, stashed, stashed, stashed));
+
+    // Write a bank row and a map row at and beside their reads
+    bank_row = crc(103'({7'd51, zone_id}), 31, FWD0_POLY);
+    restore = forward_rows[0][bank_row];
+    data = restore;
+    data[37:32] = 6'd36;
+    rounds.push_back(timed_round(OP_WRITE, TABLE_FORWARD0, bank_row, -1, data, -7, zoned, zoned, zoned));
+    rounds.push_back(timed_round(OP_WRITE, TABLE_FORWARD0, bank_row, -1, restore, -6, zoned, zoned, zoned));
+    restore = map_rows[8'h12];
+    data = restore;
+    data[8 * 3 +: 8] = {1'b0, 7'd52};
+    rounds.push_back(timed_round(OP_WRITE, TABLE_MAP, 8'h12, -1, data, -4, mapped, mapped, mapped));
+    rounds.push_back(timed_round(OP_WRITE, TABLE_MAP, 8'h12, -1, restore, -3, mapped, mapped, mapped));
+
+    // Defer READs by a map or bank read
+    rounds.push_back(timed_round(OP_READ, TABLE_MAP, 8'h12, 0, '0, -4, mapped, mapped, mapped));
+    rounds.push_back(timed_round(OP_READ, TABLE_FORWARD0, bank_row, last_slice, '0, -7, zoned, zoned, zoned));
+    rounds.push_back(timed_round(OP_READ, TABLE_ZONE_STASH, 8'd0, 0, '0, -7, zoned, zoned, zoned));
+
+    foreach (rounds[i]) begin
+      run_timed_round(rounds[i]);
+    end
+
+    // Check the trunk rows in every slice
+    for (int s = 0; s < slices; s++) begin
+      check_row(s, TABLE_TRUNK, 8'd12, "trunk row read by lookups");
+      check_row(s, TABLE_TRUNK, 8'd14, "trunk row written during lookups");
+    end
+  endtask
+
   task automatic test_broadcast();
     logic [127:0] data;
     logic [23:0] bank0_id;
@@ -2408,6 +2665,12 @@ module engine_tb;
     start_traffic(0, cycle + 1);
     step(60);
     stop_traffic();
+
+    note("broadcast: stash entries against keys one field away");
+    check_stash_keys();
+
+    note("broadcast: commands landing at lookup read edges");
+    check_timed_commands();
     expect_register(STATUS, STATUS_READBACK, "STATUS at the end");
   endtask
 
@@ -2842,6 +3105,50 @@ module engine_tb;
     end
   endtask
 
+  // Clear rows one at a time after a core reset
+  // Only a CLEAR of the row the ready count waits for advances it, so a READ or WRITE of row 255 must not
+  // finish the sequence.
+  task automatic core_reset_row_clears();
+    int from;
+
+    note("reset_core: single-row clears after a core reset");
+    from = cycle + 6;
+    schedule_core_reset(from, CORE_RESET_CYCLES);
+    while (cycle < from + CORE_RESET_CYCLES + 2 * RESET_DEPTH) begin
+      step();
+    end
+    write_register(IRQ_STATUS, 32'h3);
+    start_traffic(70, cycle + 1);
+
+    // Clear rows 0 to 254, with rows out of order in between
+    for (int row = 0; row < 255; row++) begin
+      run_command(OP_CLEAR, TABLE_MAP, 8'(row), 0, '0);
+      if (row == 90) begin
+        run_command(OP_CLEAR, TABLE_MAP, 8'd40, 0, '0);
+        run_command(OP_CLEAR, TABLE_MAP, 8'd200, 0, '0);
+      end
+    end
+    note("reset_core: rows 0 to 254 cleared, lookups still NOT_READY");
+
+    // Access row 255 by other commands
+    run_command(OP_READ, TABLE_MAP, 8'd255, last_slice, '0);
+    run_command(OP_WRITE, TABLE_MAP, 8'd255, 0, random_row());
+    run_command(OP_WRITE, TABLE_TRUNK, 8'd255, 0, random_row());
+    step(60);
+    stop_traffic();
+
+    // Finish the sequence with row 255
+    note("reset_core: clear of row 255 makes the slices ready");
+    run_command(OP_CLEAR, TABLE_ZONE1, 8'd255, 0, '0);
+    expect_register(STATUS, STATUS_RELOAD | STATUS_READBACK, "STATUS after single-row clears");
+    for (int s = 0; s < slices; s++) begin
+      slice_ready[s] = 1'b1;
+    end
+    start_traffic(0, cycle + 1);
+    step(100);
+    stop_traffic();
+  endtask
+
   task automatic test_reset_core();
     note("reset_core: tables and traffic");
     load_tables();
@@ -2869,6 +3176,8 @@ module engine_tb;
     start_traffic(0, cycle + 1);
     step(200);
     stop_traffic();
+
+    core_reset_row_clears();
     step(COUNTER_DELAY + 2);
     check_counters("counters at the end");
   endtask
