@@ -58,4 +58,19 @@ report_stage 4_clock
 report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 >> $results/4_clock.timing.rpt
 puts [format "4_clock: worst hold slack %.1f ps" [sta::worst_slack -min]]
 
+# repair hold in shift mode
+# In scan shift every register runs on the scan clock, and some AXI inputs miss hold there
+# alone. Sign-off reads these ends up to 7 ps under the estimate, so they are held to 12 ps.
+# The shift mode replaces the functional one, so this comes last in the session.
+set_mode shift
+foreach sdc $::env(FLOW_SHIFT_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 12
+detailed_placement
+check_placement -verbose
+puts [format "4_clock shift: worst hold slack %.1f ps" [sta::worst_slack -min]]
+
 save_stage 4_clock

@@ -26,16 +26,18 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pit
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
 # upper straps
-# M7 pairs every 2.88 um, here and over the slices. M8 pairs of 1.6 um straps every 10.8 um
-# and the M9 bundles give about twice the conductance of the stock grid. The two straps of an
-# M8 pair lie side by side, so that the first pair covers the south strip.
+# M7 pairs every 2.88 um, here and over the slices. The drop analysis feeds each slice at the
+# middle of its M6 pins, so its current has to cross up to 25 um to the nearest M9 bundle, and
+# M8 carries it there. M8 is therefore packed with 1.8 um straps, one of each net every 6 um,
+# which takes the drop from 3.4 to about 2% (a wider strap would need two-cut vias).
 set m7_width 0.288
 set m7_pitch 2.88
-set m8_width 1.6
-set m8_pitch 10.8
+set m8_width 1.8
+set m8_pitch 6.0
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -pitch $m7_pitch -offset 0.72
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 1.0 -pitch $m8_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset 1.0
 
 # M9 bundles under the feed points
 # VDD bundles stand on the feed columns and VSS bundles half a pitch east of them.

@@ -13,10 +13,12 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_report_file $results/5_1_global_route.congestion.rpt
 estimate_parasitics -global_routing
 
-# repair setup and hold on the global routes
-# Only the nets that the repair and legalization touch are routed again. Hold pads only the
-# ends that miss, as at the clock tree.
+# repair slew, setup and hold on the global routes
+# Only the nets that the repair and legalization touch are routed again. The long read-back
+# and update wires read up to 10% more slew once extracted, so slew keeps that in hand. Hold
+# pads only the ends that miss, as at the clock tree.
 global_route -start_incremental
+repair_design -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin -0.01
 detailed_placement
