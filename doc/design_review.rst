@@ -106,7 +106,7 @@ the project's own checks by their make target.
        for the density over the slices, 4.7 W/mm2 by the slice's sign-off
        power.
      - slice and engine sign-off, ir check, with the feed points of
-       flow/feed_points.py (both still above their shares)
+       flow/feed_points.py (runs/slice-ir.rst, runs/engine-signoff.rst)
    * - R9
      - The specification's 56% counts cells over the core outside the SRAMs,
        while the sign-off command's figure counts the SRAMs and reads about

@@ -637,7 +637,7 @@ from the chip's feed points down to the slice pins.
    * - engine
      - M8
      - horizontal
-     - a 1.6 um strap of each net every 10.8 um, side by side
+     - a 1.8 um strap of each net every 6 um, 1.2 um apart
      - joins the M7 straps to M9
    * - engine
      - M9
@@ -645,9 +645,12 @@ from the chip's feed points down to the slice pins.
      - bundles of four 1.6 um straps at 4 um
      - one bundle centred on each feed column of its net
 
-The widths are those of the grid scripts at RTL freeze. The static IR checks
-of both levels are still above their shares, so the strap widths are not
-final. The structure and the feed points are.
+The slice's grid also has a macro grid over the trunk SRAM, with 0.216 um M5
+straps every 0.576 um, and an extra M6 pair along the core's top edge, because
+the trunk SRAM's current is dense on its few M4 pins (runs/slice-ir.rst). The
+engine's M8 straps were made denser after the first engine sign-off, which
+read 3.44% on VSS, because the slices' current flows sideways on M8 to the
+nearest M9 bundle of its net.
 
 The slice is fed at every crossing of an engine M7 strap with a slice M6
 strap of the same net. Because the slice is measured from those crossings,
