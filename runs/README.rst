@@ -100,3 +100,19 @@ figure that the run did not produce.
      - 0
      - 0
      - 105.2 x 104.22
+   * - `engine-signoff <engine-signoff.rst>`_ (first)
+     - engine whole sign-off, FAIL
+     - +106.6 (sign-off)
+     - 0
+     - -4.4 (sign-off, shift)
+     - 0
+     - 0
+     - 940.6 x 131.2
+   * - `engine-signoff <engine-signoff.rst>`_ (final), runs/signoff-engine.txt
+     - engine whole sign-off, FAIL (slack, drc)
+     - +69.5 (sign-off)
+     - 0
+     - -1.2 (sign-off, shift)
+     - 0
+     - 3,374 (M4.W.3)
+     - 940.6 x 131.2

@@ -12,12 +12,15 @@ CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
 
 def read_def(path, block):
     """Return the database units, die box, block copies {name: (x, y, orientation)}, pins {name: (x, y)}
-    and the copy that each port is wired to straight."""
+    and the copy that each port is wired to, straight or through one port buffer."""
     units = None
     die = None
     copies = {}
     pins = {}
     wired = {}
+    masters = {}
+    port_buffers = {}
+    buffer_to_copy = {}
     section = None
     entry = ""
     with open(path) as lines:
@@ -41,6 +44,8 @@ def read_def(path, block):
                 parts = entry.split()
                 placement = PLACEMENT.search(entry)
                 name = parts[1].replace("\\", "")
+                if section == "COMPONENTS":
+                    masters[name] = parts[2]
                 if section == "COMPONENTS" and parts[2] == block and placement:
                     copies[name] = (int(placement.group(1)), int(placement.group(2)), placement.group(3))
                 elif section == "PINS" and "+ SPECIAL" not in entry and placement:
@@ -51,6 +56,16 @@ def read_def(path, block):
                     reached = [component for component, _ in ends if component in copies]
                     if len(ends) == 2 and len(ports) == 1 and len(reached) == 1:
                         wired[ports[0]] = reached[0]
+                    elif len(ends) == 2 and len(ports) == 1:
+                        port_buffers[[c for c, _ in ends if c != "PIN"][0]] = ports[0]
+                    elif not ports and len(reached) == 1:
+                        for component, _ in ends:
+                            buffer_to_copy.setdefault(component, set()).add(reached[0])
+
+    # Follow a port buffer to the copy that its output drives alone
+    for buffer, port in port_buffers.items():
+        if masters.get(buffer, "").startswith("BUF") and len(buffer_to_copy.get(buffer, ())) == 1:
+            wired[port] = next(iter(buffer_to_copy[buffer]))
     return units, die, copies, pins, wired
 
 

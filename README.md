@@ -13,9 +13,14 @@ The engine carries 4 G headers/s.
 
 ![The placed slice: forwarding banks, map and zoning banks facing their channels, trunk SRAM in the north-east corner](runs/slice_layout.png)
 
-**Status: not signed off.** Both levels reach GDS and have had a whole sign-off run; the
-misses still open are listed in `signoff/pending` and summarised below. The RTL is frozen
-(see below).
+**Status: not signed off.** The slice's whole sign-off run ended SIGNOFF PASS
+(`runs/signoff-slice.txt`). The engine's ended SIGNOFF FAIL on two classes, listed in
+`signoff/pending` (`runs/signoff-engine.txt`, `runs/engine-signoff.rst`): hold at FF misses by
+0.3 ps (func) and 1.2 ps (shift) on one header input, and DRC finds 3,374 M4.W.3 markers at the
+trunk SRAM corner of each slice. Those markers lie in the slice's own layout, at the bar vias
+of its dense M5 grid over the trunk SRAM; the slice's run checked windows that missed that
+corner, so its PASS does not cover them. The own checks (`make checks`) pass at both levels.
+The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -26,17 +31,18 @@ whole, on the layout of the same commit; the run records are in `runs/`.
 |---|---|---|---|---|
 | throughput | 500 headers / kcycle a slice | 500 | 4000 (8 slices) | sign-off bench, workload run |
 | latency | at most 12 cycles | 11 | 11 | sign-off bench |
-| core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +89.1 ps | +91.5 ps | sign-off slack |
-| hold at FF and SS | hold slack >= 0 | +5.5 ps | +4.6 ps | sign-off slack |
-| flat timing across the levels | slack >= 0 | | +97.2 ps setup at SS, +5.1 ps hold at FF (before the last engine grid change) | `make check-flat-timing` |
+| core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +89.1 ps | +69.5 ps | sign-off slack |
+| hold at FF and SS | hold slack >= 0 | +5.5 ps | **-0.3 ps func, -1.2 ps shift (open)** | sign-off slack |
+| flat timing across the levels | slack >= 0 | | +66.3 ps setup at SS, +4.7 ps hold at FF (func); shift +5594.8 / +9.3 ps | `make check-flat-timing` |
 | slice utilization, specification's measure | 56% +- 2 | 56.4% (sign-off's figure, SRAMs included: 85.9%) | | `make check-floorplan-slice` |
 | channels between slices | at most 10 um | | 10.000 um | `make check-engine-floorplan` |
 | scan chains | at most 600 flops, inside one block | 5 x 567-568 | 40 slice chains, 5 top chains of 540-542 | `make check-scan` |
 | SLVT share | at most 25% of cells | 1.0% | 6.7% | `make check-slvt` |
 | static IR drop (estimate: abstract SRAM power) | slice 0.5%, engine 2.5% | 0.33% (VSS), 0.31% (VDD) | 2.02% (VSS), 1.46% (VDD) | sign-off ir |
 | routing | no overflow, no router violations | 0, 0 | 0, 0 | sign-off routing |
+| DRC | no class beyond a stock block's | pass (sampled windows) | **3,374 M4.W.3 markers (open)** | sign-off drc |
 | cells | slice about 25,000, top about 12,000, about 212,000 in all | 7,772 at the first synthesis, 7,747 now | 9,524 at the first synthesis, 9,753 now; 71,700 in all | `runs/synthesis-1.rst`, sign-off size |
-| power (estimate, TT, workload activity) | | 51.5 mW | 414 mW | sign-off power |
+| power (estimate, TT, workload activity) | | 51.5 mW | 414.9 mW | sign-off power |
 
 The slice came out at about 7,700 cells against the planned 25,000, so the design is about
 72,000 cells, not 212,000. The sizing rule (SLICES from 6 to 8, nearest 212,000) gives 8, and no
@@ -66,8 +72,8 @@ The test command, which CI runs from a clean checkout:
 It runs lint, the model's self-test, the sign-off command's lock, design, bench and mutants
 checks of both levels, synthesis and equivalence of both levels, the slice flow through
 routing with the placed-design and floorplan checks (each also shown failing on a broken
-copy), equivalence of the placed slice, and the early sign-off of both levels. It takes about
-15 minutes.
+copy), equivalence of the placed slice, and the early sign-off of both levels. A clean checkout took 5.5
+minutes on this machine's 15 cores.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command
 on each and then the project's own checks (`make checks`, with `make checks-bad` showing each
