@@ -13,7 +13,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIM_MODELS = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv
 STA ?= sta -no_splash -exit
 comma := ,
-SIGNOFF_CHECKS += checks
+SIGNOFF_CHECKS += checks checks-bad
 
 # Stop with a clear message where the tool include lacks a command
 need = $(if $($(1)),,$(error $(1) is not defined, the tool include must define it))

@@ -66,3 +66,6 @@ $(ENGINE_PNR)/engine_placed.png: $(ENGINE_PNR)/3_3_place.odb flow/engine/picture
 	FLOW_CORNERS= FLOW_RESULTS=$(ENGINE_PNR) FLOW_SETUP=flow/engine/setup.tcl FLOW_SLICE_VIEWS=$(SLICE_FINAL) \
 	FLOW_DEF=$(ENGINE_PNR)/3_3_place.def FLOW_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PICTURE) flow/engine/picture.tcl > $(ENGINE_PNR)/picture.log 2>&1
+
+# sign-off build
+SIGNOFF_BUILD += gds-engine
