@@ -85,3 +85,13 @@ load_ff = 5.0
 figure = "headers_per_kcycle_per_slice"
 value = "bench_headers_per_kcycle / bench_slices"
 min = 500
+
+# 4 G headers/s over the engine at 1.0 GHz
+[[goal]]
+figure = "bench_headers_per_kcycle"
+min = 4000
+
+# outline fixed at RTL freeze: eight slices in a row with 10 um channels, die 940.626 x 131.220 um
+[[goal]]
+figure = "die_area_um2"
+max = 123429

@@ -49,3 +49,8 @@ min = 500
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 56% utilization of the free core area, die 105.200 x 104.220 um
+[[goal]]
+figure = "die_area_um2"
+max = 10964
