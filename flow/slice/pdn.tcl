@@ -45,3 +45,47 @@ add_pdn_connect -grid trunk -layers {M4 M5}
 add_pdn_connect -grid trunk -layers {M5 M6}
 
 pdngen
+
+# trim the trunk SRAM's bar vias to one row
+# The grid fills the 0.096 um height of the SRAM's M4 pins with two rows of bar cuts, and the
+# kit forbids M4 shapes whose height is an even multiple of the 0.024 um minimum (M4.W.3). The
+# SRAM's own M4 is only an abstract, so the via's M4 stands alone in the GDS. One row of cuts
+# with 0.024 um enclosure leaves 0.072 um of M4, inside the pin.
+set block [ord::get_db_block]
+set trunk_vias {}
+foreach via [$block getVias] {
+  set rule [$via getViaGenerateRule]
+  if {$rule eq "NULL" || [$rule getName] ne "M5_M4widePWR0p864"} {
+    continue
+  }
+  set params [$via getViaParams]
+  $params setNumCutRows 1
+  $params setYBottomEnclosure [expr {[$params getYCutSize] * 1}]
+  $params setYTopEnclosure 0
+  set single [odb::dbVia_create $block "[$via getName]_single"]
+  $single setViaGenerateRule $rule
+  $single setViaParams $params
+  dict set trunk_vias [$via getName] $single
+}
+
+# swap the vias in place
+set swapped 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set name [[$box getBlockVia] getName]
+      if {![dict exists $trunk_vias $name]} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire [dict get $trunk_vias $name] $x $y $shape
+      incr swapped
+    }
+  }
+}
+puts "pdn: $swapped trunk SRAM vias trimmed to one row"
