@@ -5,7 +5,7 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 
 .PHONY: model-test
-.PHONY: FORCE all lint bench bench-slice bench-engine synth synth-slice synth-engine \
+.PHONY: FORCE all eco-sources lint bench bench-slice bench-engine synth synth-slice synth-engine \
 	equivalence equiv-slice equiv-engine equiv-placed equiv-slice-placed equiv-engine-placed \
 	early early-slice early-engine ci signoff clean
 
@@ -14,6 +14,8 @@ all: synth
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/engine/engine.mk
+-include flow/eco.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 
 # build folder
@@ -95,6 +97,30 @@ synth-engine: $(ENGINE_SYNTH)/forwarding_engine.v
 
 synth: synth-slice synth-engine
 
+# ECO revision sources
+# The ECO's RTL and bench changes are patches in eco/, applied to copies of rtl/ and tb/ under
+# build/eco, so that rtl/ and tb/ keep building the base revision.
+ECO_SOURCES = build/eco
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+SLICE_ECO_RTL = $(addprefix $(ECO_SOURCES)/,$(SLICE_RTL))
+ENGINE_ECO_RTL = $(addprefix $(ECO_SOURCES)/,$(ENGINE_RTL))
+
+$(ECO_SOURCES)/sources.sha256: $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) $(ECO_PATCHES) FORCE | build
+	$(call stamp_content,patch --version | head -n 1)
+
+$(ECO_SOURCES)/applied: $(ECO_SOURCES)/sources.sha256
+	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch_file in $(ECO_PATCHES); do \
+		echo "applying $$patch_file"; \
+		patch -d $(ECO_SOURCES) -p1 --forward --no-backup-if-mismatch < $$patch_file || exit 1; \
+	done
+	touch $@
+
+$(SLICE_ECO_RTL) $(ENGINE_ECO_RTL): $(ECO_SOURCES)/applied
+
+eco-sources: $(ECO_SOURCES)/applied
+
 # equivalence with the RTL
 equivalence: equiv-slice equiv-engine
 
@@ -140,11 +166,17 @@ model-test:
 
 # full sign-off
 # The flow's include names the layouts, ECOs and own checks in SIGNOFF_BUILD and SIGNOFF_CHECKS.
+# Every configuration and check runs, and the target fails at the end if any of them failed. The
+# ECO slice runs ahead of the ECO engine, whose levels check reads its report.
+SIGNOFF_CONFIGS = slice engine slice_eco engine_eco
+
 signoff: $(SIGNOFF_BUILD)
-	signoff run signoff/slice.toml
-	signoff run signoff/engine.toml
-	$(foreach config,$(wildcard signoff/*_eco.toml),signoff run $(config);)
-	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS))
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || status=1;) \
+	exit $$status
 
 clean:
 	rm -rf build/slice build/engine build/signoff

@@ -1042,7 +1042,46 @@ before the power-on reset.
 ECO revision
 ------------
 
-The ECO revision changes one rule. A forwarding hit whose D_ID lies in
-FFFFF0 to FFFFFF gives action ``FORWARD`` whatever the zoning table holds.
-The zoning flags still report the zoning lookup. All other ports, registers
-and timing are as in the base revision.
+The ECO revision changes one rule. A frame whose extracted D_ID lies in
+FFFFF0 to FFFFFF (a well-known fabric address) is permitted whatever the
+zoning table holds, so that a zoning miss or a zoning entry with permit 0
+gives action ``FORWARD`` in place of ``ZONE_DENY``. The D_ID is taken from
+the FC header at the start that the tag count and the VFT header select, as
+for the lookup key. The rules of the base revision apply otherwise, in the
+same order, and the table gives the outcome for each case that meets a
+well-known D_ID.
+
+.. list-table:: Outcome for a well-known D_ID
+   :header-rows: 1
+
+   * - Case
+     - Action
+     - Event
+   * - parse error (codes 1 to 6)
+     - ``PARSE_ERROR``, as in the base revision
+     - ``evt_parse_error``
+   * - lookup while the slice is not ready
+     - ``LOOKUP_MISS`` with ``NOT_READY``
+     - ``evt_miss``
+   * - fabric 0, or a VF_ID of 128 or more
+     - ``LOOKUP_MISS`` with fabric field 0
+     - ``evt_miss``
+   * - forwarding miss
+     - ``LOOKUP_MISS``
+     - ``evt_miss``
+   * - forwarding hit, zoning miss
+     - ``FORWARD``
+     - ``evt_hit``
+   * - forwarding hit, winning zoning entry with permit 0
+     - ``FORWARD``
+     - ``evt_hit``
+   * - forwarding hit, winning zoning entry with permit 1
+     - ``FORWARD``
+     - ``evt_hit``
+
+Every field of a permitted result is as rule 5 gives it, and the zoning
+flags ([30], [31], [32], [46]) still report what the zoning lookup found, so
+a permitted zoning miss reads zoning hit 0 with action ``FORWARD``. At the
+engine, such a result counts in the hit counter (k = 0) and never in the
+zone-deny counter. D_ID FFFFEF and every other D_ID keep the base outcome.
+All ports, registers, latencies and timing are as in the base revision.

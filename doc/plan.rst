@@ -707,16 +707,26 @@ ECO revision
 ------------
 
 The ECO revision permits frames addressed to the well-known fabric addresses
-(D_ID FFFFF0 to FFFFFF) whatever the zoning table holds. The flag is decoded
-in the aligner at e1 and carried beside the pipeline to the zone decision at
-e7, which takes six flops (registered at e1 to e6) and about 40 gates. At
-56% utilization the base layout has free sites along that path, and its
-chains have room for the new flops. The ECO is a script on the routed slice
-database that adds or moves at most 150 cells, puts the new flops on existing
-clock leaves and chains, and is proved equal to the patched RTL. It has its
-own sign-off with the same limits. The ECO revision has not been built yet at
-either level, and the engine's revision will take the patched slice's views
-without adding or moving any top cell.
+(D_ID FFFFF0 to FFFFFF) whatever the zoning table holds, as doc/interface.rst
+states. The aligner decodes the flag at e1 from the extracted D_ID (a
+20-input AND of bits 23 to 4), and the result builder carries it beside the
+priority copies to the zone decision. Because lookups are at least two
+cycles apart, each priority copy is held for two cycles, and the flag rides
+beside them in four registers on the same clock gates (registered at the
+ends of e1, e3, e5 and e7). This takes four flops and about ten gates, fewer than the
+six flops first planned. The zone decision then becomes a deny only when the
+flag is low.
+
+The RTL and bench changes are patches in eco/, which make applies to copies
+under build/, so that the base revision still builds from rtl/ and tb/. The
+ECO is a script on the routed base slice database. It adds the patch's
+cells beside their logic, puts each new flop on the clock leaf of its
+neighbouring priority register and splices it into the scan chain that
+passes nearest, and then routes incrementally, fills and writes the GDS and
+views. Its limits are those of the base revision, at most 150 cells added or
+moved in the slice and none at the engine, whose ECO revision is the routed
+base engine with the ECO slice's views. The netlist is proved equal to the
+patched RTL.
 
 Verification
 ------------
