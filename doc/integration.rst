@@ -140,15 +140,130 @@ chain of an odd number of flops inverts from end to end. The chains shift at
 100 MHz with ``scan_en`` high. Only the functional and shift modes are
 timed.
 
-Views
------
+Hand-off views
+--------------
 
-The Makefile builds the hand-off views of each revision from a clean
-checkout: GDS, LEF, Liberty, the netlist, SPEF, and the SDC of each mode. The
-run records in runs/ give the figures that each build reached, and the README
-lists the targets against the measured results. A view is taken from the
-engine as a whole, and the slices inside it are not delivered as separate
-blocks.
+You place the engine, and you take its views from one revision. The slice views
+come with it because the engine holds eight copies of ``lookup_slice``. The
+engine's netlist instantiates the slice, so a gate-level simulation also needs
+the slice's netlist of the same revision, and a flat timing run reads the
+slice's SPEF under each slice instance. The engine's GDS already contains the
+slice's GDS.
+
+``make handoff`` builds the views of both levels and both revisions from a
+clean checkout and copies them into ``build/handoff/LEVEL/REVISION/``, where
+LEVEL is ``slice`` or ``engine`` and REVISION is ``base`` or ``eco``.
+``make handoff-base`` and ``make handoff-eco`` build one revision. A file has
+the same name in both revisions, so take the whole folder of the revision you
+choose. Each folder holds ``views.sha256``, the checksums of its files. The
+run records in runs/ give the figures that each build reached. CORNER below
+stands for ``SS``, ``TT`` and ``FF``.
+
+.. list-table:: Slice views in build/handoff/slice/REVISION
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - View
+     - File
+     - Base revision, copied from
+     - ECO revision, copied from
+   * - Layout
+     - ``lookup_slice.gds``
+     - ``build/slice/final/lookup_slice.gds``
+     - ``build/slice_eco/final/lookup_slice.gds``
+   * - Abstract
+     - ``lookup_slice.lef``
+     - ``build/slice/final/lookup_slice.lef``
+     - ``build/slice_eco/final/lookup_slice.lef``
+   * - Timing, one file a corner
+     - ``lookup_slice_CORNER.lib``
+     - ``build/slice/final/lookup_slice_CORNER.lib``
+     - ``build/slice_eco/final/lookup_slice_CORNER.lib``
+   * - Netlist
+     - ``lookup_slice.v``
+     - ``build/slice/final/lookup_slice.v``
+     - ``build/slice_eco/final/lookup_slice.v``
+   * - Parasitics, one file a corner
+     - ``lookup_slice_CORNER.spef``
+     - ``build/slice/final/lookup_slice_CORNER.spef``
+     - ``build/slice_eco/final/lookup_slice_CORNER.spef``
+   * - Functional mode constraints
+     - ``lookup_slice_func.sdc``
+     - ``constraints/slice_func.sdc``, then ``constraints/port_drivers.sdc``
+     - as the base revision
+   * - Scan shift mode constraints
+     - ``lookup_slice_shift.sdc``
+     - ``constraints/slice_shift.sdc``, then ``constraints/port_drivers.sdc``
+     - as the base revision
+
+.. list-table:: Engine views in build/handoff/engine/REVISION
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - View
+     - File
+     - Base revision, copied from
+     - ECO revision, copied from
+   * - Layout
+     - ``forwarding_engine.gds``
+     - ``build/engine/pnr/forwarding_engine.gds``
+     - ``build/engine_eco/forwarding_engine.gds``
+   * - Abstract
+     - ``forwarding_engine.lef``
+     - ``build/engine/views/forwarding_engine.lef``
+     - as the base revision
+   * - Timing, one file a corner
+     - ``forwarding_engine_CORNER.lib``
+     - ``build/engine/views/forwarding_engine_CORNER.lib``
+     - ``build/engine_eco/views/forwarding_engine_CORNER.lib``
+   * - Netlist
+     - ``forwarding_engine.v``
+     - ``build/engine/pnr/6_1_fill.v``
+     - as the base revision
+   * - Parasitics, one file a corner
+     - ``forwarding_engine_CORNER.spef``
+     - ``build/engine/views/forwarding_engine_CORNER.spef``
+     - as the base revision
+   * - Functional mode constraints
+     - ``forwarding_engine_func.sdc``
+     - ``constraints/engine_func.sdc``, then ``constraints/port_drivers.sdc``
+     - as the base revision
+   * - Scan shift mode constraints
+     - ``forwarding_engine_shift.sdc``
+     - ``constraints/engine_shift.sdc``, then ``constraints/port_drivers.sdc``
+     - as the base revision
+
+The ECO revision changes the slice only. Its engine is the base engine's
+routed layout with the ECO slice inside, so the engine's abstract, netlist and
+parasitics are those of the base revision, and only its GDS and timing views
+differ.
+
+The timing views cover the functional mode. Each corner is written in a
+router session of its own, because with several corners loaded the fast
+view takes the slow corner's clock-to-output. They are timed from the
+functional constraints without ``constraints/port_drivers.sdc``, because a
+timing model counts the clock port's driving cell into every arc, so you
+model your own drivers. The arcs count from the ``clk`` port and include the
+clock insertion delay inside the block, which the ``clk`` pin gives in its
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables. The engine's view
+of a corner times each slice by the slice's view of the same corner and
+revision, on the engine's parasitics of that corner. Cell area in the timing
+views is the area of the cells, not of the die. The die is given by the
+abstract (940.626 um by 131.220 um for the engine).
+
+The constraints are the files that sign-off reads, joined in its order. They
+source the sign-off helper ``/opt/signoff/sdc.tcl``, which sets the port
+budgets against the mean clock arrival of the block's registers.
+
+The platform has one set of extraction rules, so the three parasitics files
+of a level hold the same values to rounding, and the corners differ in the
+cells' timing only. The SRAMs are abstract models with no layout, so both GDS
+files hold them as empty cells, checked at their LEF pins.
+
+The views hold no power data. Every power and IR drop figure of either level
+rests on the SRAMs' abstract power and is an estimate. So is the timing of
+every path through an SRAM at SS and FF, which rests on the SRAMs' typical
+view alone (see below).
 
 What is estimated
 -----------------

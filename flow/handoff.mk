@@ -1,0 +1,111 @@
+# Hand-off views
+
+.PHONY: handoff handoff-base handoff-eco views-engine views-engine-eco
+
+ENGINE_CORNERS = SS TT FF
+
+# ECO revision inputs
+# The ECO include builds the ECO slice's views and the ECO engine's GDS, and the hand-off only
+# waits for these paths.
+SLICE_ECO_FINAL ?= build/slice_eco/final
+ENGINE_ECO_GDS ?= build/engine_eco/forwarding_engine.gds
+
+# engine views
+# As at the slice, each corner's Liberty comes from a session with that corner alone, timed
+# from the functional constraints without port drivers. The ECO engine is the base routing
+# with the ECO slice inside, so its Liberty reads the base SPEF of the same corner with the
+# ECO slice's Liberty of that corner, and it shares the base abstract.
+ENGINE_VIEWS = build/engine/views
+ENGINE_ECO_VIEWS = build/engine_eco/views
+ENGINE_VIEWS_SDC = constraints/engine_func.sdc
+ENGINE_VIEWS_ENV = FLOW_RESULTS=$(ENGINE_PNR) FLOW_SETUP=flow/engine/setup.tcl FLOW_SDC="$(ENGINE_VIEWS_SDC)" \
+	PLATFORM_DIR=$(PLATFORM_DIR)
+ENGINE_VIEWS_INPUTS = flow/engine/views.tcl flow/lib.tcl flow/engine/setup.tcl $(ENGINE_PNR)/6_1_fill.odb
+
+$(ENGINE_VIEWS)/forwarding_engine.lef.sha256: $(ENGINE_VIEWS_INPUTS) $(SLICE_FINAL)/lookup_slice.lef FORCE | build
+	$(call stamp_content,$(PNR_VERSION))
+
+$(ENGINE_VIEWS)/forwarding_engine.lef: $(ENGINE_VIEWS)/forwarding_engine.lef.sha256
+	FLOW_CORNERS= FLOW_SLICE_VIEWS=$(SLICE_FINAL) FLOW_VIEWS=$(@D) $(ENGINE_VIEWS_ENV) \
+	$(PNR) -threads $(PNR_THREADS) -exit flow/engine/views.tcl 2>&1 | tee $(@D)/views_lef.log
+
+# Engine view template: views folder, slice views folder, corner, SPEF to read (empty to extract)
+define engine_view
+$(1)/forwarding_engine_$(3).sha256: $$(ENGINE_VIEWS_INPUTS) $(2)/lookup_slice.lef $(2)/lookup_slice_$(3).lib \
+	$(4) $$(ENGINE_VIEWS_SDC) FORCE | build
+	$$(call stamp_content,$$(PNR_VERSION))
+
+$(1)/forwarding_engine_$(3).lib: $(1)/forwarding_engine_$(3).sha256
+	FLOW_CORNERS=$(3) FLOW_SLICE_VIEWS=$(2) FLOW_VIEWS=$(1) FLOW_SPEF=$(4) $$(ENGINE_VIEWS_ENV) \
+	$$(PNR) -threads $$(PNR_THREADS) -exit flow/engine/views.tcl 2>&1 | tee $(1)/views_$(3).log
+endef
+
+$(foreach corner,$(ENGINE_CORNERS),$(eval $(call engine_view,$(ENGINE_VIEWS),$(SLICE_FINAL),$(corner),)))
+$(foreach corner,$(ENGINE_CORNERS),$(eval $(ENGINE_VIEWS)/forwarding_engine_$(corner).spef: $(ENGINE_VIEWS)/forwarding_engine_$(corner).lib))
+$(foreach corner,$(ENGINE_CORNERS),$(eval $(call engine_view,$(ENGINE_ECO_VIEWS),$(SLICE_ECO_FINAL),$(corner),$(ENGINE_VIEWS)/forwarding_engine_$(corner).spef)))
+
+views-engine: $(ENGINE_VIEWS)/forwarding_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/forwarding_engine_$(corner).lib)
+views-engine-eco: $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_ECO_VIEWS)/forwarding_engine_$(corner).lib)
+
+# hand-off folders
+# Each folder build/handoff/LEVEL/REVISION holds copies of that level's views, the SDC of each
+# mode as sign-off reads it (the mode's file, then the port drivers), and a list of checksums.
+# The engine's netlist, SPEF and abstract are the same in both revisions, since the ECO leaves
+# the engine's routing alone.
+HANDOFF = build/handoff
+handoff_names = $(1).gds $(1).lef $(1).v $(1)_func.sdc $(1)_shift.sdc \
+	$(foreach corner,$(ENGINE_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
+ENGINE_LIBS = $(foreach corner,$(ENGINE_CORNERS),forwarding_engine_$(corner).lib)
+ENGINE_SPEFS = $(foreach corner,$(ENGINE_CORNERS),forwarding_engine_$(corner).spef)
+
+# Copy template: copy, original
+define handoff_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# Copy views by name: hand-off folder, original folder, names
+copy_views = $(foreach name,$(3),$(eval $(call handoff_copy,$(1)/$(name),$(2)/$(name))))
+
+# SDC template: hand-off folder, design, mode, constraints variable, title
+define handoff_sdc
+$(1)/$(2)_$(3).sdc: $$$$($(4))
+	@mkdir -p $$(@D)
+	{ echo "# $(5), as sign-off reads it: $$^"; cat $$^; } > $$@
+endef
+
+# Checksum template: hand-off folder, design
+define handoff_list
+$(1)/views.sha256: $(addprefix $(1)/,$(call handoff_names,$(2)))
+	cd $$(@D) && sha256sum $$(notdir $$^) > $$(@F)
+	@echo "hand-off views in $$(@D):"; cat $$@
+endef
+
+# slice, both revisions
+$(call copy_views,$(HANDOFF)/slice/base,$(SLICE_FINAL),$(filter-out %.sdc,$(call handoff_names,lookup_slice)))
+$(call copy_views,$(HANDOFF)/slice/eco,$(SLICE_ECO_FINAL),$(filter-out %.sdc,$(call handoff_names,lookup_slice)))
+
+# engine, base revision
+$(call copy_views,$(HANDOFF)/engine/base,$(ENGINE_VIEWS),forwarding_engine.lef $(ENGINE_LIBS) $(ENGINE_SPEFS))
+$(eval $(call handoff_copy,$(HANDOFF)/engine/base/forwarding_engine.gds,$(ENGINE_PNR)/forwarding_engine.gds))
+$(eval $(call handoff_copy,$(HANDOFF)/engine/base/forwarding_engine.v,$(ENGINE_PNR)/6_1_fill.v))
+
+# engine, ECO revision
+$(call copy_views,$(HANDOFF)/engine/eco,$(ENGINE_VIEWS),forwarding_engine.lef $(ENGINE_SPEFS))
+$(call copy_views,$(HANDOFF)/engine/eco,$(ENGINE_ECO_VIEWS),$(ENGINE_LIBS))
+$(eval $(call handoff_copy,$(HANDOFF)/engine/eco/forwarding_engine.gds,$(ENGINE_ECO_GDS)))
+$(eval $(call handoff_copy,$(HANDOFF)/engine/eco/forwarding_engine.v,$(ENGINE_PNR)/6_1_fill.v))
+
+# constraints and checksums of every folder
+$(foreach revision,base eco, \
+	$(eval $(call handoff_sdc,$(HANDOFF)/slice/$(revision),lookup_slice,func,SLICE_FUNC_SDC,Lookup slice functional mode)) \
+	$(eval $(call handoff_sdc,$(HANDOFF)/slice/$(revision),lookup_slice,shift,SLICE_SHIFT_SDC,Lookup slice scan shift mode)) \
+	$(eval $(call handoff_sdc,$(HANDOFF)/engine/$(revision),forwarding_engine,func,ENGINE_FUNC_SDC,Forwarding engine functional mode)) \
+	$(eval $(call handoff_sdc,$(HANDOFF)/engine/$(revision),forwarding_engine,shift,ENGINE_SHIFT_SDC,Forwarding engine scan shift mode)) \
+	$(eval $(call handoff_list,$(HANDOFF)/slice/$(revision),lookup_slice)) \
+	$(eval $(call handoff_list,$(HANDOFF)/engine/$(revision),forwarding_engine)))
+
+handoff-base: $(HANDOFF)/slice/base/views.sha256 $(HANDOFF)/engine/base/views.sha256
+handoff-eco: $(HANDOFF)/slice/eco/views.sha256 $(HANDOFF)/engine/eco/views.sha256
+handoff: handoff-base handoff-eco
