@@ -109,3 +109,6 @@ $(foreach revision,base eco, \
 handoff-base: $(HANDOFF)/slice/base/views.sha256 $(HANDOFF)/engine/base/views.sha256
 handoff-eco: $(HANDOFF)/slice/eco/views.sha256 $(HANDOFF)/engine/eco/views.sha256
 handoff: handoff-base handoff-eco
+
+# sign-off build
+SIGNOFF_BUILD += handoff
