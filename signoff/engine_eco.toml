@@ -23,5 +23,6 @@ keep = ["netlist", "placement", "clock_tree", "pins", "outline"]
 
 # ECO cell budget at the top
 [[goal]]
-figure = "cells_added + cells_moved"
+figure = "eco_cells"
+value = "cells_added + cells_moved"
 max = 0

@@ -19,5 +19,6 @@ reason = "the ECO's flag registers join the leaves of the priority registers bes
 
 # ECO cell budget
 [[goal]]
-figure = "cells_added + cells_moved"
+figure = "eco_cells"
+value = "cells_added + cells_moved"
 max = 150
