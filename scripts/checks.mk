@@ -1,6 +1,7 @@
 # Own checks
 
-.PHONY: checks checks-bad check-scan check-scan-slice check-scan-engine check-reset check-reset-slice \
+.PHONY: checks checks-bad checks-eco check-reset-eco check-slvt-eco check-flat-timing-eco check-clock-skew-eco \
+	check-floorplan-slice-eco check-scan check-scan-slice check-scan-engine check-reset check-reset-slice \
 	check-reset-engine check-slvt check-flat-timing check-clock-skew check-engine-floorplan \
 	check-bad-scan check-bad-reset check-bad-slvt check-bad-flat-timing check-bad-clock-skew \
 	check-bad-engine-floorplan
@@ -13,7 +14,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIM_MODELS = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv
 STA ?= sta -no_splash -exit
 comma := ,
-SIGNOFF_CHECKS += checks checks-bad
+SIGNOFF_CHECKS += checks checks-bad checks-eco check-floorplan-slice check-floorplan-bad-slice
 
 # Stop with a clear message where the tool include lacks a command
 need = $(if $($(1)),,$(error $(1) is not defined, the tool include must define it))
@@ -174,3 +175,36 @@ check-bad-engine-floorplan:
 	! cmp -s $(ENGINE_FLOORPLAN_DEF) $(CHECKS)/bad/engine_moved.def
 	$(call expect_failure,engine floorplan,python3 scripts/engine_floorplan.py --def $(CHECKS)/bad/engine_moved.def \
 		--lef $(ENGINE_FLOORPLAN_LEF) --max-channel 10,$(CHECKS)/bad/engine_floorplan.log)
+
+# ECO revision
+# The ECO slice's scan shift is checked by the ECO include. Here the patched RTL gets the
+# four-state reset run, the ECO slice's netlist the SLVT share and the floorplan check, and the
+# base engine with the ECO slice's netlist and parasitics the flat timing and the clock skew.
+SLICE_ECO_FINAL ?= build/slice_eco/final
+
+checks-eco: check-reset-eco check-slvt-eco check-flat-timing-eco check-clock-skew-eco check-floorplan-slice-eco
+
+check-reset-eco: $$(SLICE_ECO_RTL) $$(ENGINE_ECO_RTL)
+	$(call need,SIM_FOUR_STATE)
+	$(call reset_files,slice_eco,$(SLICE_ECO_RTL),slice)
+	$(call reset_xcheck,slice_eco,slice)
+	$(call reset_files,engine_eco,$(ENGINE_ECO_RTL),engine)
+	$(call reset_xcheck,engine_eco,engine)
+
+check-slvt-eco: $(SLICE_ECO_FINAL)/lookup_slice.v
+	python3 scripts/vt_share.py --limit 25 lookup_slice=$<
+
+check-flat-timing-eco: $(SLICE_ECO_FINAL)/lookup_slice.v
+	python3 scripts/flat_timing.py --top forwarding_engine --netlist $(FLAT_ENGINE_NETLIST) \
+		--netlist $< --top-spef '$(FLAT_ENGINE_SPEF)' --block 'lookup_slice=$(SLICE_ECO_FINAL)/lookup_slice_{corner}.spef' \
+		--mode func=constraints/engine_func.sdc,constraints/port_drivers.sdc \
+		--mode shift=constraints/engine_shift.sdc,constraints/port_drivers.sdc \
+		$(FLAT_COMMON) --out $(CHECKS)/flat/engine_eco
+
+check-clock-skew-eco: check-flat-timing-eco
+	python3 scripts/clock_skew.py --period-ps 1000 --window-pct $(SKEW_WINDOW_PCT) \
+		SS=$(CHECKS)/flat/engine_eco/func_SS/arrivals.tsv FF=$(CHECKS)/flat/engine_eco/func_FF/arrivals.tsv
+
+check-floorplan-slice-eco: $(SLICE_ECO_FINAL)/lookup_slice.def flow/check_floorplan.tcl
+	mkdir -p $(CHECKS)/floorplan
+	FLOW_DEF=$< $(FLOOR_CHECK) flow/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan/slice_eco.log
