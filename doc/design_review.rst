@@ -1,13 +1,16 @@
 Design review
 =============
 
-The design was reviewed twice before RTL and layout work, against the
-requirements alone. Each fault below was shown with a concrete case worked
-through the design, and the specification carries every fix. Rows R1 to R12
-come from the first review and S1 to S5 from the review of the design with
-those fixes. The last column names the test or run that shows the fix holds.
-Bench runs are named by their plusargs, runs by their record in runs/, and
-the project's own checks by their make target.
+The plan was first reviewed before any RTL or layout work, against the
+requirements alone, and rows R1 to R12 come from that review. A second set
+of cases, S1 to S5, was worked through the design as built, on its RTL,
+model and benches, before RTL freeze. Rows E1 to E5 come from a review of
+the ECO revision's plan against the requirements and the plan alone, made
+while its testbench and layout script were being written. Each fault below was shown with a
+concrete case, and the specification and the design carry every fix. The
+last column names the test or run that shows the fix holds. Bench runs are
+named by their plusargs, runs by their record in runs/, and the project's
+own checks by their make target.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +182,43 @@ the project's own checks by their make target.
        and the stash full under steady churn with move-back
        (doc/table_load.rst).
      - run table-load
+   * - E1
+     - The fourth flag register could sit after the zone decision, or be
+       read at the descriptor stage, where the next lookup two cycles later
+       has already replaced it, so lookup A (zoning miss) came out
+       ``FORWARD`` behind a well-known lookup B.
+     - medium
+     - The flag rides the four priority copies on their clock gates and is
+       read by the outcome register exactly as the priority is.
+     - ECO slice bench, +test=eco (well-known and other D_IDs alternating at
+       full rate), and ``make equiv-slice-eco``
+   * - E2
+     - An orphan beat 1 one cycle after a lookup's beat 1, carrying a
+       well-known D_ID, could load the flag registers and turn the lookup's
+       zone deny into ``FORWARD``.
+     - high
+     - The flag registers load only when a lookup reaches their stage, so a
+       parse error or an orphan loads none of them.
+     - ECO slice bench, +test=eco (orphans, abandoned headers and parse
+       errors next to lookups of the other kind)
+   * - E3
+     - The reference model had no ECO rule, so a bench taking its outcomes
+       from the model would check base results on the ECO netlist.
+     - low
+     - The model takes the ECO rule behind a switch, and the ECO bench
+       replays the model's ECO case file.
+     - ``make model-test``, ECO slice bench, +test=cases
+   * - E4
+     - Software cannot tell the revisions apart, because ``INFO`` reads
+       revision 0x0001 in both.
+     - low
+     - None, because the ECO may add no cell at the top. doc/interface.rst
+       says that the revision must be read elsewhere.
+     - none
+   * - E5
+     - The plan named no check for the cell budget or for the frozen engine.
+     - low
+     - The sign-off's frozen comparison with the routed base database and a
+       goal on the sum of added and moved cells, in the configurations
+       slice_eco and engine_eco.
+     - sign-off frozen and goals of slice_eco and engine_eco

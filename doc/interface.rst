@@ -1042,10 +1042,13 @@ before the power-on reset.
 ECO revision
 ------------
 
-The ECO revision changes one rule. A frame whose extracted D_ID lies in
-FFFFF0 to FFFFFF (a well-known fabric address) is permitted whatever the
-zoning table holds, so that a zoning miss or a zoning entry with permit 0
-gives action ``FORWARD`` in place of ``ZONE_DENY``. The D_ID is taken from
+The ECO revision changes one rule. A forwarding hit whose extracted D_ID
+lies in FFFFF0 to FFFFFF (a well-known fabric address) gives action
+``FORWARD`` whatever the zoning table holds, so that a zoning miss or a
+zoning entry with permit 0 no longer gives ``ZONE_DENY``. Rule 5 then reads:
+the action is ``ZONE_DENY`` when the D_ID lies outside FFFFF0 to FFFFFF and
+the zoning key has no match or the winning zoning entry has permit 0, and
+``FORWARD`` otherwise. The D_ID is taken from
 the FC header at the start that the tag count and the VFT header select, as
 for the lookup key. The rules of the base revision apply otherwise, in the
 same order, and the table gives the outcome for each case that meets a
@@ -1085,3 +1088,6 @@ a permitted zoning miss reads zoning hit 0 with action ``FORWARD``. At the
 engine, such a result counts in the hit counter (k = 0) and never in the
 zone-deny counter. D_ID FFFFEF and every other D_ID keep the base outcome.
 All ports, registers, latencies and timing are as in the base revision.
+Note that the revision field of ``INFO`` stays 0x0001, because the ECO adds
+no cell at the top, so software cannot read which revision it runs on. The
+revision must be taken from an identification register outside this block.

@@ -681,7 +681,7 @@ Scan
 Scan is full. Flops are swapped to scan flops after the floorplan and stitched
 by location after global placement, by script. Each chain stays inside one
 slice or the top and holds at most 590 flops, which keeps room for the ECO's
-six flops under the specification's 600. The first synthesis gave 2,836 flops
+four flops under the specification's 600. The first synthesis gave 2,836 flops
 a slice and 2,708 at the top (runs/synthesis-1.rst), so a slice has
 ceil(2,836 / 590) = 5 chains and the top 5. ``lookup_slice`` has
 SCAN_CHAINS = 5, and the engine has 8 x 5 + 5 = 45 scan ports. The stitched
@@ -708,24 +708,34 @@ ECO revision
 
 The ECO revision permits frames addressed to the well-known fabric addresses
 (D_ID FFFFF0 to FFFFFF) whatever the zoning table holds, as doc/interface.rst
-states. The aligner decodes the flag at e1 from the extracted D_ID (a
-20-input AND of bits 23 to 4), and the result builder carries it beside the
-priority copies to the zone decision. Because lookups are at least two
-cycles apart, each priority copy is held for two cycles, and the flag rides
-beside them in four registers on the same clock gates (registered at the
-ends of e1, e3, e5 and e7). This takes four flops and about ten gates, fewer than the
-six flops first planned. The zone decision then becomes a deny only when the
-flag is low.
+states. The aligner decodes the flag in the cycle in which it extracts the
+D_ID (a 20-input AND of bits 23 to 4), and the result builder carries it to
+the zone decision beside the lookup's priority. The priority is copied into
+four registers, each loaded by its own clock gate only when a lookup reaches
+that stage, and is read by the register that takes the lookup's outcome. The
+flag takes four more registers on those four gates, so it meets the outcome
+register exactly as the priority does. A parse error or an orphan beat is no
+lookup and loads none of them, and because two lookups are at least two
+cycles apart, each copy holds until its lookup has read it. This costs four
+flops and about ten gates. The requirements estimate three flops and the
+first plan had six; four follow from the priority copies that are already
+there. The zone deny of the outcome register is then set only when the flag
+is low.
 
 The RTL and bench changes are patches in eco/, which make applies to copies
 under build/, so that the base revision still builds from rtl/ and tb/. The
-ECO is a script on the routed base slice database. It adds the patch's
-cells beside their logic, puts each new flop on the clock leaf of its
-neighbouring priority register and splices it into the scan chain that
-passes nearest, and then routes incrementally, fills and writes the GDS and
-views. Its limits are those of the base revision, at most 150 cells added or
-moved in the slice and none at the engine, whose ECO revision is the routed
-base engine with the ECO slice's views. The netlist is proved equal to the
+reference model takes the ECO rule behind a switch. The ECO is a script on
+the routed base slice database. It adds the patch's cells beside their
+logic, puts each new flop on the clock leaf of its neighbouring priority
+register and splices it into the scan chain that passes nearest, and then
+routes incrementally, fills and writes the GDS and views. Its limits are
+those of the base revision. The sign-off's frozen comparison of the ECO
+layout with the routed base database counts the cells added and moved,
+which must total at most 150 in the slice (hold and repair cells included)
+and 0 at the engine. The engine's ECO revision is the routed base engine
+with the ECO slice's views, its flat timing and clock skew are measured with
+the ECO slice's netlist and parasitics, and its equivalence is proved
+against the patched RTL. The netlist of the ECO slice is proved equal to the
 patched RTL.
 
 Verification
