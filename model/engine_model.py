@@ -21,8 +21,8 @@ class ForwardingEngine:
     effect, so that the command reaches group g in cycle W + 1 + g.
     """
 
-    def __init__(self, slices=8):
-        self.slices = [LookupSlice() for _ in range(slices)]
+    def __init__(self, slices=8, eco=False):
+        self.slices = [LookupSlice(eco=eco) for _ in range(slices)]
         self.groups = [(slices - 1 - index) // 2 for index in range(slices)]
         self.reset_pipeline = deque([0] * RESET_DEPTH)
         self.core_reset = 1

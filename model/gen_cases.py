@@ -216,9 +216,9 @@ def format_line(inputs, seen):
             f"{seen.rbk_valid:x} {seen.rbk_data:032x} {seen.events:x}")
 
 
-def render(scenario, length, junk=None):
+def render(scenario, length, junk=None, eco=False):
     """Run the model over the stimulus; return the lines and the outputs per cycle."""
-    model = LookupSlice()
+    model = LookupSlice(eco=eco)
     lines = []
     outputs = []
     for cycle in range(length):
@@ -1095,6 +1095,368 @@ def random_case(seed=20240601):
     return scenario
 
 
+# ECO revision cases
+ECO_FABRIC = 20
+ECO_MAC_FABRIC = 21
+ECO_MISS_FABRIC = 22
+ECO_VLAN = 300
+ECO_UNMAPPED_VLAN = 301
+ECO_MAC_VLAN = 302
+ECO_MISS_VLAN = 303
+ECO_GROUP = 2
+DENIED_NEIGHBOUR = 0xFFFFEF
+ECO_D_IDS = (DENIED_NEIGHBOUR, 0xFFFFF0, 0xFFFFF8, 0xFFFFFF)
+
+
+def eco_encapsulations(priority):
+    """Return (tags, VF_ID) for zero, one and two tags, each with and without a VFT header."""
+    return [
+        ([], None),
+        ([s_tag(priority, ECO_VLAN)], None),
+        ([c_tag(priority, ECO_VLAN)], None),
+        ([s_tag(priority, 7), c_tag(1, ECO_VLAN)], None),
+        ([], ECO_FABRIC),
+        ([c_tag(priority, 9)], ECO_FABRIC),
+        ([s_tag(priority, 9), c_tag(2, 10)], ECO_FABRIC),
+    ]
+
+
+def place_forward_free(scenario, entry):
+    """Write an entry of a fixed key into the first free slot of its buckets."""
+    fabric, d_id = field_of(entry, 1, 7), field_of(entry, 8, 24)
+    rows = forward_rows(fabric, d_id)
+    for bank in (0, 1):
+        bucket = scenario.tables.rows[FORWARD_BANK0 + bank][rows[bank]]
+        for slot in (0, 1):
+            if not field_of(bucket, 64 * slot, 1):
+                scenario.used_rows[1 + bank].add(rows[bank])
+                return scenario.place_forward(entry, bank=bank, slot=slot)
+    raise AssertionError(f"no free forwarding slot for D_ID {d_id:06x}")
+
+
+def eco_directed():
+    scenario = Scenario()
+    scenario.reset()
+    plan = {}
+    eco_not_ready(scenario)
+    eco_tables(scenario, plan)
+    eco_matrix(scenario, plan)
+    eco_address_sweep(scenario, plan)
+    eco_full_rate(scenario, plan)
+    eco_zoning_writes(scenario, plan)
+    eco_base_outcomes(scenario, plan)
+    scenario.idle(20)
+    return scenario
+
+
+def eco_not_ready(scenario):
+    print("eco: well-known D_IDs before the first clear-all completes")
+    start = scenario.cursor
+    last = clear_all(scenario)
+    at = start + 20
+    for index, d_id in enumerate(ECO_D_IDS):
+        tags = [s_tag(3, ECO_VLAN)] if index % 2 else []
+        t0 = scenario.send(build_frame(d_id=d_id, s_id=0x0A0001, tags=tags,
+                                       vf_id=ECO_FABRIC if index >= 2 else None), 1 + index,
+                           at=at)
+        scenario.expect(t0, action=LOOKUP_MISS, error=NOT_READY, source_port=1 + index,
+                        tag_count=len(tags), vft=int(index >= 2), fabric=0, queue=0)
+        at += 61
+
+    # Parse errors still win over not ready
+    t0 = scenario.send(build_frame(d_id=0xFFFFF0, version=2), 5, at=at)
+    scenario.expect(t0, action=PARSE_ERROR, error=VERSION, source_port=5)
+    t0 = scenario.send(build_frame(d_id=0xFFFFFF, tags=[s_tag(1, 5)], vf_id=ECO_FABRIC), 6,
+                       at=last - 1)
+    scenario.expect(t0, action=LOOKUP_MISS, error=NOT_READY, source_port=6, vft=1)
+    scenario.cursor = last + 20
+
+
+def eco_tables(scenario, plan):
+    print("eco: tables for the well-known addresses and their neighbour")
+    for vlan, fabric, key_type in ((0, ECO_FABRIC, 0), (ECO_VLAN, ECO_FABRIC, 0),
+                                   (ECO_MAC_VLAN, ECO_MAC_FABRIC, 1),
+                                   (ECO_MISS_VLAN, ECO_MISS_FABRIC, 0)):
+        scenario.write_map(vlan, fabric, key_type)
+    scenario.write_trunk(ECO_GROUP, [50, 51, 52])
+
+    # One route per D_ID: direct, trunked, and with a queue override
+    for index, d_id in enumerate(ECO_D_IDS):
+        trunked = int(index == 2)
+        override = int(index == 3)
+        place_forward_free(scenario, forward_entry(ECO_FABRIC, d_id, port=40 + index,
+                                                   trunked=trunked,
+                                                   group=ECO_GROUP if trunked else 0,
+                                                   override=override, queue=5 * override))
+
+        # Deny in bank 0, bank 1, the stash, and bank 0 over a permitting stash copy
+        s_deny = scenario.fresh_s_id(ECO_FABRIC, 0x0A0100 + 0x10 * index, d_id)
+        s_none = scenario.fresh_s_id(ECO_FABRIC, 0x0A0200 + 0x10 * index, d_id)
+        s_permit = scenario.fresh_s_id(ECO_FABRIC, 0x0A0300 + 0x10 * index, d_id)
+        deny = zone_entry(ECO_FABRIC, 0, zone_key(0, s_deny, d_id), 0)
+        deny_flags = dict(zone_hit=1, zone_bank1=0, zone_stash=0, zone_multiple=0)
+        if index == 1:
+            scenario.place_zone(deny, bank=1)
+            deny_flags["zone_bank1"] = 1
+        elif index == 2:
+            scenario.place_zone(deny, stash=0)
+            deny_flags["zone_stash"] = 1
+        else:
+            scenario.place_zone(deny, bank=0)
+        if index == 3:
+            scenario.place_zone(zone_entry(ECO_FABRIC, 0, zone_key(0, s_deny, d_id), 1),
+                                stash=1)
+            deny_flags["zone_multiple"] = 1
+        scenario.place_zone(zone_entry(ECO_FABRIC, 0, zone_key(0, s_permit, d_id), 1),
+                            bank=index % 2)
+        plan[d_id] = dict(
+            port=40 + index, trunked=trunked, override=override,
+            zoning={"deny": (s_deny, deny_flags),
+                    "none": (s_none, dict(zone_hit=0, zone_bank1=0, zone_stash=0,
+                                          zone_multiple=0)),
+                    "permit": (s_permit, dict(zone_hit=1, zone_bank1=index % 2, zone_stash=0,
+                                              zone_multiple=0))})
+    scenario.idle(6)
+
+
+def eco_expect(scenario, t0, plan, d_id, zoning, tags, vf_id, port):
+    route = plan[d_id]
+    _, flags = route["zoning"][zoning]
+    permitted = d_id != DENIED_NEIGHBOUR or zoning == "permit"
+    fields = dict(action=FORWARD if permitted else ZONE_DENY, fabric=ECO_FABRIC,
+                  tag_count=len(tags), vft=int(vf_id is not None), source_port=port,
+                  forward_hit=1, trunked=route["trunked"], override=route["override"],
+                  error=0, **flags)
+    if route["override"]:
+        fields["queue"] = 5
+    else:
+        fields["queue"] = tags[0][1] >> 13 if tags else 0
+    if route["trunked"]:
+        fields["group"] = ECO_GROUP
+    else:
+        fields["egress"] = route["port"]
+    scenario.expect(t0, **fields)
+
+
+def eco_matrix(scenario, plan):
+    print("eco: every D_ID against deny, no entry and permit, behind every tag and VFT case")
+    index = 0
+    for priority in (6, 3):
+        for tags, vf_id in eco_encapsulations(priority):
+            for d_id in ECO_D_IDS:
+                for zoning in ("deny", "none", "permit"):
+                    s_id = plan[d_id]["zoning"][zoning][0]
+                    frame = build_frame(d_id=d_id, s_id=s_id, ox_id=0x1000 + 0x137 * index,
+                                        tags=tags, vf_id=vf_id, seed=index)
+                    port = index % 64
+                    t0 = scenario.send(frame, port)
+                    eco_expect(scenario, t0, plan, d_id, zoning, tags, vf_id, port)
+                    index += 1
+    scenario.idle(14)
+
+
+def eco_address_sweep(scenario, plan):
+    print("eco: every low nibble, and each of bits 23 to 4 cleared")
+    sweep = [0xFFFFF0 | low for low in range(16)]
+    sweep += [(0xFFFFF0 | (7 * bit) % 16) ^ (1 << bit) for bit in range(4, 24)]
+    routes = []
+    for index, d_id in enumerate(sweep):
+        if d_id not in plan:
+            place_forward_free(scenario, forward_entry(ECO_FABRIC, d_id, port=index))
+        s_deny = scenario.fresh_s_id(ECO_FABRIC, 0x0B0000 + 0x100 * index, d_id)
+        s_none = scenario.fresh_s_id(ECO_FABRIC, 0x0C0000 + 0x100 * index, d_id)
+        scenario.place_zone(zone_entry(ECO_FABRIC, 0, zone_key(0, s_deny, d_id), 0),
+                            bank=index % 2)
+        routes.append((d_id, s_deny, s_none, index % 2))
+    scenario.idle(6)
+
+    encapsulations = eco_encapsulations(4)
+    for index, (d_id, s_deny, s_none, bank) in enumerate(routes):
+        tags, vf_id = encapsulations[index % len(encapsulations)]
+        for s_id, zone_hit in ((s_deny, 1), (s_none, 0)):
+            t0 = scenario.send(build_frame(d_id=d_id, s_id=s_id, tags=tags, vf_id=vf_id,
+                                           seed=index), (2 * index + zone_hit) % 64)
+            scenario.expect(t0, action=FORWARD if d_id >= 0xFFFFF0 else ZONE_DENY,
+                            forward_hit=1, zone_hit=zone_hit, zone_bank1=bank * zone_hit,
+                            fabric=ECO_FABRIC, tag_count=len(tags))
+    scenario.idle(14)
+
+
+def eco_full_rate(scenario, plan):
+    print("eco: neighbouring lookups, orphans, abandons and gaps at full rate")
+    well, denied = 0xFFFFF0, DENIED_NEIGHBOUR
+    cases = []
+    for d_id in (well, denied):
+        for zoning in ("deny", "none"):
+            for tags, vf_id in eco_encapsulations(2)[1:5]:
+                cases.append((d_id, zoning, tags, vf_id))
+
+    # Alternate permitted and denied lookups one cycle after the other's beat 1
+    for index in range(16):
+        d_id, zoning, tags, vf_id = cases[(index % 2) * 8 + index // 2]
+        frame = build_frame(d_id=d_id, s_id=plan[d_id]["zoning"][zoning][0], tags=tags,
+                            vf_id=vf_id, seed=100 + index)
+        t0 = scenario.send(frame, index)
+        eco_expect(scenario, t0, plan, d_id, zoning, tags, vf_id, index)
+
+    # Orphan beat 1 carrying the other kind of D_ID right after each lookup
+    for index in range(8):
+        d_id, zoning, tags, vf_id = cases[(index % 2) * 8 + index]
+        other = denied if d_id == well else well
+        frame = build_frame(d_id=d_id, s_id=plan[d_id]["zoning"][zoning][0], tags=tags,
+                            vf_id=vf_id, seed=120 + index)
+        t0 = scenario.send(frame, 20 + index)
+        eco_expect(scenario, t0, plan, d_id, zoning, tags, vf_id, 20 + index)
+        orphan = frame_to_beats(build_frame(d_id=other, tags=tags, vf_id=vf_id))[1]
+        scenario.beat(t0 + 1, 0, 30 + index, orphan)
+        scenario.expect(t0 + 1, action=PARSE_ERROR, error=ORPHAN, source_port=30 + index)
+        scenario.cursor = t0 + 2
+
+    # A header abandoned by the other kind, and a header held open over idle cycles
+    for index, (first, second) in enumerate(((well, denied), (denied, well))):
+        tags = [c_tag(1, ECO_VLAN)]
+        opened = frame_to_beats(build_frame(d_id=first, s_id=plan[first]["zoning"]["deny"][0],
+                                            tags=tags))[0]
+        t = scenario.cursor
+        scenario.beat(t, 1, 40 + index, opened)
+        scenario.expect(t + 1, action=PARSE_ERROR, error=ABANDONED, source_port=40 + index,
+                        tag_count=1)
+        frame = build_frame(d_id=second, s_id=plan[second]["zoning"]["deny"][0], tags=tags)
+        t0 = scenario.send(frame, 42 + index, at=t + 1, gap=3)
+        eco_expect(scenario, t0, plan, second, "deny", tags, None, 42 + index)
+        t0 = scenario.send(build_frame(d_id=first, s_id=plan[first]["zoning"]["none"][0],
+                                       tags=tags), 44 + index, at=t0 + 1)
+        eco_expect(scenario, t0, plan, first, "none", tags, None, 44 + index)
+        scenario.cursor = t0 + 1
+
+    # Parse errors with a well-known D_ID between denied lookups, and the reverse
+    for index, (outer, inner) in enumerate(((denied, well), (well, denied))):
+        tags = [s_tag(5, ECO_VLAN)]
+        for position in range(3):
+            if position == 1:
+                t0 = scenario.send(build_frame(d_id=inner, tags=tags, ethertype=0x0800), 50)
+                scenario.expect(t0, action=PARSE_ERROR, error=ETHERTYPE, tag_count=1)
+            else:
+                t0 = scenario.send(build_frame(d_id=outer, s_id=plan[outer]["zoning"]["deny"][0],
+                                               tags=tags), 51 + index)
+                eco_expect(scenario, t0, plan, outer, "deny", tags, None, 51 + index)
+    scenario.idle(14)
+
+
+def eco_zoning_writes(scenario, plan):
+    print("eco: zoning writes landing at e3 to e8, up to and past the zone decision")
+    tags = [c_tag(2, ECO_VLAN)]
+    targets = (ZONE_BANK0, ZONE_BANK0 + 1, ZONE_STASH)
+    for d_id in (0xFFFFF8, DENIED_NEIGHBOUR):
+        s_id = scenario.fresh_s_id(ECO_FABRIC, 0x0D0000 + (d_id & 0xFF), d_id)
+        key = zone_key(0, s_id, d_id)
+        rows = zone_rows(ECO_FABRIC, key)
+
+        # A well-known D_ID gets a deny entry, its neighbour a permit entry
+        permit = int(d_id == DENIED_NEIGHBOUR)
+        written = zone_entry(ECO_FABRIC, 0, key, permit)
+        route = plan[d_id]
+        for target in targets:
+            for edge in range(3, 9):
+                frame = build_frame(d_id=d_id, s_id=s_id, tags=tags)
+                t_first = scenario.send(frame, edge)
+                t_second = scenario.send(frame, 8 + edge)
+                command = t_first + edge - 1
+                if target == ZONE_STASH:
+                    scenario.place_zone(written, stash=3, at=command)
+                    landing = command + 1
+                else:
+                    row = rows[target - ZONE_BANK0]
+                    scenario.command(WRITE, target, row, written, at=command)
+
+                    # The SRAM is busy at each lookup's e5, so the write moves one edge on
+                    landing = command + 1
+                    if landing in (t_first + 5, t_second + 5):
+                        landing += 1
+                for t0 in (t_first, t_second):
+                    seen = landing <= t0 + 4
+                    fields = dict(forward_hit=1, zone_hit=int(seen),
+                                  zone_stash=int(seen and target == ZONE_STASH),
+                                  zone_bank1=int(seen and target == ZONE_BANK0 + 1),
+                                  action=FORWARD if seen or not permit else ZONE_DENY)
+                    if not route["trunked"]:
+                        fields["egress"] = route["port"]
+                    scenario.expect(t0, **fields)
+
+                # Remove the entry after both lookups have read
+                if target == ZONE_STASH:
+                    scenario.command(WRITE, ZONE_STASH, 3, 0, at=t_second + 8)
+                else:
+                    scenario.command(WRITE, target, row, 0, at=t_second + 8)
+                scenario.cursor = t_second + 12
+
+        # Withdraw a permit at each edge: the well-known D_ID stays permitted
+        scenario.place_zone(zone_entry(ECO_FABRIC, 0, key, 1), stash=3)
+        scenario.idle(4)
+        for edge in range(3, 9):
+            frame = build_frame(d_id=d_id, s_id=s_id, tags=tags)
+            t0 = scenario.send(frame, 20 + edge)
+            scenario.place_zone(zone_entry(ECO_FABRIC, 0, key, 0), stash=3, at=t0 + edge - 1)
+            scenario.expect(t0, zone_hit=1, zone_stash=1,
+                            action=ZONE_DENY if permit and edge <= 4 else FORWARD)
+            scenario.place_zone(zone_entry(ECO_FABRIC, 0, key, 1), stash=3, at=t0 + edge + 3)
+            scenario.cursor = t0 + edge + 6
+        scenario.command(WRITE, ZONE_STASH, 3, 0)
+    scenario.idle(14)
+
+
+def eco_base_outcomes(scenario, plan):
+    print("eco: well-known D_IDs keep the base outcome before the zone decision")
+    well = 0xFFFFF0
+    s_deny = plan[well]["zoning"]["deny"][0]
+
+    # Forwarding miss with and without a zoning hit
+    scenario.place_zone(zone_entry(ECO_MISS_FABRIC, 0, zone_key(0, s_deny, well), 0), bank=1)
+    scenario.place_forward(forward_entry(0, well, port=60))
+    scenario.idle(6)
+    for index, (s_id, zone_hit) in enumerate(((s_deny, 1), (0x0E0E0E, 0))):
+        t0 = scenario.send(build_frame(d_id=well, s_id=s_id, tags=[c_tag(4, ECO_MISS_VLAN)]),
+                           index)
+        scenario.expect(t0, action=LOOKUP_MISS, fabric=ECO_MISS_FABRIC, queue=4,
+                        zone_hit=zone_hit, zone_bank1=zone_hit, forward_hit=0, egress=0)
+
+    # Fabric 0 from an unmapped VLAN, and VF_IDs of 128 and more
+    for index, (tags, vf_id) in enumerate((([s_tag(3, ECO_UNMAPPED_VLAN)], None),
+                                           ([], 128 + ECO_FABRIC), ([c_tag(5, 1)], 4095),
+                                           ([s_tag(1, 2), c_tag(2, 3)], 128))):
+        t0 = scenario.send(build_frame(d_id=0xFFFFFF - index, s_id=s_deny, tags=tags,
+                                       vf_id=vf_id), 10 + index)
+        scenario.expect(t0, action=LOOKUP_MISS, fabric=0, error=0, tag_count=len(tags),
+                        vft=int(vf_id is not None), queue=tags[0][1] >> 13 if tags else 0,
+                        zone_hit=0, forward_hit=0)
+
+    # Every parse error code from the header
+    for index, (options, error, tag_count) in enumerate((
+            (dict(ethertype=0x0800), ETHERTYPE, 0),
+            (dict(tags=[s_tag(1, ECO_VLAN)], version=3), VERSION, 1),
+            (dict(tags=[c_tag(1, ECO_VLAN), c_tag(2, 6)]), TAG_ORDER, 1),
+            (dict(tags=[s_tag(1, 5), c_tag(2, ECO_VLAN), c_tag(3, 7)]), THIRD_TAG, 2))):
+        t0 = scenario.send(build_frame(d_id=well, s_id=s_deny, **options), 20 + index)
+        scenario.expect(t0, action=PARSE_ERROR, error=error, tag_count=tag_count,
+                        source_port=20 + index, forward_hit=0, zone_hit=0)
+
+    # MAC-pair zoning: the D_ID of the FC header still decides
+    macs = scenario.fresh_macs(ECO_MAC_FABRIC, 0x020000CC0001, 0x020000DD0002)
+    mac_key = zone_key(1, source_mac=macs[0], destination_mac=macs[1])
+    for index, d_id in enumerate((well, DENIED_NEIGHBOUR)):
+        place_forward_free(scenario, forward_entry(ECO_MAC_FABRIC, d_id, port=61 + index))
+    scenario.place_zone(zone_entry(ECO_MAC_FABRIC, 1, mac_key, 0), bank=0)
+    scenario.idle(6)
+    for index, d_id in enumerate((well, DENIED_NEIGHBOUR)):
+        for pair, zone_hit in ((macs, 1), ((0x020000EE0003, 0x020000FF0004), 0)):
+            t0 = scenario.send(build_frame(d_id=d_id, s_id=s_deny, tags=[c_tag(0, ECO_MAC_VLAN)],
+                                           source_mac=pair[0], destination_mac=pair[1]),
+                               30 + index)
+            scenario.expect(t0, action=FORWARD if d_id == well else ZONE_DENY,
+                            fabric=ECO_MAC_FABRIC, egress=61 + index, zone_hit=zone_hit)
+    scenario.idle(14)
+
+
 def main():
     scenario = directed()
     lines, outputs = render(scenario, scenario.cursor)
@@ -1110,6 +1472,14 @@ def main():
     readbacks = sum(seen.rbk_valid for seen in outputs)
     print(f"random: {results} results, {readbacks} read-backs")
     write_case("random", lines, "Random traffic at full rate with random table commands")
+
+    scenario = eco_directed()
+    lines, outputs = render(scenario, scenario.cursor, eco=True)
+    verify(scenario, outputs)
+    print(f"eco: {len(scenario.checks)} intended outcomes confirmed")
+    write_case("eco_directed", lines,
+               "ECO revision: well-known D_IDs against deny, miss and permit, hazards, "
+               "kept outcomes")
 
 
 if __name__ == "__main__":

@@ -82,6 +82,10 @@ TPID_C = 0x8100
 FCOE_ETHERTYPE = 0x8906
 VFT_R_CTL = 0x50
 
+# Well-known fabric addresses, permitted whatever the zoning table holds in the ECO revision
+WELL_KNOWN_FIRST = 0xFFFFF0
+WELL_KNOWN_LAST = 0xFFFFFF
+
 
 def crc8(value, width, poly):
     """Return (M(x) * x^8) mod P(x) for the width-bit message value."""
@@ -153,6 +157,10 @@ def trunk_row(ports, reserved=0):
 
 def field_of(value, low, width):
     return (value >> low) & ((1 << width) - 1)
+
+
+def well_known(d_id):
+    return WELL_KNOWN_FIRST <= d_id <= WELL_KNOWN_LAST
 
 
 @dataclass
@@ -352,9 +360,14 @@ def select_fabric(header, map_row):
 
 
 class LookupSlice:
-    """One lookup slice, clocked one cycle per call of clock()."""
+    """One lookup slice, clocked one cycle per call of clock().
 
-    def __init__(self):
+    With eco set, the slice follows the ECO revision: a forwarding hit whose
+    D_ID is a well-known fabric address is permitted whatever zoning finds.
+    """
+
+    def __init__(self, eco=False):
+        self.eco = eco
         # SRAM contents survive rst_n
         self.map_rows = [0] * 256
         self.forward_banks = [[0] * 256, [0] * 256]
@@ -611,6 +624,9 @@ class LookupSlice:
             descriptor.override = 1
             descriptor.queue = field_of(entry, 46, 3)
 
+        # Permit well-known addresses in the ECO revision; the zoning flags stay as found
+        if self.eco and well_known(header.d_id):
+            permit = 1
         descriptor.action = FORWARD if permit else ZONE_DENY
         return descriptor
 

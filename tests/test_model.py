@@ -13,10 +13,10 @@ import gen_cases  # noqa: E402
 from slice_model import (  # noqa: E402
     ABANDONED, CLEAR, ETHERTYPE, FORWARD, FORWARD_BANK0, FORWARD_STASH, FWD0_POLY,
     FWD1_POLY, LOOKUP_MISS, MAP, NOT_READY, ORPHAN, PARSE_ERROR, READ, TAG_ORDER,
-    THIRD_TAG, TRUNK, TRUNK_POLY, VERSION, WRITE, ZONE_BANK0, ZONE0_POLY, ZONE1_POLY,
-    Descriptor, Inputs, LookupSlice, crc8, decode_descriptor, encode_descriptor,
-    forward_entry, forward_rows, frame_to_beats, map_entry, parse_header, trunk_hash,
-    trunk_row, zone_entry, zone_key, zone_rows,
+    THIRD_TAG, TRUNK, TRUNK_POLY, VERSION, WRITE, ZONE_BANK0, ZONE_DENY, ZONE_STASH,
+    ZONE0_POLY, ZONE1_POLY, Descriptor, Inputs, LookupSlice, crc8, decode_descriptor,
+    encode_descriptor, forward_entry, forward_rows, frame_to_beats, map_entry, parse_header,
+    trunk_hash, trunk_row, well_known, zone_entry, zone_key, zone_rows,
 )
 
 POLYS = (FWD0_POLY, FWD1_POLY, ZONE0_POLY, ZONE1_POLY, TRUNK_POLY)
@@ -25,8 +25,8 @@ POLYS = (FWD0_POLY, FWD1_POLY, ZONE0_POLY, ZONE1_POLY, TRUNK_POLY)
 class Bench:
     """Clock a slice model and keep its outputs per cycle."""
 
-    def __init__(self):
-        self.slice = LookupSlice()
+    def __init__(self, eco=False):
+        self.slice = LookupSlice(eco=eco)
         self.outputs = []
         self.beats = {}
         self.commands = {}
@@ -392,11 +392,142 @@ def test_engine_counter_clear_meets_increment():
     assert engine.counters[0][3] == 0
 
 
+# ECO revision
+ECO_FABRIC = 20
+
+
+def eco_bench(eco):
+    """Ready a slice with one route and one deny entry for each of four D_IDs."""
+    bench = Bench(eco=eco)
+    bench.ready_up()
+    at = bench.now
+    bench.command(at, WRITE, MAP, 300 >> 4, map_entry(ECO_FABRIC) << 8 * (300 & 15))
+    at += 2
+    for index, d_id in enumerate((0xFFFFEF, 0xFFFFF0, 0xFFFFF8, 0xFFFFFF)):
+        bench.command(at, WRITE, FORWARD_BANK0 + index % 2,
+                      forward_rows(ECO_FABRIC, d_id)[index % 2],
+                      forward_entry(ECO_FABRIC, d_id, port=10 + index))
+        bench.command(at + 2, WRITE, ZONE_STASH, index,
+                      zone_entry(ECO_FABRIC, 0, zone_key(0, 0x0A0001, d_id), 0))
+        at += 4
+    bench.run(at + 4 - bench.now)
+    return bench
+
+
+def eco_lookups(bench, cases):
+    """Send (frame, port) headers at full rate; return their results."""
+    starts = [bench.header(frame, port, bench.now + 2 * index)
+              for index, (frame, port) in enumerate(cases)]
+    bench.run(2 * len(cases) + 16)
+    return [(bench.result(start + 11), bench.outputs[start + 11].events) for start in starts]
+
+
+def test_eco_well_known_range():
+    assert [well_known(d_id) for d_id in (0xFFFFEF, 0xFFFFF0, 0xFFFFF8, 0xFFFFFF)] == \
+        [False, True, True, True]
+    assert not any(well_known(0xFFFFF5 ^ 1 << bit) for bit in range(4, 24))
+    assert not well_known(0) and not well_known(0x1FFFFF0)
+
+
+def test_eco_switch_defaults_to_base():
+    assert not LookupSlice().eco and not engine_model.ForwardingEngine(slices=1).slices[0].eco
+    frames = [(gen_cases.build_frame(d_id=0xFFFFF0, s_id=0x0A0001,
+                                     tags=[gen_cases.c_tag(1, 300)]), 3)]
+    result, events = eco_lookups(eco_bench(eco=False), frames)[0]
+    assert (result.action, result.zone_hit, events) == (ZONE_DENY, 1, 2)
+
+
+def test_eco_permits_deny_and_miss():
+    cases = []
+    for d_id in (0xFFFFEF, 0xFFFFF0, 0xFFFFF8, 0xFFFFFF):
+        for s_id in (0x0A0001, 0x0A0002):
+            for tags, vf_id in (([], ECO_FABRIC), ([gen_cases.c_tag(2, 300)], None),
+                                ([gen_cases.s_tag(2, 5), gen_cases.c_tag(1, 300)], None)):
+                cases.append((gen_cases.build_frame(d_id=d_id, s_id=s_id, tags=tags,
+                                                    vf_id=vf_id), len(cases)))
+    base = eco_lookups(eco_bench(eco=False), cases)
+    eco = eco_lookups(eco_bench(eco=True), cases)
+    for index, ((base_result, _), (result, events)) in enumerate(zip(base, eco)):
+        denied_neighbour = index < 6
+        zone_hit = index % 6 < 3
+        assert base_result.action == ZONE_DENY
+        assert result.action == (ZONE_DENY if denied_neighbour else FORWARD), index
+        assert events == (2 if denied_neighbour else 8)
+        assert (result.zone_hit, result.zone_stash, result.forward_hit) == (zone_hit, zone_hit, 1)
+        assert result.egress == 10 + index // 6
+
+        # Every other field is the base revision's
+        base_result.action = result.action
+        assert base_result == result
+
+
+def test_eco_keeps_earlier_rules():
+    well = 0xFFFFF8
+    cases = [
+        (gen_cases.build_frame(d_id=well, s_id=0x0A0001, ethertype=0x0800), 1),
+        (gen_cases.build_frame(d_id=well, s_id=0x0A0001, tags=[gen_cases.c_tag(1, 300)],
+                               version=1), 2),
+        (gen_cases.build_frame(d_id=well, s_id=0x0A0001, tags=[gen_cases.c_tag(1, 301)]), 3),
+        (gen_cases.build_frame(d_id=well, s_id=0x0A0001, vf_id=128 + ECO_FABRIC), 4),
+        (gen_cases.build_frame(d_id=0xFFFFF4, s_id=0x0A0001, tags=[gen_cases.c_tag(1, 300)]), 5),
+    ]
+    actions = (PARSE_ERROR, PARSE_ERROR, LOOKUP_MISS, LOOKUP_MISS, LOOKUP_MISS)
+    base = eco_lookups(eco_bench(eco=False), cases)
+    eco = eco_lookups(eco_bench(eco=True), cases)
+    assert [result.action for result, _ in eco] == list(actions)
+    assert base == eco
+
+    # Not ready before the first clear-all
+    bench = Bench(eco=True)
+    bench.run(4, rst_n=0)
+    start = bench.header(cases[2][0], 7, bench.now)
+    bench.run(20)
+    assert bench.result(start + 11).error == NOT_READY
+
+
+def test_eco_engine_counts_hits():
+    engine = engine_model.ForwardingEngine(slices=1, eco=True)
+    idle = [(0, 0, 0, 0)]
+    for _ in range(6):
+        engine.clock(1, idle)
+    commands = [(engine_model.CLEAR_ALL,),
+                (WRITE, MAP, 300 >> 4, map_entry(ECO_FABRIC) << 8 * (300 & 15)),
+                (WRITE, FORWARD_BANK0, forward_rows(ECO_FABRIC, 0xFFFFFF)[0],
+                 forward_entry(ECO_FABRIC, 0xFFFFFF, port=9)),
+                (WRITE, ZONE_BANK0, zone_rows(ECO_FABRIC, zone_key(0, 1, 0xFFFFFF))[0],
+                 zone_entry(ECO_FABRIC, 0, zone_key(0, 1, 0xFFFFFF), 0))]
+    for command in commands:
+        engine.request(*command)
+        while engine.busy:
+            engine.clock(1, idle)
+
+    # A denied and a missing zoning entry, each twice
+    for s_id in (1, 2, 1, 2):
+        beat0, beat1 = frame_to_beats(gen_cases.build_frame(d_id=0xFFFFFF, s_id=s_id,
+                                                            tags=[gen_cases.c_tag(0, 300)]))
+        engine.clock(1, [(1, 1, 4, beat0)])
+        engine.clock(1, [(1, 0, 4, beat1)])
+    for _ in range(20):
+        engine.clock(1, idle)
+    assert engine.counters[0][0] == 4 and engine.counters[0][2] == 0
+
+
 # Case files
+def test_base_cases_hold_in_eco_revision():
+    # The ECO bench replays the base case files too, so they must not meet a well-known D_ID
+    for scenario, junk_seed in ((gen_cases.directed(), None), (gen_cases.random_case(), 7)):
+        lines = [gen_cases.render(scenario, scenario.cursor, eco=eco,
+                                  junk=None if junk_seed is None else random.Random(junk_seed))[0]
+                 for eco in (False, True)]
+        assert lines[0] == lines[1]
+
+
 def test_case_files_match_model():
-    for name, scenario, junk in (("directed", gen_cases.directed(), None),
-                                 ("random", gen_cases.random_case(), random.Random(7))):
-        lines, _ = gen_cases.render(scenario, scenario.cursor, junk=junk)
+    for name, scenario, junk, eco in (
+            ("directed", gen_cases.directed(), None, False),
+            ("random", gen_cases.random_case(), random.Random(7), False),
+            ("eco_directed", gen_cases.eco_directed(), None, True)):
+        lines, _ = gen_cases.render(scenario, scenario.cursor, junk=junk, eco=eco)
         path = REPOSITORY / "tests" / "cases" / f"slice_{name}.vec"
         stored = [line for line in path.read_text().splitlines() if not line.startswith("#")]
         assert stored == lines, f"{path.name} is stale; run python3 model/gen_cases.py"
