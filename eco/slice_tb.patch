@@ -42,7 +42,7 @@
        note($sformatf("%0d results and %0d read-backs expected by the vectors", model.results_checked, model.readbacks_checked));
      endtask
  
-@@ -1496,6 +1497,369 @@
+@@ -1527,6 +1528,369 @@
        report_mix();
      endtask
  
@@ -412,7 +412,7 @@
      function new(virtual slice_bus port_bus);
        bus = port_bus;
        image_clear();
-@@ -1518,6 +1882,7 @@
+@@ -1549,6 +1913,7 @@
          "reset": test_reset();
          "trunk": test_trunk();
          "load": test_load();

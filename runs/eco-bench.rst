@@ -131,6 +131,15 @@ that misses an even row still makes the slice ready. ``+test=eco`` now begins wi
 of every row but row 6 and expects ``NOT_READY`` after it, and the seed 2 draw above was run
 again with that test in place. The base bench has the same gap.
 
+The base bench's ``+test=reset`` now closes that gap. After a reset it clears every row
+but one even row drawn from its seed (rows 20, 48 and 146 for seeds 1, 2 and 3), and
+expects ``NOT_READY`` after that clear, after the skipped row is cleared alone, and in the
+cycle of the last clear of the rows above it, then a served lookup. On a scratch copy of
+the RTL with the bit stuck, each reset run fails on those three lookups. In ``signoff run
+signoff/slice.toml --only mutants --seed 2`` the mutant is now caught by ``+test=reset``
+and the draw scores 30 of 30 and 20 of 20. In ``signoff run signoff/slice.toml --only
+design,bench`` the reset runs take 9,162 to 9,430 cycles, up from 8,089 to 8,568.
+
 Mutants of the new logic
 ------------------------
 

@@ -1291,7 +1291,9 @@ module slice_tb;
 
     task test_reset();
       int e0;
+      int ready_e0;
       int release_cycle;
+      int skipped_row;
 
       // Reset for one cycle
       note("one-cycle reset at start");
@@ -1323,6 +1325,35 @@ module slice_tb;
       drain();
       if (model.result_of(e0).error != ERROR_NONE) fail("bench lookup after clear-all was refused");
       image_clear();
+
+      // Skip one even row of a clear-all
+      skipped_row = 2 * random_below(128);
+      note($sformatf("clear-all that skips row %0d", skipped_row));
+      power_on(1);
+      after_release(cycle);
+      for (int row = 0; row < 256; row++)
+        if (row != skipped_row) void'(push_request(OP_CLEAR, 3'(random32()), 8'(row), random128()));
+      drain();
+      e0 = push_header(reset_frame(), 6'd4);
+      drain();
+      if (model.result_of(e0).error != ERROR_NOT_READY) fail("bench lookup after a clear-all that skipped a row was not refused");
+
+      // Clear the skipped row alone
+      void'(push_request(OP_CLEAR, 3'(random32()), 8'(skipped_row), random128()));
+      drain();
+      e0 = push_header(reset_frame(), 6'd5);
+      drain();
+      if (model.result_of(e0).error != ERROR_NOT_READY) fail("bench lookup after the skipped row alone was not refused");
+
+      // Clear the rows above it again
+      if (next_request_cycle < cycle + 2) next_request_cycle = cycle + 2;
+      for (int row = skipped_row + 1; row < 256; row++)
+        void'(push_request(OP_CLEAR, 3'(random32()), 8'(row), random128()));
+      e0 = plan_header(last_request_cycle - 1, reset_frame(), 6'd6, 0);
+      ready_e0 = plan_header(last_request_cycle + 1, reset_frame(), 6'd7, 0);
+      drain();
+      if (model.result_of(e0).error != ERROR_NOT_READY) fail("bench lookup in the cycle of the last clear was not refused");
+      if (model.result_of(ready_e0).error != ERROR_NONE) fail("bench lookup after the skipped row and those above it was refused");
 
       // Cut commands around their landing
       for (int round = 0; round < 8; round++) begin
