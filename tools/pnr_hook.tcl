@@ -6,3 +6,20 @@
 proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Buffer for the limits alone
+# The router's repairs also buffer against crosstalk: nets into and over hardened blocks are
+# aimed at 60% of the blocks' slew limit and long wires are cut. No limit asks for that and
+# sign-off times no crosstalk. At the engine's global route it took 8,283 buffers for 56 slew
+# violations. The database keeps the setting.
+proc keep_repairs_to_limits {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# Estimate wires as the extraction will read them
+# Without the rules the estimates go by the platform's mean wire values. At the engine the
+# header inputs then read 16 ps more hold slack on the global routes than once extracted, and
+# the result outputs 24 ps less. The platform's own set_wire_rc calls keep the rules.
+proc estimate_as_extracted {} {
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules -flow
+}
