@@ -3,9 +3,12 @@
 set corners {SS FF}
 source [file dirname [info script]]/setup.tcl
 read_stage 3_3_place
+keep_repairs_to_limits
 
-# clock wires on M5
+# estimate clock wires on M5
+# The router takes its estimates from the extraction rules instead, where the hook asks for it.
 set_wire_rc -clock -layer M5
+estimate_as_extracted
 estimate_parasitics -placement
 
 # build the tree
@@ -15,9 +18,8 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable
 
-# time ports against the built tree
+# time the built tree
 set clock_tree_built 1
-read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
@@ -44,33 +46,34 @@ foreach inst $slices {
   puts [format "Clock at %s/clk: %.1f ps" [$inst getName] [slice_clock $inst]]
 }
 
-# repair setup, then hold at both corners
-# A hold margin just under zero pads only the ends that miss, since padding every end that
-# meets hold narrowly took thousands of delay cells, most of them on the header inputs.
+# time both modes against the balanced tree
+# The constraints take the register at the mean clock arrival from the timing loaded when they
+# are read, so they are read once the tree and its wires are estimated. Shift mode, in which
+# every register runs on the scan clock and every input has a minimum delay of 0 from its mean
+# arrival, is timed at the fast corner beside the functional mode.
+set_mode func
+set_mode shift
+define_scene shift_FF -mode shift -liberty [lmap library [get_libs *_FF*] {get_name $library}]
+estimate_parasitics -placement
+foreach sdc $::env(FLOW_SHIFT_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+set_mode func
+read_constraints
+set_propagated_clock [all_clocks]
+
+# repair setup, then hold in both modes
+# Hold is padded only where it misses here, and to its margin on the global routes.
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin -0.01
+repair_hold 0
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_stage 4_clock
-report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 >> $results/4_clock.timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $results/4_clock.timing.rpt
 puts [format "4_clock: worst hold slack %.1f ps" [sta::worst_slack -min]]
-
-# repair hold in shift mode
-# In scan shift every register runs on the scan clock, and some AXI inputs miss hold there
-# alone. Sign-off reads these ends up to 7 ps under the estimate, so they are held to 12 ps.
-# The shift mode replaces the functional one, so this comes last in the session.
-set_mode shift
-foreach sdc $::env(FLOW_SHIFT_SDC) {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 12
-detailed_placement
-check_placement -verbose
-puts [format "4_clock shift: worst hold slack %.1f ps" [sta::worst_slack -min]]
 
 save_stage 4_clock

@@ -2,11 +2,17 @@
 
 source [file dirname [info script]]/setup.tcl
 read_stage 3_2_scan_stitch
+keep_repairs_to_limits
+estimate_as_extracted
 estimate_parasitics -placement
 
 # buffer the ports
 # Ports wired straight to a slice pin get a buffer too, in the strip next to that pin.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
+# repeat the update bus
+source [file dirname [info script]]/repeaters.tcl
+estimate_parasitics -placement
 
 # repair slew, load and fanout
 # The constraints hold scan_en by case analysis, and repair leaves such a net unbuffered, so the

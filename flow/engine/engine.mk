@@ -22,7 +22,7 @@ $(eval $(call pnr_stage,engine,1_floorplan,flow/engine/floorplan.tcl,flow/engine
 $(eval $(call pnr_stage,engine,2_scan_swap,flow/scan/swap.tcl,$(ENGINE_PNR)/1_floorplan.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,3_1_global,flow/engine/place.tcl,$(ENGINE_PNR)/2_scan_swap.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,3_2_scan_stitch,flow/engine/stitch.tcl,$(ENGINE_PNR)/3_1_global.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
-$(eval $(call pnr_stage,engine,3_3_place,flow/engine/detail.tcl,$(ENGINE_PNR)/3_2_scan_stitch.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
+$(eval $(call pnr_stage,engine,3_3_place,flow/engine/detail.tcl,flow/engine/repeaters.tcl $(ENGINE_PNR)/3_2_scan_stitch.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,4_clock,flow/engine/clock.tcl,$(ENGINE_PNR)/3_3_place.odb $(SLICE_VIEW_FILES) $$$$(ENGINE_SHIFT_SDC),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,5_2_route,flow/engine/route.tcl,$(ENGINE_PNR)/4_clock.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,6_1_fill,flow/engine/fill.tcl,$(ENGINE_PNR)/5_2_route.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))

@@ -2,6 +2,8 @@
 
 source [file dirname [info script]]/setup.tcl
 read_stage 2_scan_swap
+keep_repairs_to_limits
+estimate_as_extracted
 
 set block [ord::get_db_block]
 set slices [find_slices $block]

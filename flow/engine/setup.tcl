@@ -6,6 +6,15 @@ set platform $::env(PLATFORM_DIR)
 set slice_views $::env(FLOW_SLICE_VIEWS)
 source [file dirname [info script]]/../lib.tcl
 
+# router hook
+# The make include may name a file of the router's own settings, kept with the tools. Without
+# it the estimates and repairs keep their defaults.
+proc keep_repairs_to_limits {} {}
+proc estimate_as_extracted {} {}
+if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
+  source $::env(FLOW_HOOK)
+}
+
 # technology, cells and the slice
 set vts {L SL}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -37,6 +46,15 @@ set dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFL* DFFL* DFFAS
 # The slices take M1 to M6 under their outline, so the top crosses them on M7 alone.
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# hold margins
+# The header inputs, and every input in shift mode, have a minimum delay of 0 from the mean
+# clock arrival, so their hold slack follows the tree. The global routes foretell these ends
+# within 3 ps of the extracted wires, but a few scan paths into gated branches up to 20 ps too
+# well, so the routed design is held to a margin of its own. Sign-off has read hold up to 3 ps
+# under the flow's extraction.
+set hold_margin 5
+set routed_hold_margin 4
 
 # north strip
 # A band of rows along the north edge stays outside the group fences for the result port
