@@ -153,9 +153,11 @@ early-engine: $(if $(wildcard $(ENGINE_PLACED_DEF)),,$(ENGINE_SYNTH)/forwarding_
 # those is proved equal to the RTL.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: lint model-test
+ci: lint model-test eco-sources
 	signoff run signoff/slice.toml --only $(CI_CHECKS)
 	signoff run signoff/engine.toml --only $(CI_CHECKS)
+	signoff run signoff/slice_eco.toml --only $(CI_CHECKS)
+	signoff run signoff/engine_eco.toml --only $(CI_CHECKS)
 	$(MAKE) synth equivalence
 	$(if $(CI_PLACE),$(MAKE) $(CI_PLACE) equiv-slice-placed)
 	$(MAKE) early
