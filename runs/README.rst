@@ -116,3 +116,35 @@ figure that the run did not produce.
      - 0
      - 3,374 (M4.W.3)
      - 940.6 x 131.2
+   * - `slice-trunk-vias <slice-trunk-vias.rst>`_
+     - engine drc on the rebuilt slice GDS
+     - +89.1 (sign-off, slice)
+     - 0
+     - +5.5 (sign-off, slice)
+     - 0
+     - 0 (M4.W.3, 266 windows)
+     - 940.6 x 131.2
+   * - `engine-buffers <engine-buffers.rst>`_ and `engine-hold <engine-hold.rst>`_
+     - engine GDS, sign-off slack, electrical, clocks, power
+     - +101.9 (sign-off)
+     - 0
+     - +1.4 (sign-off, func and shift)
+     - 0
+     - 0 (router)
+     - 940.6 x 131.2, 15,513 placed cells
+   * - `eco-bench <eco-bench.rst>`_
+     - ECO benches, coverage and mutants of both levels
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `eco-slice <eco-slice.rst>`_
+     - slice ECO, GDS and views
+     - +89.5 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 105.2 x 104.22, 60 cells added
