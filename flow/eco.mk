@@ -1,6 +1,6 @@
 # ECO revision of the slice
 
-.PHONY: synth-slice-eco eco-slice views-slice-eco gds-slice-eco gds-engine-eco equiv-slice-eco \
+.PHONY: synth-slice-eco eco-slice eco-engine views-slice-eco gds-slice-eco gds-engine-eco equiv-slice-eco \
 	equiv-bad-slice-eco check-scan-slice-eco check-scan-engine-eco
 
 # patched slice synthesis
@@ -124,20 +124,39 @@ check-scan-engine-eco: $(SLICE_ECO_FINAL)/lookup_slice.v
 	$(call need,SIM_GATES)
 	$(call scan_shift,engine_eco,forwarding_engine,$(SCAN_ENGINE_NETLIST) $<)
 
-# engine GDS with the ECO slice
-# The base engine's routed DEF is merged with the ECO slice's abstract and GDS in place of the
-# base slice's, so no top cell is added or moved.
+# engine ECO database
+# The routed base engine is taken whole with the ECO slice's views and written as the ECO
+# engine's database, so no top cell is added or moved.
 ENGINE_ECO = build/engine_eco
 ENGINE_ECO_GDS = $(ENGINE_ECO)/forwarding_engine.gds
+
+$(ENGINE_ECO)/6_1_fill.sha256: flow/engine/eco.tcl flow/lib.tcl flow/engine/setup.tcl $(ENGINE_PNR)/6_1_fill.odb \
+		$(ENGINE_PNR)/5_2_route.spef $(SLICE_ECO_FINAL)/lookup_slice.lef $(SLICE_ECO_FINAL)/lookup_slice_FF.lib \
+		$$(ENGINE_FUNC_SDC) $$(ENGINE_SHIFT_SDC) $$(PNR_HOOK) FORCE | build
+	$(call stamp_content,$(PNR_VERSION))
+
+$(ENGINE_ECO)/6_1_fill.odb: $(ENGINE_ECO)/6_1_fill.sha256
+	FLOW_RESULTS=$(ENGINE_ECO) FLOW_SETUP=flow/engine/setup.tcl FLOW_SDC="$(ENGINE_FUNC_SDC)" \
+	FLOW_SHIFT_SDC="$(ENGINE_SHIFT_SDC)" FLOW_HOOK=$(PNR_HOOK) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_SLICE_VIEWS=$(SLICE_ECO_FINAL) FLOW_BASE=$(ENGINE_PNR)/6_1_fill.odb FLOW_BASE_SPEF=$(ENGINE_PNR)/5_2_route.spef \
+	$(PNR) -threads $(PNR_THREADS) -exit flow/engine/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+$(ENGINE_ECO)/6_1_fill.def $(ENGINE_ECO)/6_1_fill.v: $(ENGINE_ECO)/6_1_fill.odb
+
+eco-engine: $(ENGINE_ECO)/6_1_fill.odb
+
+# engine GDS with the ECO slice
+# The ECO engine's DEF is merged with the ECO slice's abstract and GDS in place of the base
+# slice's.
 ENGINE_ECO_LEFS = $(filter-out %fakeram_256x128.lef %fakeram7_64x28.lef,$(SLICE_LEFS)) $(SLICE_ECO_FINAL)/lookup_slice.lef
 ENGINE_ECO_GDS_FILES = $(SLICE_GDS) $(SLICE_ECO_FINAL)/lookup_slice.gds
 
-$(ENGINE_ECO_GDS).sha256: flow/stream_gds.py $(ENGINE_PNR)/6_1_fill.def $(SLICE_ECO_FINAL)/lookup_slice.lef \
+$(ENGINE_ECO_GDS).sha256: flow/stream_gds.py $(ENGINE_ECO)/6_1_fill.def $(SLICE_ECO_FINAL)/lookup_slice.lef \
 		$(SLICE_ECO_FINAL)/lookup_slice.gds FORCE | build
 	$(call stamp_content,$(STREAM_VERSION))
 
 $(ENGINE_ECO_GDS): $(ENGINE_ECO_GDS).sha256
-	$(STREAM) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$(ENGINE_PNR)/6_1_fill.def \
+	$(STREAM) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$(ENGINE_ECO)/6_1_fill.def \
 		-rd top=forwarding_engine -rd lefs="$(ENGINE_ECO_LEFS)" -rd gds="$(ENGINE_ECO_GDS_FILES)" \
 		-rd black_boxes='^fakeram' -rd out=$@ 2>&1 | tee $(@D)/gds.log
 

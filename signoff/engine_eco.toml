@@ -1,11 +1,11 @@
 # Forwarding engine, ECO revision
-# The routed base engine with the ECO slice's views, with no top cell added or moved.
+# The routed base engine, written again with the ECO slice's views, with no top cell added or moved.
 include = ["signoff/engine.limits.toml", "signoff/engine_feed.toml", "signoff/engine_common.toml"]
 design = "designs/engine_eco.json"
 
 [files]
 synth = "build/engine/synth/forwarding_engine.v"
-def = "build/engine/pnr/6_1_fill.def"
+def = "build/engine_eco/6_1_fill.def"
 gds = "build/engine_eco/forwarding_engine.gds"
 
 # ECO slice, placed SLICES times
