@@ -15,10 +15,23 @@ proc read_modes {} {
   foreach sdc $::env(FLOW_SHIFT_SDC) {
     read_sdc $sdc
   }
+  widen_slice_input_hold scan_clk
   set_propagated_clock [all_clocks]
   set_mode func
   read_constraints
+  widen_slice_input_hold core_clk
   set_propagated_clock [all_clocks]
+}
+
+# Give the inputs that feed the slices a hold margin of their own for the repairs
+# Flat timing across the levels takes the minimum input delay from the mean clock arrival of
+# every register, the slices' included, which stands about 9 ps ahead of the top's own mean at
+# FF. The header and scan inputs, captured inside the slices, then read about 9 ps less hold
+# slack than here. Only the repairs see the wider margin; the constraints of sign-off are
+# unchanged.
+proc widen_slice_input_hold {clock} {
+  set inputs [get_ports {hdr_valid* hdr_start* hdr_port* hdr_data* scan_in*}]
+  set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$::slice_input_hold_margin}] $inputs
 }
 
 # route globally

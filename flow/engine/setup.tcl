@@ -55,6 +55,7 @@ set clock_layers M4-M7
 # under the flow's extraction.
 set hold_margin 5
 set routed_hold_margin 4
+set slice_input_hold_margin 10
 
 # north strip
 # A band of rows along the north edge stays outside the group fences for the result port
