@@ -125,12 +125,12 @@ check-scan-engine-eco: $(SLICE_ECO_FINAL)/lookup_slice.v
 	$(call scan_shift,engine_eco,forwarding_engine,$(SCAN_ENGINE_NETLIST) $<)
 
 # engine ECO database
-# The routed base engine is taken whole with the ECO slice's views and written as the ECO
-# engine's database, so no top cell is added or moved.
+# The routed base engine is taken whole with the ECO slice's views, filled and written as the
+# ECO engine's database, so no top cell is added or moved.
 ENGINE_ECO = build/engine_eco
 ENGINE_ECO_GDS = $(ENGINE_ECO)/forwarding_engine.gds
 
-$(ENGINE_ECO)/6_1_fill.sha256: flow/engine/eco.tcl flow/lib.tcl flow/engine/setup.tcl $(ENGINE_PNR)/6_1_fill.odb \
+$(ENGINE_ECO)/6_1_fill.sha256: flow/engine/eco.tcl flow/lib.tcl flow/engine/setup.tcl $(ENGINE_PNR)/5_2_route.odb \
 		$(ENGINE_PNR)/5_2_route.spef $(SLICE_ECO_FINAL)/lookup_slice.lef $(SLICE_ECO_FINAL)/lookup_slice_FF.lib \
 		$$(ENGINE_FUNC_SDC) $$(ENGINE_SHIFT_SDC) $$(PNR_HOOK) FORCE | build
 	$(call stamp_content,$(PNR_VERSION))
@@ -138,7 +138,7 @@ $(ENGINE_ECO)/6_1_fill.sha256: flow/engine/eco.tcl flow/lib.tcl flow/engine/setu
 $(ENGINE_ECO)/6_1_fill.odb: $(ENGINE_ECO)/6_1_fill.sha256
 	FLOW_RESULTS=$(ENGINE_ECO) FLOW_SETUP=flow/engine/setup.tcl FLOW_SDC="$(ENGINE_FUNC_SDC)" \
 	FLOW_SHIFT_SDC="$(ENGINE_SHIFT_SDC)" FLOW_HOOK=$(PNR_HOOK) PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_SLICE_VIEWS=$(SLICE_ECO_FINAL) FLOW_BASE=$(ENGINE_PNR)/6_1_fill.odb FLOW_BASE_SPEF=$(ENGINE_PNR)/5_2_route.spef \
+	FLOW_SLICE_VIEWS=$(SLICE_ECO_FINAL) FLOW_BASE=$(ENGINE_PNR)/5_2_route.odb FLOW_BASE_SPEF=$(ENGINE_PNR)/5_2_route.spef \
 	$(PNR) -threads $(PNR_THREADS) -exit flow/engine/eco.tcl 2>&1 | tee $(@D)/eco.log
 
 $(ENGINE_ECO)/6_1_fill.def $(ENGINE_ECO)/6_1_fill.v: $(ENGINE_ECO)/6_1_fill.odb

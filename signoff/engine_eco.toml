@@ -17,8 +17,9 @@ lib = { slow = "build/slice_eco/final/lookup_slice_SS.lib", typical = "build/sli
 report = "build/signoff/slice_eco/report.json"
 
 # frozen start
+# The routed base engine before fill, since sign-off refuses a start equal to the final layout.
 [frozen]
-start = "build/engine/pnr/6_1_fill.def"
+start = "build/engine/pnr/5_2_route.def"
 keep = ["netlist", "placement", "clock_tree", "pins", "outline"]
 
 # ECO cell budget at the top

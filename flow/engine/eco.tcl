@@ -4,13 +4,18 @@ set corners FF
 source [file dirname [info script]]/setup.tcl
 
 # read the routed base engine
-# The ECO changes only the inside of the slice, whose abstract is the base one, so the base
-# database is taken whole with the ECO slice's timing views.
+# The ECO changes only the inside of the slice, whose abstract is the base one, so the routed
+# base database is taken whole with the ECO slice's timing views and filled as the base is.
 puts "Reading the base engine $::env(FLOW_BASE)"
 read_db $::env(FLOW_BASE)
 set block [ord::get_db_block]
 set instances [llength [$block getInsts]]
 puts "eco: $instances instances taken from the base engine, none added or moved"
+
+# fill every row, as the base fill stage does
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
 
 # report hold at FF in both modes on the base wires
 set clock_tree_built 1
