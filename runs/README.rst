@@ -148,3 +148,27 @@ figure that the run did not produce.
      - 0
      - 0
      - 105.2 x 104.22, 60 cells added
+   * - `flat-hold <flat-hold.rst>`_ (before), clean make signoff of 7baead5
+     - all four sign-offs; flat timing FAIL
+     - +114.5 (flat)
+     - 0
+     - -2.2 (flat, FF)
+     - 0
+     - 0
+     - 940.6 x 131.2
+   * - `flat-hold <flat-hold.rst>`_ (after)
+     - engine GDS, flat timing and skew
+     - +80.4 (flat)
+     - 0
+     - +4.2 (flat, FF)
+     - 0
+     - 0
+     - 940.6 x 131.2
+   * - `signoff-release <signoff-release.rst>`_, clean make signoff of 5df5339
+     - all four whole sign-offs SIGNOFF PASS, every own check passing
+     - +67.9 (sign-off, engine)
+     - 0
+     - +2.2 (sign-off, engine)
+     - 0
+     - 0
+     - 105.2 x 104.22 and 940.6 x 131.2

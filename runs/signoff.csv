@@ -2,19 +2,36 @@ name,figure,value
 engine,bench_headers_per_kcycle,4000
 engine,bench_latency_cycles,11
 engine,bench_slices,8
-engine,cell_area_um2,2987.53
+engine,cell_area_um2,2077.36
 engine,core_area_um2,121118
 engine,die_area_um2,123429
 engine,excepted_endpoints,0
 engine,exceptions,2
 engine,headers_per_kcycle_per_slice,500
-engine,hold_slack_ns,-0.00118
+engine,hold_slack_ns,0.002151
 engine,period_ns,1
-engine,power_mw,414.918
-engine,setup_slack_ns,0.069538
+engine,power_mw,414.615
+engine,setup_slack_ns,0.06785
 engine,synth_cells,9753
 engine,timed_endpoints,18024
-engine,wire_length_um,610509
+engine,wire_length_um,582992
+engine_eco,bench_headers_per_kcycle,4000
+engine_eco,bench_latency_cycles,11
+engine_eco,bench_slices,8
+engine_eco,cell_area_um2,2077.36
+engine_eco,core_area_um2,121118
+engine_eco,die_area_um2,123429
+engine_eco,eco_cells,0
+engine_eco,excepted_endpoints,0
+engine_eco,exceptions,2
+engine_eco,headers_per_kcycle_per_slice,500
+engine_eco,hold_slack_ns,0.002151
+engine_eco,period_ns,1
+engine_eco,power_mw,414.691
+engine_eco,setup_slack_ns,0.067362
+engine_eco,synth_cells,9753
+engine_eco,timed_endpoints,18024
+engine_eco,wire_length_um,582992
 slice,bench_headers_per_kcycle,500
 slice,bench_latency_cycles,11
 slice,cell_area_um2,1840.17
@@ -29,3 +46,18 @@ slice,setup_slack_ns,0.089135
 slice,synth_cells,7747
 slice,timed_endpoints,13256
 slice,wire_length_um,139596
+slice_eco,bench_headers_per_kcycle,500
+slice_eco,bench_latency_cycles,11
+slice_eco,cell_area_um2,1846.66
+slice_eco,core_area_um2,10515.4
+slice_eco,die_area_um2,10963.9
+slice_eco,eco_cells,60
+slice_eco,excepted_endpoints,0
+slice_eco,exceptions,2
+slice_eco,hold_slack_ns,0.005689
+slice_eco,period_ns,1
+slice_eco,power_mw,51.5205
+slice_eco,setup_slack_ns,0.089525
+slice_eco,synth_cells,7771
+slice_eco,timed_endpoints,13272
+slice_eco,wire_length_um,140135

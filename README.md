@@ -7,61 +7,90 @@ and return a 48-bit result descriptor 11 cycles later: forward to a port or trun
 queue, zone deny, lookup miss or parse error. The shared top logic (`forwarding_engine`) holds
 the AXI4-Lite registers, the broadcaster that writes every slice's table copy in the SRAM
 cycles that lookups leave idle, the read-back chain, the per-slice counters and the interrupt.
-The engine carries 4 G headers/s.
+The engine carries 4 G headers/s. Two revisions are delivered: the base revision, and the ECO
+revision, which permits frames to the well-known fabric addresses (D_ID FFFFF0 to FFFFFF)
+whatever the zoning table holds (`doc/interface.rst`, ECO revision).
 
 ![The placed engine: eight slices in a row, the north strip and the east top region](runs/engine_layout.png)
 
-![The placed slice: forwarding banks, map and zoning banks facing their channels, trunk SRAM in the north-east corner](runs/slice_layout.png)
-
-**Status: not signed off.** The slice's whole sign-off run ended SIGNOFF PASS
-(`runs/signoff-slice.txt`). The engine's ended SIGNOFF FAIL on two classes, listed in
-`signoff/pending` (`runs/signoff-engine.txt`, `runs/engine-signoff.rst`): hold at FF misses by
-0.3 ps (func) and 1.2 ps (shift) on one header input, and DRC finds 3,374 M4.W.3 markers at the
-trunk SRAM corner of each slice. Those markers lie in the slice's own layout, at the bar vias
-of its dense M5 grid over the trunk SRAM; the slice's run checked windows that missed that
-corner, so its PASS does not cover them. The own checks (`make checks`) pass at both levels.
-The RTL is frozen (see below).
+**Status: signed off, release 1.0.** One `make signoff` from a clean checkout of commit
+5df5339 ended SIGNOFF PASS for all four configurations (`slice`, `engine`, `slice_eco`,
+`engine_eco`) and every own check passed (`runs/signoff-release.rst`). `signoff/pending` is
+empty. Release 1.0 is the tag `release-1.0` on commit 5df5339; the runs of each configuration
+with `--release` on that build are in `runs/signoff-release.rst`. The commits after it add
+only run records and documents.
 
 ## Targets and results
 
-Each figure names the run that made it. "Sign-off" means `signoff run signoff/LEVEL.toml`,
-whole, on the layout of the same commit; the run records are in `runs/`.
+Every figure below comes from that run on commit 5df5339. "Sign-off" is `signoff run
+signoff/CONFIG.toml`, whole; the own checks are make targets. Slack is setup at SS and hold at
+FF, the worst over the functional and scan shift modes.
 
-| target | specification | slice | engine | run |
-|---|---|---|---|---|
-| throughput | 500 headers / kcycle a slice | 500 | 4000 (8 slices) | sign-off bench, workload run |
-| latency | at most 12 cycles | 11 | 11 | sign-off bench |
-| core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +89.1 ps | +69.5 ps | sign-off slack |
-| hold at FF and SS | hold slack >= 0 | +5.5 ps | **-0.3 ps func, -1.2 ps shift (open)** | sign-off slack |
-| flat timing across the levels | slack >= 0 | | +66.3 ps setup at SS, +4.7 ps hold at FF (func); shift +5594.8 / +9.3 ps | `make check-flat-timing` |
-| slice utilization, specification's measure | 56% +- 2 | 56.4% (sign-off's figure, SRAMs included: 85.9%) | | `make check-floorplan-slice` |
-| channels between slices | at most 10 um | | 10.000 um | `make check-engine-floorplan` |
-| scan chains | at most 600 flops, inside one block | 5 x 567-568 | 40 slice chains, 5 top chains of 540-542 | `make check-scan` |
-| SLVT share | at most 25% of cells | 1.0% | 6.7% | `make check-slvt` |
-| static IR drop (estimate: abstract SRAM power) | slice 0.5%, engine 2.5% | 0.33% (VSS), 0.31% (VDD) | 2.02% (VSS), 1.46% (VDD) | sign-off ir |
-| routing | no overflow, no router violations | 0, 0 | 0, 0 | sign-off routing |
-| DRC | no class beyond a stock block's | pass (sampled windows) | **3,374 M4.W.3 markers (open)** | sign-off drc |
-| cells | slice about 25,000, top about 12,000, about 212,000 in all | 7,772 at the first synthesis, 7,747 now | 9,524 at the first synthesis, 9,753 now; 71,700 in all | `runs/synthesis-1.rst`, sign-off size |
-| power (estimate, TT, workload activity) | | 51.5 mW | 414.9 mW | sign-off power |
+| target | specification | slice | engine | slice ECO | engine ECO | from |
+|---|---|---|---|---|---|---|
+| verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | sign-off |
+| throughput | 500 headers / kcycle a slice | 500 | 4000 (8 slices) | 500 | 4000 | sign-off bench |
+| latency | at most 12 cycles | 11 | 11 | 11 | 11 | sign-off bench |
+| setup at SS, 1.0 GHz, 5% OCV | slack >= 0 | +89.1 ps | +67.9 ps | +89.5 ps | +67.4 ps | sign-off slack |
+| hold at FF | slack >= 0 | +5.5 ps | +2.2 ps | +5.7 ps | +2.2 ps | sign-off slack |
+| flat timing across the levels | slack >= 0 | | +80.4 ps setup SS, +4.2 ps hold FF | | +82.1 ps, +4.2 ps | `make check-flat-timing`, `check-flat-timing-eco` |
+| clock skew over every level | within 50 ps of the mean | | 61.0 ps SS, 52.7 ps FF spread, pass | | 60.8 ps, 53.0 ps, pass | `make check-clock-skew`, `check-clock-skew-eco` |
+| static IR drop (estimate) | slice 0.5%, engine 2.5% a rail | 0.31% VDD, 0.33% VSS | 1.46% VDD, 2.02% VSS | 0.31%, 0.33% | 1.46%, 2.02% | sign-off ir |
+| DRC | no class beyond a stock block's | pass (36 windows) | pass (266 windows, every slice's trunk SRAM) | pass | pass | sign-off drc |
+| routing | no overflow, no router violation | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off routing |
+| LVS | pass | pass | pass | pass | pass | sign-off lvs |
+| slice utilization, specification's measure | 56% +- 2 | 56.4% (sign-off's figure with SRAMs: 85.9%) | | 56.6% | | `make check-floorplan-slice`, `check-floorplan-slice-eco` |
+| die area | slice at most 10,964 um2, engine at most 123,429 um2 | 10,963.9 um2 (105.200 x 104.220 um) | 123,428.9 um2 (940.626 x 131.220 um) | same | same | sign-off goals |
+| channels between slices | at most 10 um | | 10.000 um | | | `make check-engine-floorplan` |
+| scan chains | at most 600 flops | 5 x 567-568 | 40 slice chains, 5 top chains of 540-542 | 567-570 | as base | `make check-scan`, `check-scan-slice-eco` |
+| SLVT share | at most 25% of cells | 0.9% | 2.0% | 0.9% | as base | `make check-slvt`, `check-slvt-eco` |
+| ECO cells | at most 150 added or moved a slice, 0 at the engine | | | 60 added, 0 moved | 0 | sign-off frozen and goals |
+| placed cells | | 10,711 | 16,024 (27,579 before the repair fix) | 10,755 | as base | sign-off placement |
+| power at TT (estimate) | | 51.5 mW | 414.6 mW | 51.5 mW | 414.7 mW | sign-off power |
+| cells at synthesis | about 212,000 in all | 7,772 first, 7,747 now | 9,524 first, 9,753 now; 71,673 in all | 7,771 | | `runs/synthesis-1.rst`, sign-off size |
 
 The slice came out at about 7,700 cells against the planned 25,000, so the design is about
-72,000 cells, not 212,000. The sizing rule (SLICES from 6 to 8, nearest 212,000) gives 8, and no
-unit was padded. Power and IR figures rest on the locked abstract SRAM power (6 mW for each
-256x128, 1.5 mW for the 64x28) and are estimates.
+72,000 cells, not 212,000. The sizing rule (SLICES from 6 to 8, nearest 212,000) gives 8, and
+no unit was padded. Power and IR figures rest on the locked abstract SRAM power (6 mW for each
+256x128, 1.5 mW for the 64x28) and are estimates, and so is timing through the SRAMs at SS and
+FF, whose views are typical only.
+
+## What is open
+
+Nothing in `signoff/pending`. These are known and left:
+
+- One engine mutant survives in both revisions, a constant bit of the 16-bit counter boundary
+  (`low == 16'hFFFE`), which only 65,534 events on one counter can reach.
+- The ECO copies 40 trunk-hash gates from the patched netlist so that sign-off's equivalence
+  check decides two registers; that list (`SLICE_ECO_REBUILD` in `flow/eco.mk`) was measured
+  on this synthesis and must be measured again if synthesis of either revision changes.
+- The check that the equivalence tool fails a broken ECO decode ends undecided (exit 2), not
+  with a definite difference.
+- The slices' clock pins are balanced one BUFx4 at a time, so slices 5 to 7 are clocked
+  15 to 20 ps after the others. The engine's repair gives the header and scan inputs 10 ps more
+  hold margin for that (`runs/flat-hold.rst`); a finer balance was not tried.
+- Software cannot read which revision it runs on, because the ECO adds no cell at the top.
 
 ## Outlines
 
-The outlines are fixed at RTL freeze.
+The outlines are fixed at RTL freeze (commit 4eac092).
 
 | level | die (um) | core (um) |
 |---|---|---|
 | slice | 105.200 x 104.220 | (1.080, 1.080) to (104.112, 103.140) |
 | engine | 940.626 x 131.220 | (1.080, 1.080) to (939.546, 130.140) |
 
-## RTL freeze
+## RTL freeze and the ECO revision
 
-The RTL is frozen from the commit that declares it. From then on an RTL change needs a reason
-from a report, a review or a failing test, written in its commit message. Coverage runs in CI.
+The RTL is frozen from commit 4eac092. The ECO revision's RTL and testbench changes are
+patches in `eco/`, which make applies to copies under `build/eco`, so `rtl/` and `tb/` keep
+building the base revision. The ECO layout is a script on the routed base slice
+(`flow/slice/eco.tcl`, `flow/eco_patch.py`), rerun on every new base database. It added 60 cells
+(4 scan flops on the clock leaves of their priority registers, 13 flag gates, 40 trunk-hash
+gates and 3 hold cells) and moved none; the new flops joined chains 1 and 2 (568 and 570
+flops). The ECO netlist is proved equal to the patched RTL and to the resynthesized patched
+netlist by the equivalence tool (`make equiv-slice-eco`), and by sign-off's equiv. The ECO
+engine is the routed base engine with the ECO slice's views, no top cell added or moved.
 
 ## Building and testing
 
@@ -69,16 +98,20 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs lint, the model's self-test, the sign-off command's lock, design, bench and mutants
-checks of both levels, synthesis and equivalence of both levels, the slice flow through
-routing with the placed-design and floorplan checks (each also shown failing on a broken
-copy), equivalence of the placed slice, and the early sign-off of both levels. A clean checkout took 5.5
-minutes on this machine's 15 cores.
+It runs lint, the model's self-test, the sign-off command's lock, design, bench, coverage and
+mutants checks of both levels and both revisions, synthesis and equivalence of both levels,
+the slice flow through routing with the placed-design and floorplan checks (each also shown
+failing on a broken copy), equivalence of the placed slice, and the early sign-off of both
+levels. A clean checkout took 8 minutes on this machine's 15 cores.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command
-on each and then the project's own checks (`make checks`, with `make checks-bad` showing each
-failing on a bad input). Other targets: `make synth`, `make gds-slice`, `make gds-engine`,
-`make bench`, `make early`.
+`make signoff` rebuilds both levels and both revisions from a clean checkout to GDS and
+hand-off views, runs the sign-off command on `slice`, `engine`, `slice_eco` and `engine_eco`
+and then every own check (scan shift, four-state reset, SLVT share, flat timing, clock skew,
+engine channels and pin sides, slice floorplan, ECO equivalence), each also shown failing on a
+bad input, and fails at the end if any of them failed. It took 53 minutes. `make
+handoff` builds the views that `doc/integration.rst` lists. Other targets: `make synth`,
+`make gds-slice`, `make gds-engine`, `make eco-slice`, `make gds-engine-eco`, `make bench`,
+`make early`.
 
 The build needs the installed tools: the `signoff` command (the project's sign-off), the team's
 synthesis, layout, simulation and equivalence tools, OpenROAD and its `sta`, KLayout,
@@ -93,12 +126,13 @@ folder.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs and clock gates behind wrappers |
 | `tb/` | the slice and engine testbenches, own models of both SRAMs and the clock gate cell |
-| `model/` | the bit-exact reference model, the case generator and the table-load Monte Carlo |
+| `eco/` | the ECO revision's RTL and testbench patches |
+| `model/` | the bit-exact reference model (both revisions), the case generator and the table-load Monte Carlo |
 | `tests/` | the model's self-test, generated case files and the flow checks' bad inputs |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the layout scripts of both levels and the flow's own checks |
+| `flow/` | the layout scripts of both levels, the ECO scripts, the hand-off views and the flow's own checks |
 | `scripts/` | the own checks: scan shift, four-state reset, SLVT share, flat timing, clock skew, engine channels |
-| `signoff/` | sign-off configurations, the locked limits, feed points and the pending list |
+| `signoff/` | sign-off configurations of both levels and revisions, the locked limits, feed points and the pending list |
 | `tools/` | everything specific to the team's tools |
 | `doc/` | the specification (`plan.rst`), `interface.rst`, `integration.rst`, `table_load.rst`, `design_review.rst` |
 | `runs/` | run table and records, layout pictures, sign-off excerpts |
