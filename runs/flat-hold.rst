@@ -54,6 +54,11 @@ it; the constraints that sign-off reads are unchanged.
      - passed (figure not kept)
      - 61.0 / 52.7 ps
 
+The margin was the only change and reaches only the header and scan inputs, so the 510 hold
+cells that the engine gained (346 to 856) pad those inputs. Sign-off of the clean build of
+5df5339 read hold at FF +2.2 ps and setup at SS +67.9 ps at the engine (runs/signoff-release.rst),
+against +1.4 ps and +101.9 ps in run engine-buffers; its worst setup path is now a header input.
+
 The clock skew check still passes, since every register lies within 50 ps of the common
 mean. Balancing the slices' clock pins more finely than one BUFx4 a step would remove the
 cause, and was not tried.
