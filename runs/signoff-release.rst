@@ -115,3 +115,13 @@ Release runs
 
 After the recorded run, each configuration was run whole with ``--release`` on the same
 build, in the order slice, engine, slice_eco, engine_eco.
+
+.. code-block:: text
+
+   SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each ended with exit status 0, and record passed in each, within 2% of runs/signoff.csv.
+Commit 5df5339 carries the tag ``release-1.0``.
