@@ -735,8 +735,18 @@ which must total at most 150 in the slice (hold and repair cells included)
 and 0 at the engine. The engine's ECO revision is the routed base engine
 with the ECO slice's views, its flat timing and clock skew are measured with
 the ECO slice's netlist and parasitics, and its equivalence is proved
-against the patched RTL. The netlist of the ECO slice is proved equal to the
-patched RTL.
+against the patched RTL.
+
+The ECO's reference netlist is the base revision's synthesized netlist with
+the same patch applied, so the layout's edits stay within the cones that the
+patch changes. The patch is found by comparing the base netlist with a
+synthesis of the patched RTL, and the reference is proved equal to the
+patched RTL and, register by register, to that synthesis. Sign-off's own
+checks compare the reference with the patched RTL and the ECO layout with
+the reference, and the project's proofs repeat both, the second register by
+register. A patch made from a decode that also permits FFFFEF, and ECO
+netlists whose zone deny ignores the flag or whose decode ORs in place of
+ANDing, must each end in a definite difference.
 
 Verification
 ------------

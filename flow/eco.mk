@@ -29,20 +29,62 @@ ECO_PATCH_LIBS = $(foreach vt,LVT SLVT,$(wildcard $(ECO_KIT_LIB)/asap7sc7p5t_*_$
 	$(wildcard $(ECO_KIT_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_2*.lib*) \
 	$(ECO_KIT_LIB)/fakeram_256x128.lib $(ECO_KIT_LIB)/fakeram7_64x28.lib
 
-# Synthesis of the patched RTL reorders the XOR trees of the trunk hash, whose D_ID bits now
-# also load the decode, and sign-off's proof against that netlist leaves two of its bits
-# undecided. Their cones are copied from the patched netlist as well, so that both netlists
-# share that structure.
-SLICE_ECO_REBUILD = u_key_hash.stage1_trunk_hash[0] u_key_hash.stage1_trunk_hash[3]
+# ECO patch onto a base netlist: base netlist, patched netlist, flops, patch file
+define eco_patch
+	python3 flow/eco_patch.py --base $(1) --eco $(2) $(addprefix --lib ,$(ECO_PATCH_LIBS)) --flops $(3) \
+		--hold scan_en=0 --out $(4) --report $(@D)/patch.txt 2>&1 | tee $(@D)/patch.log
+endef
 
 $(SLICE_ECO_PNR)/patch.sha256: flow/eco_patch.py $(SLICE_ECO_BASE).v $(SLICE_ECO_SYNTH)/lookup_slice.v \
 		$(ECO_PATCH_LIBS) FORCE | build
-	$(call stamp_content,python3 --version; echo '$(SLICE_ECO_REBUILD)')
+	$(call stamp_content,python3 --version)
 
 $(SLICE_ECO_PNR)/patch.tcl: $(SLICE_ECO_PNR)/patch.sha256
-	python3 flow/eco_patch.py --base $(SLICE_ECO_BASE).v --eco $(SLICE_ECO_SYNTH)/lookup_slice.v \
-		$(addprefix --lib ,$(ECO_PATCH_LIBS)) $(foreach register,$(SLICE_ECO_REBUILD),--rebuild '$(register)') \
-		--hold scan_en=0 --out $@ --report $(@D)/patch.txt 2>&1 | tee $(@D)/patch.log
+	$(call eco_patch,$(SLICE_ECO_BASE).v,$(SLICE_ECO_SYNTH)/lookup_slice.v,scan,$@)
+
+# reference netlist
+# The base revision's synthesized netlist with the same patch applied is the ECO's reference: it
+# is proved equal to the patched RTL, and the ECO layout is proved equal to it.
+SLICE_ECO_REFERENCE = build/slice_eco/reference
+SLICE_BASE_NETLIST = build/slice/synth/lookup_slice.v
+
+define slice_eco_reference
+$(1)/patch.sha256: flow/eco_patch.py $(SLICE_BASE_NETLIST) $(2) $$(ECO_PATCH_LIBS) FORCE | build
+	$$(call stamp_content,python3 --version)
+
+$(1)/patch.tcl: $(1)/patch.sha256
+	$$(call eco_patch,$(SLICE_BASE_NETLIST),$(2),plain,$$@)
+
+$(1)/lookup_slice.sha256: flow/slice/eco_reference.tcl flow/eco_edit.tcl flow/lib.tcl flow/slice/setup.tcl \
+		$(1)/patch.tcl FORCE | build
+	$$(call stamp_content,$$(PNR_VERSION))
+
+$(1)/lookup_slice.v: $(1)/lookup_slice.sha256
+	FLOW_RESULTS=$(1) FLOW_PATCH=$(1)/patch.tcl FLOW_BASE_NETLIST=$(SLICE_BASE_NETLIST) \
+	FLOW_NETLIST=$$@ PLATFORM_DIR=$$(PLATFORM_DIR) $$(PNR) -threads 1 -exit flow/slice/eco_reference.tcl \
+		2>&1 | tee $(1)/reference.log
+endef
+$(eval $(call slice_eco_reference,$(SLICE_ECO_REFERENCE),$(SLICE_ECO_SYNTH)/lookup_slice.v))
+
+reference-slice-eco: $(SLICE_ECO_REFERENCE)/lookup_slice.v
+
+# bad ECO reference
+# A wrong RTL change in tests/cases goes through the ECO's own steps (synthesis, patch and
+# reference netlist), and gives a reference that the proofs must refute.
+SLICE_ECO_BAD_DECODE = build/slice_eco/bad_decode
+
+$(SLICE_ECO_BAD_DECODE)/synth/inputs.sha256: $$(SLICE_ECO_RTL) tests/cases/eco_bad_decode.patch tools/synth.tcl \
+		FORCE | build
+	$(call stamp_content,$(SYNTH_VERSION))
+
+$(SLICE_ECO_BAD_DECODE)/synth/lookup_slice.v: $(SLICE_ECO_BAD_DECODE)/synth/inputs.sha256
+	rm -rf $(SLICE_ECO_BAD_DECODE)/rtl $(@D)/stages
+	cp -r $(ECO_SOURCES)/rtl $(SLICE_ECO_BAD_DECODE)/rtl
+	patch -p1 -d $(SLICE_ECO_BAD_DECODE) < tests/cases/eco_bad_decode.patch
+	$(SYNTH_RUN) lookup_slice $(@D) $(SYNTH_THREADS) "$(addprefix $(SLICE_ECO_BAD_DECODE)/,$(SLICE_RTL))" \
+		"$(SLICE_FUNC_SDC)" "" > $(@D)/synth.log 2>&1
+
+$(eval $(call slice_eco_reference,$(SLICE_ECO_BAD_DECODE),$(SLICE_ECO_BAD_DECODE)/synth/lookup_slice.v))
 
 # ECO on the routed base
 # The stage reruns whenever the base database, the patch or the scripts change, and writes the
@@ -94,26 +136,35 @@ eco-slice: $(SLICE_ECO_FINAL)/lookup_slice.odb
 views-slice-eco: $(foreach corner,$(SLICE_CORNERS),$(SLICE_ECO_FINAL)/lookup_slice_$(corner).lib)
 gds-slice-eco: $(SLICE_ECO_FINAL)/lookup_slice.gds
 
-# equivalence of the ECO netlist with the patched RTL and the patched netlist
+# equivalence of the reference and ECO netlists
+# Both netlists are proved equal to the patched RTL. Register by register, the reference is
+# proved equal to the resynthesized patched netlist and the ECO netlist to the reference.
 include tools/eco.mk
 
-equiv-slice-eco: $(SLICE_ECO_FINAL)/lookup_slice.v $(SLICE_ECO_SYNTH)/lookup_slice.v $$(SLICE_ECO_RTL)
+equiv-slice-eco: $(SLICE_ECO_FINAL)/lookup_slice.v $(SLICE_ECO_REFERENCE)/lookup_slice.v \
+		$(SLICE_ECO_SYNTH)/lookup_slice.v $$(SLICE_ECO_RTL)
+	$(call prove_equal,slice_eco,lookup_slice,$(SLICE_ECO_REFERENCE)/lookup_slice.v,$(SLICE_ECO_RTL),,reference)
 	$(call prove_equal,slice_eco,lookup_slice,$<,$(SLICE_ECO_RTL),,final)
-	$(call prove_netlists_equal,slice_eco,lookup_slice,$(SLICE_ECO_SYNTH)/lookup_slice.v,$<,netlists)
+	$(call prove_registers_equal,slice_eco,lookup_slice,$(SLICE_ECO_SYNTH)/lookup_slice.v,$(SLICE_ECO_REFERENCE)/lookup_slice.v,reference_registers)
+	$(call prove_registers_equal,slice_eco,lookup_slice,$(SLICE_ECO_REFERENCE)/lookup_slice.v,$<,final_registers)
 
-# A copy of the ECO netlist whose flag decode ORs in place of ANDing must fail the proof.
-SLICE_ECO_BAD = build/slice_eco/equiv/bad_decode.v
+# bad ECOs, each of which the register by register proofs must refute
+# A reference made from a decode that also permits FFFFEF must differ from the resynthesized
+# netlist. ECO netlists whose zone deny gate ignores the flag, or whose decode ORs in place of
+# ANDing, must differ from the reference.
+SLICE_ECO_BAD = build/slice_eco/bad
 
-equiv-bad-slice-eco: $(SLICE_ECO_FINAL)/lookup_slice.v $(SLICE_ECO_SYNTH)/lookup_slice.v
-	mkdir -p $(dir $(SLICE_ECO_BAD))
-	sed -E 's/^( *)AND5x1_ASAP7_75t_L( +eco_cell_)/\1OR5x1_ASAP7_75t_L\2/' $< > $(SLICE_ECO_BAD)
-	! cmp -s $< $(SLICE_ECO_BAD)
-	$(call netlist_equivalence_job,slice_eco,lookup_slice,$(SLICE_ECO_SYNTH)/lookup_slice.v,$(SLICE_ECO_BAD),bad)
-	if ( $(call run_equivalence_job,slice_eco,bad) ) > build/slice_eco/equiv/bad.log 2>&1; then \
-		tail -n 5 build/slice_eco/equiv/bad.log; echo "equivalence: passed the broken decode"; exit 1; \
-	fi
-	grep -e 'Verdict' build/slice_eco/equiv/bad.log
-	@echo "equivalence: failed the broken decode, as it must"
+equiv-bad-slice-eco: $(SLICE_ECO_FINAL)/lookup_slice.v $(SLICE_ECO_REFERENCE)/lookup_slice.v \
+		$(SLICE_ECO_SYNTH)/lookup_slice.v $(SLICE_ECO_BAD_DECODE)/lookup_slice.v
+	mkdir -p $(SLICE_ECO_BAD)
+	python3 flow/eco_tie_flag.py --netlist $< --register 'u_result_builder.stage7_well_known$$_DFF_P_' --value 1 \
+		--out $(SLICE_ECO_BAD)/zone_ignores_flag.v
+	sed -E 's/^( *)AND5x1_ASAP7_75t_L( +eco_cell_)/\1OR5x1_ASAP7_75t_L\2/' $< > $(SLICE_ECO_BAD)/decode_or.v
+	! cmp -s $< $(SLICE_ECO_BAD)/decode_or.v
+	$(call refute_registers_equal,slice_eco,lookup_slice,$(SLICE_ECO_SYNTH)/lookup_slice.v,$(SLICE_ECO_BAD_DECODE)/lookup_slice.v,bad_decode_permits_ffffef)
+	$(call refute_registers_equal,slice_eco,lookup_slice,$(SLICE_ECO_REFERENCE)/lookup_slice.v,$(SLICE_ECO_BAD)/zone_ignores_flag.v,bad_zone_ignores_flag)
+	$(call refute_registers_equal,slice_eco,lookup_slice,$(SLICE_ECO_REFERENCE)/lookup_slice.v,$(SLICE_ECO_BAD)/decode_or.v,bad_decode_or)
+	@echo "equivalence: refuted every bad ECO, as it must"
 
 # scan shift through every chain of the ECO slice, alone and inside the base engine
 check-scan-slice-eco: $(SLICE_ECO_FINAL)/lookup_slice.v

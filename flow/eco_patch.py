@@ -410,13 +410,13 @@ def functional_pins(netlist, cells):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Copy the changed cones of a resynthesized netlist onto a laid-out one.")
-    parser.add_argument("--base", required=True, help="netlist of the laid-out design")
+        description="Copy the changed cones of a resynthesized netlist onto the base netlist.")
+    parser.add_argument("--base", required=True, help="netlist of the base revision that the patch edits")
     parser.add_argument("--eco", required=True, help="netlist synthesized from the changed RTL")
     parser.add_argument("--lib", action="append", required=True, help="Liberty file, repeated")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in both netlists")
-    parser.add_argument("--rebuild", action="append", default=[],
-                        help="register whose unchanged cone is copied all the same, by its RTL name, repeated")
+    parser.add_argument("--flops", choices=["scan", "plain"], default="scan",
+                        help="new registers as scan flops, for a laid-out netlist, or as synthesized")
     parser.add_argument("--prefix", default="eco", help="prefix of new cell and net names")
     parser.add_argument("--out", required=True, help="Tcl patch to write")
     parser.add_argument("--report", required=True, help="text report to write")
@@ -448,28 +448,20 @@ def main():
             targets.append((key, "new"))
         elif eco_signatures.of(net) != base_signatures.of(base_sinks[key]):
             targets.append((key, "changed"))
-    for register in arguments.rebuild:
-        names = [name for name in eco.instances if name == register or name.split("$")[0] == register]
-        if len(names) != 1 or (names[0], "D") not in base_sinks:
-            raise SystemExit(f"eco patch: {register} to rebuild is no single register of both netlists")
-        key = (names[0], "D")
-        if all(target != key for target, state in targets):
-            targets.append((key, "rebuilt"))
     for key in base_sinks:
         if key in eco_sinks or key[0] is None:
             continue
         if key[0] in eco.instances:
-            raise SystemExit(f"eco patch: {key[0]}.{key[1]} is connected in the laid-out netlist only")
+            raise SystemExit(f"eco patch: {key[0]}.{key[1]} is connected in the base netlist only")
         raise SystemExit(f"eco patch: {key[0]} is gone from the new netlist, which the patch does not handle")
     new_registers = sorted({key[0] for key, state in targets if state == "new"})
     for name in new_registers:
         if not is_register(cells[eco.instances[name].master]):
             raise SystemExit(f"eco patch: new instance {name} is not a register")
     print(f"eco patch: {len(new_registers)} new registers, "
-          f"{sum(1 for _, state in targets if state == 'changed')} changed sinks, "
-          f"{sum(1 for _, state in targets if state == 'rebuilt')} rebuilt")
+          f"{sum(1 for _, state in targets if state == 'changed')} changed sinks")
 
-    # index the laid-out nets by signature
+    # index the base nets by signature
     # A constant signature is never matched, since a rare signal can read constant on random
     # patterns. Roots are preferred over buffered copies, and internal nets over port nets.
     by_signature = {}
@@ -497,7 +489,7 @@ def main():
         counter[0] += 1
         return f"{arguments.prefix}_{kind}_{counter[0]}"
 
-    def resolve(net, root=False):
+    def resolve(net):
         if net in new_nets:
             return new_nets[net]
         value = eco_signatures.of(net)
@@ -505,13 +497,13 @@ def main():
         if driver is not None and driver[0] in new_registers:
             new_nets[net] = new_name("net")
             return new_nets[net]
-        if not root and value in by_signature:
+        if value in by_signature:
             found = by_signature[value][1]
             reuse.append((net, found, "equal"))
             new_nets[net] = found
             return found
         inverse = ~value & MASK
-        if not root and inverse in by_signature:
+        if inverse in by_signature:
             found = by_signature[inverse][1]
             output = new_name("net")
             new_nets[net] = output
@@ -526,7 +518,7 @@ def main():
         instance = eco.instances[driver[0]]
         cell = cells[instance.master]
         if cell.sequential or cell.buses:
-            raise SystemExit(f"eco patch: {net} comes from {instance.name}, which the laid-out netlist lacks")
+            raise SystemExit(f"eco patch: {net} comes from {instance.name}, which the base netlist lacks")
         output = new_name("net")
         new_nets[net] = output
         connections = {}
@@ -548,8 +540,8 @@ def main():
         if eco_net in new_nets:
             patched = new_nets[eco_net]
         else:
-            patched = resolve(eco_net, root=state == "rebuilt")
-        if state in ("changed", "rebuilt"):
+            patched = resolve(eco_net)
+        if state == "changed":
             if name is None:
                 raise SystemExit(f"eco patch: output port {pin} changed, which the patch does not handle")
             reconnections.append((name, pin, patched, base_sinks[key]))
@@ -565,18 +557,21 @@ def main():
             if output_net:
                 new_nets[output_net] = output
 
-        # take the clock leaf of a laid-out register on the same gated clock
+        # take the clock leaf of a base register on the same gated clock
         clock = instance.pins["CLK"]
         peers = [load for load, load_pin in eco.loads[clock]
                  if load_pin == "CLK" and load in base.instances and load not in new_registers]
         if not peers:
-            raise SystemExit(f"eco patch: {name} shares its clock with no laid-out register")
+            raise SystemExit(f"eco patch: {name} shares its clock with no base register")
         peers.sort(key=lambda peer: (-len(common_prefix(peer, name)), peer))
         neighbour = peers[0]
         source = clock_source(eco, clock)
         if clock_source(base, base.instances[neighbour].pins["CLK"]) != source:
-            raise SystemExit(f"eco patch: {neighbour} is not clocked from {source} in the laid-out netlist")
-        flops.append((name, f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}",
+            raise SystemExit(f"eco patch: {neighbour} is not clocked from {source} in the base netlist")
+        master = instance.master
+        if arguments.flops == "scan":
+            master = f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
+        flops.append((name, master,
                       resolve(instance.pins["D"]), output, neighbour))
 
     # sweep the gates left without loads
@@ -602,7 +597,7 @@ def main():
         stream.write("}\n")
 
     report.append(f"new netlist {arguments.eco}")
-    report.append(f"laid-out netlist {arguments.base}")
+    report.append(f"base netlist {arguments.base}")
     report.append("")
     report.append("sinks that differ")
     for (name, pin), state in targets:
@@ -615,7 +610,7 @@ def main():
     for name, master, connections, origin in new_cells:
         pins = " ".join(f"{pin}={net}" for pin, net in sorted(connections.items()))
         report.append(f"  {name} {master} {pins} ({origin})")
-    report.append(f"laid-out nets taken into the patch {len(reuse)}")
+    report.append(f"base nets taken into the patch {len(reuse)}")
     for net, found, how in reuse:
         report.append(f"  {found} ({how}, for {net})")
     report.append(f"reconnected pins {len(reconnections)}")
@@ -650,7 +645,7 @@ def common_prefix(first, second):
 
 
 def sweep(base, cells, reconnections, new_cells, flops):
-    """Return the laid-out cells that drive nothing once the patch is in."""
+    """Return the base cells that drive nothing once the patch is in."""
     loads = defaultdict(set)
     for net, net_loads in base.loads.items():
         loads[net] = set(net_loads)

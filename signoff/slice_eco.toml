@@ -3,8 +3,9 @@
 include = ["signoff/slice.limits.toml", "signoff/slice_feed.toml", "signoff/slice_common.toml"]
 design = "designs/slice_eco.json"
 
+# The reference netlist is the base revision's synthesized netlist with the ECO patch applied.
 [files]
-synth = "build/slice_eco/synth/lookup_slice.v"
+synth = "build/slice_eco/reference/lookup_slice.v"
 def = "build/slice_eco/final/lookup_slice.def"
 gds = "build/slice_eco/final/lookup_slice.gds"
 
