@@ -67,5 +67,22 @@ $(ENGINE_PNR)/engine_placed.png: $(ENGINE_PNR)/3_3_place.odb flow/engine/picture
 	FLOW_DEF=$(ENGINE_PNR)/3_3_place.def FLOW_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PICTURE) flow/engine/picture.tcl > $(ENGINE_PNR)/picture.log 2>&1
 
+# cell picture
+# The top's own cells are far smaller than a pixel in the layout picture, so a script draws the
+# routed engine's cells by class instead, with the die above a detail of its east end. It reads
+# the filled DEF, which the GDS is streamed from.
+.PHONY: picture-engine-cells
+
+CELL_PICTURE_PYTHON = $(or $(PYTHON_EXE),python3)
+
+picture-engine-cells: $(ENGINE_PNR)/engine_cells.png
+
+$(ENGINE_PNR)/engine_cells.sha256: flow/engine/cell_picture.py $(ENGINE_PNR)/6_1_fill.def $(ENGINE_LEFS) FORCE | build
+	$(call stamp_content,$(CELL_PICTURE_PYTHON) -c 'import klayout.db; print("klayout " + klayout.db.__version__)')
+
+$(ENGINE_PNR)/engine_cells.png: $(ENGINE_PNR)/engine_cells.sha256
+	$(CELL_PICTURE_PYTHON) flow/engine/cell_picture.py --def $(ENGINE_PNR)/6_1_fill.def \
+		$(addprefix --lef ,$(ENGINE_LEFS)) --out $@ 2>&1 | tee $(ENGINE_PNR)/cell_picture.log
+
 # sign-off build
-SIGNOFF_BUILD += gds-engine
+SIGNOFF_BUILD += gds-engine picture-engine-cells
