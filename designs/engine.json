@@ -45,7 +45,8 @@
       "+test=reset_core",
       "+test=reset_ctrl",
       "+test=reset_both +seed=1",
-      "+test=reset_both +seed=2"
+      "+test=reset_both +seed=2",
+      "+test=counter_carry"
     ]
   },
   "spec": "doc/interface.rst",

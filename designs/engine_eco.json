@@ -47,7 +47,8 @@
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
       "+test=eco",
-      "+test=eco +seed=2"
+      "+test=eco +seed=2",
+      "+test=counter_carry"
     ]
   },
   "spec": "doc/interface.rst",

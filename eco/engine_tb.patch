@@ -1,6 +1,6 @@
 --- a/tb/engine_tb.sv
 +++ b/tb/engine_tb.sv
-@@ -336,6 +336,11 @@
+@@ -338,6 +338,11 @@
        descriptor[31], descriptor[32], descriptor[33], descriptor[35:34], descriptor[41:36], descriptor[42], descriptor[45:43]);
    endfunction
  
@@ -12,7 +12,7 @@
    // Look a header up
    function automatic logic [47:0] expected_result(logic [511:0] frame, logic [5:0] port, bit ready);
      fields_t fields;
-@@ -475,7 +480,8 @@
+@@ -477,7 +482,8 @@
        result.queue = forward_entry[48:46];
        result.queue_override = 1'b1;
      end
@@ -22,7 +22,7 @@
      return pack_result(result);
    endfunction
  
-@@ -3534,6 +3540,131 @@
+@@ -3599,6 +3605,131 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -154,20 +154,20 @@
    // Run
  
    int selected = -1;
-@@ -3552,6 +3683,7 @@
-       "reset_core": selected = 5;
+@@ -3618,6 +3749,7 @@
        "reset_ctrl": selected = 6;
        "reset_both": selected = 7;
-+      "eco": selected = 8;
+       "counter_carry": selected = 8;
++      "eco": selected = 9;
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -3609,4 +3741,10 @@
+@@ -3681,4 +3813,10 @@
      finish_run();
    end
  
 +  initial begin
-+    wait (selected == 8);
++    wait (selected == 9);
 +    test_eco();
 +    finish_run();
 +  end

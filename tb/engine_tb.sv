@@ -16,6 +16,7 @@ module engine_tb;
   localparam int CLEAR_ALL_CYCLES = 516;
   localparam int COUNTER_DELAY = 5;
   localparam int WATCHDOG_CYCLES = 40000;
+  localparam int CARRY_WATCHDOG_CYCLES = 150000;
 
   // Register map
   localparam logic [11:0] INFO = 12'h000;
@@ -118,6 +119,7 @@ module engine_tb;
   int slices = PORT_SLICES;
   int last_slice = PORT_SLICES - 1;
   int cycle = 0;
+  int watchdog_cycles = WATCHDOG_CYCLES;
   event cycle_done;
 
   // Clock
@@ -953,7 +955,7 @@ module engine_tb;
   logic previous_phase = 1'b0;
   logic [41:0] control_snapshot;
   bit control_snapshot_valid = 1'b0;
-  bit phase_log [WATCHDOG_CYCLES + 64] = '{default: '0};
+  bit phase_log [CARRY_WATCHDOG_CYCLES + 64] = '{default: '0};
   logic previous_irq = 1'b0;
   int irq_rise = -1;
   int irq_fall = -1;
@@ -1554,7 +1556,7 @@ module engine_tb;
     check_results();
     run_master();
     run_slices();
-    if (cycle > WATCHDOG_CYCLES) begin
+    if (cycle > watchdog_cycles) begin
       fail("watchdog");
       finish_run();
     end
@@ -2784,6 +2786,69 @@ module engine_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Counter carry
+
+  // Send hits on one slice until its counter is due to reach a count, then drain
+  task automatic send_hits(int s, int first, int count);
+    traffic_on[s] = 1'b1;
+    traffic_gap[s] = 0;
+    traffic_from[s] = cycle + 1;
+    while (event_cycles[s][HIT].size() - first + expected[s].size() + int'(second_due[s]) < count) begin
+      step();
+    end
+    stop_traffic();
+    step(COUNTER_DELAY + 2);
+  endtask
+
+  // Read the paused counter
+  task automatic check_carry_count(int s, int first, int count);
+    int id;
+    if (event_cycles[s][HIT].size() - first != count) begin
+      fail($sformatf("slice %0d gave %0d hits, not the %0d sent", s, event_cycles[s][HIT].size() - first, count));
+    end
+    id = post_read(counter_address(s, HIT));
+    wait_transfer(id);
+    check_count(id, s, HIT, "counter across the carry");
+    note($sformatf("counter_carry: COUNT[%0d][%0d] reads %h", s, HIT, transfers[id].read_data));
+  endtask
+
+  // Take one hit counter across bit 16 at one hit every two cycles
+  // The upper half steps on a flag that the lower half raises one increment early, and the flag
+  // must wait through pauses of the gated counter clock. The counter is therefore read paused at
+  // 0xFFFE and 0xFFFF as well as on both sides of 0xFE00 and 0x10000.
+  task automatic test_counter_carry();
+    logic [47:0] result;
+    int counts [$];
+    int first;
+    int s;
+
+    watchdog_cycles = CARRY_WATCHDOG_CYCLES;
+    note("counter_carry: clear-all and table load");
+    load_tables();
+
+    // Keep the flows that hit
+    flow_pool.delete();
+    foreach (flows[f]) begin
+      result = expected_result(build_frame(flows[f]), 6'd0, 1'b1);
+      if (event_kind(result[1:0]) == HIT) begin
+        flow_pool.push_back(f);
+      end
+    end
+    note($sformatf("counter_carry: %0d flows that hit", flow_pool.size()));
+
+    // Pause and read at each count
+    s = slices / 2;
+    first = event_cycles[s][HIT].size();
+    counts = '{'hFDF0, 'hFE10, 'hFFFE, 'hFFFF, 'h10000, 'h10010};
+    foreach (counts[i]) begin
+      note($sformatf("counter_carry: slice %0d hits up to %h", s, counts[i]));
+      send_hits(s, first, counts[i]);
+      check_carry_count(s, first, counts[i]);
+    end
+    check_counters("counters after the carry");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Interrupt
 
   task automatic expect_irq_edge(int observed, int wanted, string what);
@@ -3552,6 +3617,7 @@ module engine_tb;
       "reset_core": selected = 5;
       "reset_ctrl": selected = 6;
       "reset_both": selected = 7;
+      "counter_carry": selected = 8;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -3606,6 +3672,12 @@ module engine_tb;
   initial begin
     wait (selected == 7);
     test_reset_both();
+    finish_run();
+  end
+
+  initial begin
+    wait (selected == 8);
+    test_counter_carry();
     finish_run();
   end
 
