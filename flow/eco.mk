@@ -1,6 +1,6 @@
 # ECO revision of the slice
 
-.PHONY: synth-slice-eco eco-slice eco-engine views-slice-eco gds-slice-eco gds-engine-eco equiv-slice-eco \
+.PHONY: synth-slice-eco reference-slice-eco eco-slice eco-engine views-slice-eco gds-slice-eco gds-engine-eco equiv-slice-eco \
 	equiv-bad-slice-eco check-scan-slice-eco check-scan-engine-eco
 
 # patched slice synthesis
@@ -214,5 +214,5 @@ $(ENGINE_ECO_GDS): $(ENGINE_ECO_GDS).sha256
 gds-engine-eco: $(ENGINE_ECO_GDS)
 
 # sign-off build
-SIGNOFF_BUILD += synth-slice-eco eco-slice views-slice-eco gds-slice-eco gds-engine-eco
+SIGNOFF_BUILD += synth-slice-eco reference-slice-eco eco-slice views-slice-eco gds-slice-eco gds-engine-eco
 SIGNOFF_CHECKS += equiv-slice-eco equiv-bad-slice-eco check-scan-slice-eco check-scan-engine-eco
