@@ -164,9 +164,33 @@ figure that the run did not produce.
      - 0
      - 0
      - 940.6 x 131.2
-   * - `signoff-release <signoff-release.rst>`_, clean make signoff of 5df5339
+   * - release 1.0, clean make signoff of 5df5339 (the record at tag ``release-1.0``)
      - all four whole sign-offs SIGNOFF PASS, every own check passing
      - +67.9 (sign-off, engine)
+     - 0
+     - +2.2 (sign-off, engine)
+     - 0
+     - 0
+     - 105.2 x 104.22 and 940.6 x 131.2
+   * - `counter-carry <counter-carry.rst>`_
+     - engine bench, gatesim, coverage and mutants of both revisions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants 30 of 30 at engine and engine_eco
+   * - `eco-reference <eco-reference.rst>`_
+     - ECO slice on the base netlist with the patch as reference, GDS, views, proofs
+     - +88.3 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 0
+     - 105.2 x 104.22, 20 cells added
+   * - `signoff-release <signoff-release.rst>`_, clean make signoff of b93edf2 (release 1.1)
+     - all four whole sign-offs SIGNOFF PASS, every own check passing
+     - +67.3 (sign-off, engine_eco)
      - 0
      - +2.2 (sign-off, engine)
      - 0

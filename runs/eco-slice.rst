@@ -1,6 +1,9 @@
 Slice ECO for the well-known destinations
 =========================================
 
+This record describes the ECO of release 1.0. Release 1.1 replaced its reference netlist and
+dropped the trunk-hash copy described below (``runs/eco-reference.rst``).
+
 Run: ``make synth-slice-eco eco-slice views-slice-eco gds-slice-eco gds-engine-eco
 equiv-slice-eco equiv-bad-slice-eco check-scan-slice-eco check-scan-engine-eco``, then
 ``signoff run signoff/slice_eco.toml`` with ``--only frozen,goals``, ``--only equiv,rtl``,

@@ -1,11 +1,17 @@
 Sign-off of both revisions
 ==========================
 
-Run: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 5df5339, with
+This is the sign-off of release 1.1. Release 1.0 (commit 5df5339, tag ``release-1.0``)
+passed the same way; this run adds the engine bench run ``counter_carry``
+(``runs/counter-carry.rst``), the ECO's reference netlist and its register-by-register proofs
+(``runs/eco-reference.rst``) and the engine's cell picture.
+
+Run: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit b93edf2, with
 an empty build folder, on 2026-12-25. It rebuilt synthesis, the base slice and engine, the
-ECO slice and engine, and the hand-off views, ran ``signoff run`` on the four
-configurations in turn, and then every own check with its bad input. It took 53 minutes on
-the machine's 15 cores and ended with exit status 0. The excerpts of the four sign-off runs
+ECO reference netlist, the ECO slice and engine, the hand-off views and the engine's cell
+picture, ran ``signoff run`` on the four configurations in turn, and then every own check
+with its bad input. It took 44 minutes on the machine's 15 cores and ended with exit status
+0. The excerpts of the four sign-off runs
 are runs/signoff-slice.txt, signoff-engine.txt, signoff-slice_eco.txt and
 signoff-engine_eco.txt, and runs/signoff.csv holds the figures they recorded.
 
@@ -38,12 +44,12 @@ comparing them. Antenna is not applicable because the kit has no antenna rules.
      - +2.2 ps
      - +2.2 ps
    * - slice_eco
-     - +89.5 ps
-     - +5,574.3 ps
-     - +5.7 ps
-     - +5.7 ps
+     - +88.3 ps
+     - +5,573.0 ps
+     - +5.6 ps
+     - +5.6 ps
    * - engine_eco
-     - +67.4 ps
+     - +67.3 ps
      - +5,467.4 ps
      - +2.2 ps
      - +2.2 ps
@@ -65,17 +71,22 @@ comparing them. Antenna is not applicable because the kit has no antenna rules.
      - 51.5 mW
      - 414.6 mW
      - 51.5 mW
-     - 414.7 mW
+     - 414.6 mW
    * - placed cells
      - 10,711
      - 16,024
-     - 10,755
+     - 10,728
      - 16,024
-   * - cells added / moved against the frozen start
+   * - cells added / moved / removed against the frozen start
      - -
      - -
-     - 60 / 0
-     - 0 / 0
+     - 20 / 0 / 3
+     - 0 / 0 / 0
+   * - nets rerouted against the frozen start
+     - -
+     - -
+     - 77
+     - 0
    * - drc windows, markers in rules beyond a stock block's
      - 36 of 121, 0
      - 266 of 1,330, 0
@@ -88,9 +99,9 @@ comparing them. Antenna is not applicable because the kit has no antenna rules.
      - 0, 0, 0
    * - mutants, all / control
      - 30 of 30 / 20 of 20
-     - 29 of 30 / 20 of 20
      - 30 of 30 / 20 of 20
-     - 29 of 30 / 20 of 20
+     - 30 of 30 / 20 of 20
+     - 30 of 30 / 20 of 20
 
 The own checks of the same run:
 
@@ -99,16 +110,27 @@ The own checks of the same run:
    scan shift: SCAN shifting 664 cycles through 45 chains, the longest of 568 flops    (engine)
    scan shift: SCAN shifting 666 cycles through 5 chains, the longest of 570 flops     (ECO slice)
    SLVT share: build/engine/pnr/6_1_fill.v: 316 of 16024 cells SLVT, 2.0%, within the 25% limit
+   flat timing: func_SS    setup     80.4 ps  hold     11.5 ps                          (base)
    flat timing: func_FF    setup    314.9 ps  hold      4.2 ps                          (base)
-   flat timing: func_FF    setup    315.4 ps  hold      4.2 ps                          (ECO)
-   clock skew: SS: skew 61.0 ps over every level
-   PASS utilization 56.6% outside the SRAMs (1928 um2 of cells over 3405 um2), target 54 to 58%   (ECO slice)
-   Verdict: EQUIVALENT (exit 0)    ECO slice netlist against the patched RTL, and against the patched netlist
+   flat timing: func_SS    setup     82.0 ps  hold     11.5 ps                          (ECO)
+   flat timing: func_FF    setup    314.9 ps  hold      4.2 ps                          (ECO)
+   clock skew: SS: skew 61.0 ps over every level                                        (both)
+   clock skew: FF: skew 52.7 ps over every level                                        (base)
+   clock skew: FF: skew 53.0 ps over every level                                        (ECO)
+   PASS utilization 56.4% outside the SRAMs (1921 um2 of cells over 3405 um2), target 54 to 58%   (base slice)
+   PASS utilization 56.5% outside the SRAMs (1924 um2 of cells over 3405 um2), target 54 to 58%   (ECO slice)
+   Verdict: EQUIVALENT (exit 0)      reference and ECO netlists against the patched RTL
+   Verdict: EQUIVALENT (exit 0)      reference against the patched synthesis, ECO netlist against
+                                     the reference, register by register
+   Verdict: NOT-EQUIVALENT (exit 1)  each of the three bad ECOs, with a trace
 
-Every check that must fail on its bad input did. The broken ECO decode ends INCONCLUSIVE
-(exit 2) in the equivalence tool rather than with a definite difference, which the check takes
-as a failure. The engine's mutant survivor is the 16-bit counter boundary that only 65,534
-events on one counter can reach.
+Every check that must fail on its bad input did. Sign-off's rtl check passes in both slice
+revisions, but rests 38 of about 9,430 compare points on 64 random runs of 20,000 cycles
+instead of a proof. They are the next states of 38 trunk and zone hash registers of
+``u_key_hash``, the same in both revisions, so the ECO's reference adds none. The equivalence
+tool proves both slice netlists and the ECO reference equal to their RTL in full (``make
+equivalence``, ``make equiv-slice-eco``). No pending row is written for them, because nothing
+fails under them.
 
 Release runs
 ------------
@@ -124,4 +146,4 @@ build, in the order slice, engine, slice_eco, engine_eco.
    SIGNOFF PASS engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Each ended with exit status 0, and record passed in each, within 2% of runs/signoff.csv.
-Commit 5df5339 carries the tag ``release-1.0``.
+Commit b93edf2 carries the tag ``release-1.1``.

@@ -27,8 +27,8 @@ engine_eco,exceptions,2
 engine_eco,headers_per_kcycle_per_slice,500
 engine_eco,hold_slack_ns,0.002151
 engine_eco,period_ns,1
-engine_eco,power_mw,414.691
-engine_eco,setup_slack_ns,0.067362
+engine_eco,power_mw,414.645
+engine_eco,setup_slack_ns,0.067339
 engine_eco,synth_cells,9753
 engine_eco,timed_endpoints,18024
 engine_eco,wire_length_um,582992
@@ -48,16 +48,16 @@ slice,timed_endpoints,13256
 slice,wire_length_um,139596
 slice_eco,bench_headers_per_kcycle,500
 slice_eco,bench_latency_cycles,11
-slice_eco,cell_area_um2,1846.66
+slice_eco,cell_area_um2,1842.65
 slice_eco,core_area_um2,10515.4
 slice_eco,die_area_um2,10963.9
-slice_eco,eco_cells,60
+slice_eco,eco_cells,20
 slice_eco,excepted_endpoints,0
 slice_eco,exceptions,2
-slice_eco,hold_slack_ns,0.005689
+slice_eco,hold_slack_ns,0.005633
 slice_eco,period_ns,1
-slice_eco,power_mw,51.5205
-slice_eco,setup_slack_ns,0.089525
-slice_eco,synth_cells,7771
+slice_eco,power_mw,51.5147
+slice_eco,setup_slack_ns,0.088278
+slice_eco,synth_cells,7763
 slice_eco,timed_endpoints,13272
-slice_eco,wire_length_um,140135
+slice_eco,wire_length_um,139900

@@ -11,18 +11,19 @@ The engine carries 4 G headers/s. Two revisions are delivered: the base revision
 revision, which permits frames to the well-known fabric addresses (D_ID FFFFF0 to FFFFFF)
 whatever the zoning table holds (`doc/interface.rst`, ECO revision).
 
-![The placed engine: eight slices in a row, the north strip and the east top region](runs/engine_layout.png)
+![The routed engine of release 1.1 by cell class: the whole die above its east half, slices in blue, top logic in grey, port buffers in green, hold cells in purple, update repeaters in orange at the channel tops, the clock tree in red](runs/engine_layout.png)
 
-**Status: signed off, release 1.0.** One `make signoff` from a clean checkout of commit
-5df5339 ended SIGNOFF PASS for all four configurations (`slice`, `engine`, `slice_eco`,
+**Status: signed off, release 1.1.** One `make signoff` from a clean checkout of commit
+b93edf2 ended SIGNOFF PASS for all four configurations (`slice`, `engine`, `slice_eco`,
 `engine_eco`) and every own check passed (`runs/signoff-release.rst`). `signoff/pending` is
-empty. Release 1.0 is the tag `release-1.0` on commit 5df5339; the runs of each configuration
+empty. Release 1.1 is the tag `release-1.1` on commit b93edf2; the runs of each configuration
 with `--release` on that build are in `runs/signoff-release.rst`. The commits after it add
-only run records and documents.
+only run records and documents. Release 1.0 (tag `release-1.0`, commit 5df5339) had the same
+layouts, with one engine mutant left alive and an ECO that also copied trunk-hash logic.
 
 ## Targets and results
 
-Every figure below comes from that run on commit 5df5339. "Sign-off" is `signoff run
+Every figure below comes from that run on commit b93edf2. "Sign-off" is `signoff run
 signoff/CONFIG.toml`, whole; the own checks are make targets. Slack is setup at SS and hold at
 FF, the worst over the functional and scan shift modes.
 
@@ -31,23 +32,24 @@ FF, the worst over the functional and scan shift modes.
 | verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | sign-off |
 | throughput | 500 headers / kcycle a slice | 500 | 4000 (8 slices) | 500 | 4000 | sign-off bench |
 | latency | at most 12 cycles | 11 | 11 | 11 | 11 | sign-off bench |
-| setup at SS, 1.0 GHz, 5% OCV | slack >= 0 | +89.1 ps | +67.9 ps | +89.5 ps | +67.4 ps | sign-off slack |
-| hold at FF | slack >= 0 | +5.5 ps | +2.2 ps | +5.7 ps | +2.2 ps | sign-off slack |
-| flat timing across the levels | slack >= 0 | | +80.4 ps setup SS, +4.2 ps hold FF | | +82.1 ps, +4.2 ps | `make check-flat-timing`, `check-flat-timing-eco` |
-| clock skew over every level | within 50 ps of the mean | | 61.0 ps SS, 52.7 ps FF spread, pass | | 60.8 ps, 53.0 ps, pass | `make check-clock-skew`, `check-clock-skew-eco` |
+| setup at SS, 1.0 GHz, 5% OCV | slack >= 0 | +89.1 ps | +67.9 ps | +88.3 ps | +67.3 ps | sign-off slack |
+| hold at FF | slack >= 0 | +5.5 ps | +2.2 ps | +5.6 ps | +2.2 ps | sign-off slack |
+| flat timing across the levels | slack >= 0 | | +80.4 ps setup SS, +4.2 ps hold FF | | +82.0 ps, +4.2 ps | `make check-flat-timing`, `check-flat-timing-eco` |
+| clock skew over every level | within 50 ps of the mean | | 61.0 ps SS, 52.7 ps FF spread, pass | | 61.0 ps, 53.0 ps, pass | `make check-clock-skew`, `check-clock-skew-eco` |
 | static IR drop (estimate) | slice 0.5%, engine 2.5% a rail | 0.31% VDD, 0.33% VSS | 1.46% VDD, 2.02% VSS | 0.31%, 0.33% | 1.46%, 2.02% | sign-off ir |
 | DRC | no class beyond a stock block's | pass (36 windows) | pass (266 windows, every slice's trunk SRAM) | pass | pass | sign-off drc |
 | routing | no overflow, no router violation | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off routing |
 | LVS | pass | pass | pass | pass | pass | sign-off lvs |
-| slice utilization, specification's measure | 56% +- 2 | 56.4% (sign-off's figure with SRAMs: 85.9%) | | 56.6% | | `make check-floorplan-slice`, `check-floorplan-slice-eco` |
+| slice utilization, specification's measure | 56% +- 2 | 56.4% (sign-off's figure with SRAMs: 85.9%) | | 56.5% | | `make check-floorplan-slice`, `check-floorplan-slice-eco` |
 | die area | slice at most 10,964 um2, engine at most 123,429 um2 | 10,963.9 um2 (105.200 x 104.220 um) | 123,428.9 um2 (940.626 x 131.220 um) | same | same | sign-off goals |
 | channels between slices | at most 10 um | | 10.000 um | | | `make check-engine-floorplan` |
 | scan chains | at most 600 flops | 5 x 567-568 | 40 slice chains, 5 top chains of 540-542 | 567-570 | as base | `make check-scan`, `check-scan-slice-eco` |
 | SLVT share | at most 25% of cells | 0.9% | 2.0% | 0.9% | as base | `make check-slvt`, `check-slvt-eco` |
-| ECO cells | at most 150 added or moved a slice, 0 at the engine | | | 60 added, 0 moved | 0 | sign-off frozen and goals |
-| placed cells | | 10,711 | 16,024 (27,579 before the repair fix) | 10,755 | as base | sign-off placement |
-| power at TT (estimate) | | 51.5 mW | 414.6 mW | 51.5 mW | 414.7 mW | sign-off power |
-| cells at synthesis | about 212,000 in all | 7,772 first, 7,747 now | 9,524 first, 9,753 now; 71,673 in all | 7,771 | | `runs/synthesis-1.rst`, sign-off size |
+| ECO cells | at most 150 added or moved a slice, 0 at the engine | | | 20 added, 0 moved, 3 removed | 0 | sign-off frozen and goals |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
+| placed cells | | 10,711 | 16,024 (27,579 before the repair fix) | 10,728 | as base | sign-off placement |
+| power at TT (estimate) | | 51.5 mW | 414.6 mW | 51.5 mW | 414.6 mW | sign-off power |
+| cells at synthesis | about 212,000 in all | 7,772 first, 7,747 now | 9,524 first, 9,753 now; 71,673 in all | 7,763 (reference netlist) | | `runs/synthesis-1.rst`, sign-off size |
 
 The slice came out at about 7,700 cells against the planned 25,000, so the design is about
 72,000 cells, not 212,000. The sizing rule (SLICES from 6 to 8, nearest 212,000) gives 8, and
@@ -59,13 +61,12 @@ FF, whose views are typical only.
 
 Nothing in `signoff/pending`. These are known and left:
 
-- One engine mutant survives in both revisions, a constant bit of the 16-bit counter boundary
-  (`low == 16'hFFFE`), which only 65,534 events on one counter can reach.
-- The ECO copies 40 trunk-hash gates from the patched netlist so that sign-off's equivalence
-  check decides two registers; that list (`SLICE_ECO_REBUILD` in `flow/eco.mk`) was measured
-  on this synthesis and must be measured again if synthesis of either revision changes.
-- The check that the equivalence tool fails a broken ECO decode ends undecided (exit 2), not
-  with a definite difference.
+- Sign-off's rtl check passes in both slice revisions but rests 38 compare points, the next
+  states of trunk and zone hash registers, on random cycles rather than a proof. The
+  equivalence tool proves the same netlists equal to their RTL in full (`make equivalence`,
+  `make equiv-slice-eco`). No pending row is written, since nothing fails under them.
+- The engine bench's `counter_carry` run, which catches the last mutant, is the longest bench
+  run (132,794 cycles, about 10 s a start on the final netlist; `runs/counter-carry.rst`).
 - The slices' clock pins are balanced one BUFx4 at a time, so slices 5 to 7 are clocked
   15 to 20 ps after the others. The engine's repair gives the header and scan inputs 10 ps more
   hold margin for that (`runs/flat-hold.rst`); a finer balance was not tried.
@@ -85,11 +86,16 @@ The outlines are fixed at RTL freeze (commit 4eac092).
 The RTL is frozen from commit 4eac092. The ECO revision's RTL and testbench changes are
 patches in `eco/`, which make applies to copies under `build/eco`, so `rtl/` and `tb/` keep
 building the base revision. The ECO layout is a script on the routed base slice
-(`flow/slice/eco.tcl`, `flow/eco_patch.py`), rerun on every new base database. It added 60 cells
-(4 scan flops on the clock leaves of their priority registers, 13 flag gates, 40 trunk-hash
-gates and 3 hold cells) and moved none; the new flops joined chains 1 and 2 (568 and 570
-flops). The ECO netlist is proved equal to the patched RTL and to the resynthesized patched
-netlist by the equivalence tool (`make equiv-slice-eco`), and by sign-off's equiv. The ECO
+(`flow/slice/eco.tcl`, `flow/eco_patch.py`), rerun on every new base database. It added 20 cells
+(4 scan flops on the clock leaves of their priority registers, 13 flag and zone deny gates and
+3 hold cells), moved none and removed 3; the new flops joined chains 1 and 2 (568 and 570
+flops), and 77 nets were routed again. The ECO's reference netlist is the base synthesized
+netlist with the same patch applied (`flow/slice/eco_reference.tcl`). The equivalence tool
+proves the reference and the ECO netlist equal to the patched RTL, and, register by register,
+the reference equal to a synthesis of the patched RTL and the ECO netlist equal to the
+reference (`make equiv-slice-eco`); it refutes three bad ECOs with a definite difference
+(`make equiv-bad-slice-eco`). Sign-off's rtl check compares the reference with the patched RTL,
+and its equiv check the ECO layout with the reference (`runs/eco-reference.rst`). The ECO
 engine is the routed base engine with the ECO slice's views, no top cell added or moved.
 
 ## Building and testing
@@ -102,16 +108,16 @@ It runs lint, the model's self-test, the sign-off command's lock, design, bench,
 mutants checks of both levels and both revisions, synthesis and equivalence of both levels,
 the slice flow through routing with the placed-design and floorplan checks (each also shown
 failing on a broken copy), equivalence of the placed slice, and the early sign-off of both
-levels. A clean checkout took 8 minutes on this machine's 15 cores.
+levels. A clean checkout took 11 minutes on this machine's 15 cores.
 
 `make signoff` rebuilds both levels and both revisions from a clean checkout to GDS and
 hand-off views, runs the sign-off command on `slice`, `engine`, `slice_eco` and `engine_eco`
 and then every own check (scan shift, four-state reset, SLVT share, flat timing, clock skew,
 engine channels and pin sides, slice floorplan, ECO equivalence), each also shown failing on a
-bad input, and fails at the end if any of them failed. It took 53 minutes. `make
+bad input, and fails at the end if any of them failed. It took 44 minutes. `make
 handoff` builds the views that `doc/integration.rst` lists. Other targets: `make synth`,
-`make gds-slice`, `make gds-engine`, `make eco-slice`, `make gds-engine-eco`, `make bench`,
-`make early`.
+`make gds-slice`, `make gds-engine`, `make eco-slice`, `make gds-engine-eco`,
+`make picture-engine-cells`, `make bench`, `make early`.
 
 The build needs the installed tools: the `signoff` command (the project's sign-off), the team's
 synthesis, layout, simulation and equivalence tools, OpenROAD and its `sta`, KLayout,
