@@ -16,10 +16,10 @@ whatever the zoning table holds (`doc/interface.rst`, ECO revision).
 **Status: signed off, release 1.1.** One `make signoff` from a clean checkout of commit
 b93edf2 ended SIGNOFF PASS for all four configurations (`slice`, `engine`, `slice_eco`,
 `engine_eco`) and every own check passed (`runs/signoff-release.rst`). `signoff/pending` is
-empty. Release 1.1 is the tag `release-1.1` on commit b93edf2; the runs of each configuration
+empty. Release 1.1 is commit b93edf2 (tag `release-1.1`); the runs of each configuration
 with `--release` on that build are in `runs/signoff-release.rst`. The commits after it add
-only run records and documents. Release 1.0 (tag `release-1.0`, commit 5df5339) had the same
-layouts, with one engine mutant left alive and an ECO that also copied trunk-hash logic.
+only run records and documents. Release 1.0 (commit 5df5339, tag `release-1.0`) had the same
+base layouts, with one engine mutant left alive and an ECO that also copied trunk-hash logic.
 
 ## Targets and results
 
