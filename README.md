@@ -108,7 +108,7 @@ It runs lint, the model's self-test, the sign-off command's lock, design, bench,
 mutants checks of both levels and both revisions, synthesis and equivalence of both levels,
 the slice flow through routing with the placed-design and floorplan checks (each also shown
 failing on a broken copy), equivalence of the placed slice, and the early sign-off of both
-levels. A clean checkout took 11 minutes on this machine's 15 cores.
+levels. A clean checkout took 8 minutes on this machine's 15 cores.
 
 `make signoff` rebuilds both levels and both revisions from a clean checkout to GDS and
 hand-off views, runs the sign-off command on `slice`, `engine`, `slice_eco` and `engine_eco`
