@@ -20,6 +20,7 @@ LINT = $(SYNTH) lint --rules chip $(addprefix --ours ,$(LINT_MODELS)) --top $(1)
 PNR = laypnr
 PNR_VERSION = $(PNR) --version
 PNR_HOOK = tools/pnr_hook.tcl
+PNR_CLOCK_HOOK = tools/clock_hook.tcl
 SIM = poppy
 SIM_VERSION = $(SIM) --version
 
