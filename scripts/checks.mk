@@ -4,7 +4,7 @@
 	check-floorplan-slice-eco check-scan check-scan-slice check-scan-engine check-reset check-reset-slice \
 	check-reset-engine check-slvt check-flat-timing check-clock-skew check-engine-floorplan \
 	check-bad-scan check-bad-reset check-bad-slvt check-bad-flat-timing check-bad-clock-skew \
-	check-bad-engine-floorplan
+	check-bad-engine-floorplan check-clock-pins check-clock-pins-eco check-bad-clock-pins report-engine-clock
 
 # The RTL lists are set by the Makefile after this file may have been read.
 .SECONDEXPANSION:
@@ -28,10 +28,10 @@ define expect_failure
 	@echo "$(1): failed the bad input, as it must"
 endef
 
-checks: check-scan check-reset check-slvt check-flat-timing check-clock-skew check-engine-floorplan
+checks: check-scan check-reset check-slvt check-flat-timing check-clock-skew check-engine-floorplan check-clock-pins
 
 checks-bad: check-bad-scan check-bad-reset check-bad-slvt check-bad-flat-timing check-bad-clock-skew \
-	check-bad-engine-floorplan
+	check-bad-engine-floorplan check-bad-clock-pins
 
 # scan shift through every chain
 # The engine's slices are simulated as the slice netlist that its layout was built with.
@@ -176,13 +176,61 @@ check-bad-engine-floorplan:
 	$(call expect_failure,engine floorplan,python3 scripts/engine_floorplan.py --def $(CHECKS)/bad/engine_moved.def \
 		--lef $(ENGINE_FLOORPLAN_LEF) --max-channel 10,$(CHECKS)/bad/engine_floorplan.log)
 
+# clock arrival at the slice clock pins
+# The eight slices must see the clock within 5 ps of each other at their clk pins, in both
+# modes at SS and at FF. The engine's SPEF holds the wire up to each slice's pin.
+CLOCK_PINS_NETLIST ?= build/engine/pnr/6_1_fill.v
+CLOCK_PINS_SPEF ?= build/engine/pnr/5_2_route.spef
+CLOCK_PINS_SLICE_VIEWS ?= build/slice/final
+CLOCK_PINS_LIMIT_PS = 5
+CLOCK_PINS_JOBS ?= 4
+
+# Check the slice clock pins of a routed engine: name, netlist, SPEF, slice views folder
+clock_pins = python3 scripts/clock_pins.py --netlist $(2) --spef $(3) --slice-views $(4) \
+	--mode func=constraints/engine_func.sdc,constraints/port_drivers.sdc \
+	--mode shift=constraints/engine_shift.sdc,constraints/port_drivers.sdc --corner SS --corner FF \
+	--kit-lib $(PLATFORM_DIR)/lib/NLDM --script scripts/clock_pins.tcl --sta "$(STA)" \
+	--limit-ps $(CLOCK_PINS_LIMIT_PS) --jobs $(CLOCK_PINS_JOBS) --out $(CHECKS)/clock_pins/$(1)
+
+check-clock-pins:
+	$(call clock_pins,engine,$(CLOCK_PINS_NETLIST),$(CLOCK_PINS_SPEF),$(CLOCK_PINS_SLICE_VIEWS))
+
+# The copy has every resistor of the net into slice[3]'s clk pin at ten times its extracted value,
+# so the wire's delay clocks that slice late.
+CLOCK_PINS_BAD_SLICE = slice\\[3\\]\\.u_lookup_slice
+
+check-bad-clock-pins:
+	mkdir -p $(CHECKS)/bad
+	awk -v slice='$(CLOCK_PINS_BAD_SLICE)' ' \
+		$$2 == slice { pin = $$1 ":clk" } \
+		/^\*(D_NET|CONN|CAP|END)/ { in_res = 0 } /^\*D_NET/ { raise = 0 } /^\*RES/ { in_res = 1 } \
+		$$1 == "*I" && ($$2 == pin || $$2 == slice ":clk") { raise = 1 } \
+		in_res && raise && NF == 4 { $$4 *= 10 } { print }' \
+		$(CLOCK_PINS_SPEF) > $(CHECKS)/bad/clock_pin_resistive.spef
+	! cmp -s $(CLOCK_PINS_SPEF) $(CHECKS)/bad/clock_pin_resistive.spef
+	$(call expect_failure,clock pins,$(call clock_pins,bad,$(CLOCK_PINS_NETLIST),$(CHECKS)/bad/clock_pin_resistive.spef,$(CLOCK_PINS_SLICE_VIEWS)),$(CHECKS)/bad/clock_pins.log)
+
+# engine clock figures, on demand
+# Point the variables at another build's pnr and sign-off folders to compare it.
+ENGINE_CLOCK_PNR ?= build/engine/pnr
+ENGINE_CLOCK_SIGNOFF ?= build/signoff/engine
+ENGINE_CLOCK_SLICE_VIEWS ?= build/slice/final
+
+report-engine-clock:
+	mkdir -p $(CHECKS)/engine_clock
+	python3 scripts/engine_clock_figures.py --pnr $(ENGINE_CLOCK_PNR) --signoff $(ENGINE_CLOCK_SIGNOFF) \
+		--slice-views $(ENGINE_CLOCK_SLICE_VIEWS) --kit $(PLATFORM_DIR) \
+		--sdc constraints/engine_func.sdc --sdc constraints/port_drivers.sdc --sta "$(STA)" \
+		--work $(CHECKS)/engine_clock --out $(CHECKS)/engine_clock/figures.txt
+
 # ECO revision
 # The ECO slice's scan shift is checked by the ECO include. Here the patched RTL gets the
 # four-state reset run, the ECO slice's netlist the SLVT share and the floorplan check, and the
 # base engine with the ECO slice's netlist and parasitics the flat timing and the clock skew.
 SLICE_ECO_FINAL ?= build/slice_eco/final
 
-checks-eco: check-reset-eco check-slvt-eco check-flat-timing-eco check-clock-skew-eco check-floorplan-slice-eco
+checks-eco: check-reset-eco check-slvt-eco check-flat-timing-eco check-clock-skew-eco check-floorplan-slice-eco \
+	check-clock-pins-eco
 
 check-reset-eco: $$(SLICE_ECO_RTL) $$(ENGINE_ECO_RTL)
 	$(call need,SIM_FOUR_STATE)
@@ -208,3 +256,37 @@ check-clock-skew-eco: check-flat-timing-eco
 check-floorplan-slice-eco: $(SLICE_ECO_FINAL)/lookup_slice.def flow/check_floorplan.tcl
 	mkdir -p $(CHECKS)/floorplan
 	FLOW_DEF=$< $(FLOOR_CHECK) flow/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan/slice_eco.log
+
+# The ECO engine is the base routing with the ECO slice inside, so it reads the base SPEF.
+CLOCK_PINS_ECO_NETLIST ?= build/engine_eco/6_1_fill.v
+
+check-clock-pins-eco:
+	$(call clock_pins,engine_eco,$(CLOCK_PINS_ECO_NETLIST),$(CLOCK_PINS_SPEF),$(SLICE_ECO_FINAL))
+
+# engine clock budget, written into the documents
+doc/clock_budget.rst: scripts/trunk_budget.py build/slice/final/lookup_slice_SS.lib build/slice/final/lookup_slice_FF.lib
+	python3 scripts/trunk_budget.py --slice-views build/slice/final > $@.new
+	mv $@.new $@
+
+# hold padding of the slice's header inputs, on demand
+.PHONY: report-slice-header-hold report-slice-header-hold-bad
+
+HEADER_HOLD_FINAL ?= build/slice/final
+
+# Time the header inputs of the final slice at FF and SS: constraints, output folder
+header_hold = python3 scripts/header_hold.py --top lookup_slice --netlist $(HEADER_HOLD_FINAL)/lookup_slice.v \
+	--spef '$(HEADER_HOLD_FINAL)/lookup_slice_{corner}.spef' --def $(HEADER_HOLD_FINAL)/lookup_slice.def \
+	--written-sdc $(HEADER_HOLD_FINAL)/lookup_slice.sdc \
+	--kit-lib $(PLATFORM_DIR)/lib/NLDM --macro fakeram_256x128 --macro fakeram7_64x28 \
+	--script scripts/header_hold.tcl --sta "$(STA)" --corner FF --corner SS $(addprefix --sdc ,$(1)) --out $(2)
+
+report-slice-header-hold:
+	$(call header_hold,constraints/slice_func.sdc constraints/port_drivers.sdc,$(CHECKS)/header_hold)
+
+# The copy asks for 40 ps of hold uncertainty instead of 10, which the padded header paths miss at FF.
+report-slice-header-hold-bad:
+	mkdir -p $(CHECKS)/bad
+	sed 's/-hold 10 /-hold 40 /' constraints/slice_func.sdc > $(CHECKS)/bad/slice_func_hold40.sdc
+	! cmp -s constraints/slice_func.sdc $(CHECKS)/bad/slice_func_hold40.sdc
+	$(call expect_failure,header hold,$(call header_hold,$(CHECKS)/bad/slice_func_hold40.sdc \
+		constraints/port_drivers.sdc,$(CHECKS)/bad/header_hold),$(CHECKS)/bad/header_hold.log)
