@@ -6,7 +6,11 @@ requirements alone, and rows R1 to R12 come from that review. A second set
 of cases, S1 to S5, was worked through the design as built, on its RTL,
 model and benches, before RTL freeze. Rows E1 to E5 come from a review of
 the ECO revision's plan against the requirements and the plan alone, made
-while its testbench and layout script were being written. Each fault below was shown with a
+while its testbench and layout script were being written. Rows C1 to C5
+come from the review of the plan for the engine's designed clock
+distribution, and rows T1 to T10 from a review of its specification
+(doc/plan.rst, Engine clock distribution, with its derivation table)
+against the requirements and that section alone. Each fault below was shown with a
 concrete case, and the specification and the design carry every fix. The
 last column names the test or run that shows the fix holds. Bench runs are
 named by their plusargs, runs by their record in runs/, and the project's
@@ -222,3 +226,141 @@ own checks by their make target.
        goal on the sum of added and moved cells, in the configurations
        slice_eco and engine_eco.
      - sign-off frozen and goals of slice_eco and engine_eco
+   * - C1
+     - A trunk rule of double width (0.064 um on M6, 0.048 um on M5) is not
+       in the kit's width tables (M6: 0.032, 0.160, 0.288 um; M5: 0.024,
+       0.120, 0.216 um), and the deck flags such even multiples of the
+       minimum (M6.W.3, M5.W.3). Wide wires also need 0.072 um spacing.
+     - high
+     - Widths from the width table only. The first build drew the root and
+       half nets at 0.160 um on M6 and 0.120 um on M5. The release keeps
+       the minimum widths at 0.224 and 0.216 um spacing, because sign-off
+       extracts a wide wire at the minimum width's resistance (T2).
+     - engine sign-off drc, with the windows over the trunk listed in
+       runs/engine-clock.rst
+   * - C2
+     - Top registers hung from trunk nodes load them unequally. Register
+       groups near x = 630, 330 and 30 um hung from the half buffers put
+       about 54 fF of stubs on the west one and 12 fF on the east one, so
+       slices 0 to 3 arrive 17.7 ps after slices 4 to 7 at SS. One 91 um
+       stub at a pair buffer makes its two slices 5.5 ps late.
+     - high
+     - No load on a trunk net but the next stage or a slice pin. An identical
+       tap buffer beside every pair buffer, used or not, feeds the top's
+       register trees.
+     - ``make check-clock-pins``: slice pin arrivals at SS and FF in both
+       modes from the extracted routes, within 5 ps
+   * - C3
+     - Coupling of 0.05 to 0.07 fF/um to a signal 0.064 um away: one bus
+       wire along the west 230.4 um branch and none along the east one adds
+       12 to 15 fF and moves that branch's end 11 to 15 ps at SS. The event
+       pipelines grow toward the east, so uneven neighbours are to be
+       expected.
+     - medium
+     - Tracks beside the trunk kept free by the rule's spacing, at least
+       three on each side, counted in the north strip's tracks.
+     - ``make check-clock-pins``; north strip overflow in
+       runs/engine-clock.rst
+   * - C4
+     - The stage names contradicted each other, and the tap stage depends
+       on them.
+     - low
+     - Stages named by position (root, half buffers, pair buffers, taps)
+       and nets by their driver.
+     - doc/plan.rst, Engine clock distribution
+   * - C5
+     - The plan's power densities came from the first-cut outlines: 60 mW
+       over the frozen slice is 5.5 W/mm2, not 4.1, and 0.5 W over the
+       engine is 4.05 W/mm2, not 3.
+     - low
+     - Densities restated from the frozen outlines in doc/plan.rst (Power),
+       with the M6 drop at 5.5 W/mm2. Sign-off measures the built grid.
+     - engine sign-off ir
+   * - T1
+     - The derivation checks the trunk's slew only against the cells' own
+       limits and has no TT column, while at SS the half buffers' inputs
+       already reach 71.9 ps with wide wires (94.3 ps at minimum width).
+     - high
+     - No change to the trunk. The requirements ask for a slew check at
+       every clock-tree pin only where the SDC limits clock-path slew, and
+       the SDC sets no such limit, so trunk pins are held to the cells'
+       320 ps. Sign-off holds the registers' clock pins to 60 ps at TT. The
+       section now says so.
+     - engine sign-off electrical and clocks (slew at TT)
+   * - T2
+     - The derivation took the wide root and half wires at their drawn
+       width, while sign-off extracts them at the minimum width's
+       resistance, 2,737 ohm a root branch instead of 547, which moves the
+       slice pins 15 to 70 ps later than derived.
+     - high
+     - The trunk keeps each layer's minimum width, so the flow, sign-off
+       and the derivation take the same resistance. With the wide wires
+       sign-off had failed hold at the header inputs by 8.4 ps.
+     - engine sign-off slack; runs/engine-clock.rst
+   * - T3
+     - The M6 wires are derived over the substrate, the least capacitive
+       pattern of the rules, while the port band lies over cell rows and
+       under M7 and M8 straps. With the pattern over M4 and under M7 the
+       M6 capacitance is about half as much again.
+     - medium
+     - No change. The table names its pattern and says that it reads the
+       pins later than the flow's extraction of the built layout, which is
+       the figure the record gives.
+     - ``make check-clock-pins``; runs/engine-clock.rst
+   * - T4
+     - The latency target used the view's latest clock tree path and named
+       no corner. The earliest path is 94 ps earlier at SS, and buffers and
+       the slice's tree scale differently from SS to FF.
+     - medium
+     - The section states that the latest path lies within 5 ps of the
+       slice's mean register arrival, the earliest being the SRAMs, and
+       that the taps are balanced at SS. The skew check shows the top's
+       registers against the slices' at both corners.
+     - ``make check-clock-skew``
+   * - T5
+     - The slices' port budgets add 50 ps to the engine's for the skew
+       window but nothing for the engine's own port buffers and wires,
+       20 to 35 ps a header at SS.
+     - medium
+     - No change to the budgets. Flat timing across the levels times every
+       header and result path through the engine's buffers and the slices'
+       cells, in both modes at SS and FF.
+     - ``make check-flat-timing``
+   * - T6
+     - The claim that every segment sees the same neighbours rests on
+       static capacitance. A bus wire switching beside a root branch
+       couples into it, and the timing sees no crosstalk.
+     - low
+     - The section keeps the claim for the static load and the record
+       gives the other nets' wire that runs beside each trunk branch in
+       the built layout. Crosstalk is not timed by sign-off and is left
+       unchecked.
+     - runs/engine-clock.rst (trunk neighbours)
+   * - T7
+     - Every path was said to have 403.2 um of wire, while the buffers'
+       pins, placed on the site grid, give 401.8 to 404.6 um.
+     - low
+     - The section gives both figures. The difference is 0.7 ps in the
+       derivation.
+     - doc/plan.rst, Engine clock distribution
+   * - T8
+     - At most three trunk wires lie side by side, not four, and the
+       strip has 333 M6 tracks, not 349.
+     - low
+     - Corrected: three wires, seven tracks each, 21 of 333.
+     - doc/plan.rst, Engine clock distribution
+   * - T9
+     - The derivation's rows were named by the stage that receives the
+       edge and the text by the driver, and the taps were called both a
+       stage and the pair buffers' outputs.
+     - low
+     - Nets are named by their driver in the section, and the taps are a
+       row of their own in the stage table.
+     - doc/plan.rst, Engine clock distribution
+   * - T10
+     - The first build's hold failure named no run, and the 5 ps pin
+       allowance had no basis.
+     - low
+     - The section names the record and derives the 5 ps as a tenth of the
+       50 ps skew window.
+     - runs/engine-clock.rst

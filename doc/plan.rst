@@ -273,13 +273,99 @@ branch of their own, clocked about 140 ps before the registers, which made
 the register tree longer and cost hold padding on every input
 (runs/slice-hold.rst).
 
-The engine's trunk runs along the north strip to each slice's clock pin, and
-balances the top's registers against the slices' insertion delay, read from
-their timing views. A step after the tree puts buffers in front of any slice
-clock pin that is more than 10 ps early, and the slice pins then arrive at
-318 to 344 ps (runs/engine-first.rst). The project's flat timing and clock
-skew scripts time every path through the slices' own cells and hold the
-registers of every slice within 50 ps of the common mean arrival.
+Engine clock distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's clock is a designed trunk that reaches the eight slice clock
+pins over equal paths, with the top's registers hung below it on taps. The
+trunk is a binary tree of three buffer stages, root, half buffers and pair
+buffers, with a tap beside every pair buffer. All of them stand in the top
+row of the north strip's port band (y = 129.87 um), outside the group
+fences, each over a channel at the mean x of the clock pins that it serves.
+Nets are named by their driver.
+
+.. list-table:: Trunk stages
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - x (um)
+     - Output net and its loads
+   * - root
+     - ``clock_root``, BUFx24
+     - 466.9, the array's centre, 3.4 um from the ``clk`` port
+     - ``clock_trunk_root``: two 230.4 um branches to the half buffers
+   * - half buffers
+     - ``clock_half_0`` and ``_1``, BUFx16f
+     - 236.5, 697.3
+     - ``clock_trunk_half_*``: two 115.2 um branches each, to the pair buffers
+   * - pair buffers
+     - ``clock_pair_0`` to ``_3``, BUFx12f
+     - 121.3, 351.7, 582.1, 812.5
+     - ``clock_trunk_pair_*``: two 57.6 um branches each, dropping 21.2 um
+       on M5 to the slice clock pins, and the tap
+   * - taps
+     - ``clock_tap_0`` to ``_3``, BUFx12f
+     - 1.0 east of each pair buffer
+     - ``clock_tap_tree_*``: the tree of the top's registers nearest to
+       the tap
+
+Every path from the root to a slice pin has the same cells, the same loads
+and 403.2 um of horizontal wire between the buffers' centres (401.8 to
+404.6 um between their pins, placed on the site grid), so the pins match by
+construction and no balance step follows. Each pair net carries one tap
+whether or not registers hang from it, so the four pair nets load alike,
+and no top register ever hangs on a trunk net. The scan shift clock and the
+control clock gate use the same tree.
+
+The trunk nets, ``clk`` included, take the rule ``clock_trunk``: each
+layer's minimum width, the first entry of the kit's width table, at
+0.224 um spacing on M6 and 0.216 um on M5. A first build drew the root and
+half nets 0.160 um wide on M6 and 0.120 um on M5, two other entries of the
+width table. Sign-off's extraction rules hold only the minimum width and
+extract a wide wire at the minimum width's resistance, four to five times
+the flow's, so sign-off read hold at the header inputs 16 ps worse than
+the flow did and failed it (runs/engine-clock.rst). The spacing keeps at
+least three M6 tracks free on each side of a trunk wire, so each segment
+sees the same neighbours whatever the event and update buses beside it
+carry. At minimum spacing one bus wire along one root branch would move
+its four slices 33 ps at SS, and at the rule's spacing 0.5 ps (the table
+below). At most three trunk wires lie side by side (the root, a half and a
+pair net near x = 300 um), and each blocks seven M6 tracks, so the trunk
+takes about 21 of the 333 M6 tracks over the north strip. The router takes
+the trunk nets first, on M5 and M6 only, and they and the trunk cells are
+dont-touch, so no later repair sizes or buffers them.
+
+The tree builder then builds from the trunk down. It balances the top's
+registers against the slices' insertion delay, which their timing views
+give at the pin's slew. The latency target of the top's registers is the
+slices' register arrival at SS: the mean pin arrival plus that insertion
+delay. The view's latest clock tree path (238 ps at SS) lies within 5 ps
+of the mean register arrival that the slice's own timing reads (234 ps),
+the earliest path (145 ps) being the SRAMs, which are clocked early on
+purpose. The tree builder adds no delay ahead of a shallow tree, so each
+tap gets buffers at its output (BUFx12f, about 16 ps each at SS) until the
+mean arrival of its registers is within half a buffer of the target. The
+taps are balanced at SS, and the flat timing of both corners shows where
+the top's registers land against the slices' at FF.
+
+The table below derives the trunk from the kit's wire and cell data and the
+slices' timing views. It takes each buffer's load as lumped and the M6
+wires over the substrate, so it reads the pins about 13 ps later than the
+flow's extraction of the built layout does (182.5 ps at SS, 126.7 ps at FF,
+``make check-clock-pins``), and it expects the pins to match within 0.7 ps
+from the buffers' places. The routes' own jogs and via counts come on top.
+The clock pin check allows 5 ps between the slices, a tenth of the 50 ps
+window that the skew check gives every register about the common mean. The
+SDC sets no slew limit on clock paths, so the trunk's pins are held to the
+cells' own 320 ps, and sign-off holds the registers' clock pins to 60 ps at
+TT.
+
+.. include:: clock_budget.rst
+
+The clock-skew and flat-timing scripts time every path through the slices'
+own cells and hold the registers of every slice within 50 ps of the common
+mean arrival.
 
 The engine's port budgets are counted from the mean clock arrival of the
 top's registers, and a slice's from its own. With the engine's budgets at the
@@ -596,8 +682,10 @@ The specification models each 256x128 SRAM at 6 mW and the 64x28 at 1.5 mW,
 accessed every cycle. The slice's sign-off power check reads 51.5 mW at TT on
 the activity of the workload run, almost all of it in the SRAMs. Over the
 frozen slice outline (105.2 x 104.22 um) this is 4.7 W/mm2, and the eight
-slices draw 412 mW. The first cut planned 60 mW a slice and 4.1 W/mm2. All
-these figures rest on the abstract SRAM power and are estimates.
+slices draw 412 mW. The first cut planned 60 mW a slice, which is 5.5 W/mm2
+over the frozen outline (its 4.1 W/mm2 came from the first-cut outline), and
+0.5 W for the engine, which is 4.05 W/mm2 over the frozen die. All these
+figures rest on the abstract SRAM power and are estimates.
 
 The specification allows 3% static drop per rail, and the drops of the two
 levels add. The slice takes 0.5%, measured from the points where the engine's
@@ -662,7 +750,8 @@ the distance between feeds. At 4.7 W/mm2 and 0.7 V the current density is
 the M6 resistance that the flow uses (about 0.38 ohm a square) has about
 1.3 ohm/um. The first grid fed it every 19.2 um, which gives 2.2 mV (0.3%)
 along M6 alone, and the flow's estimate of the whole slice read about 0.8%
-(runs/slice-hold.rst). At the 2.88 um M7 pitch the M6 drop is under 0.1 mV,
+(runs/slice-hold.rst). At the 2.88 um M7 pitch the M6 drop is under 0.1 mV, also
+at the planned 5.5 W/mm2 (42 uA/um, 57 uV),
 and the slice's share goes to the M5 straps, the rails, the vias and the SRAM
 straps. These are estimates from the layer resistance, and the slice's IR
 check gives the measured figure.

@@ -14,17 +14,21 @@ SLICE_VIEW_FILES = $(SLICE_FINAL)/lookup_slice.lef $(foreach corner,$(SLICE_CORN
 
 # engine stages
 # Every stage reads the slice's views of its corners, so each one reruns when they change. The
-# clock tree stage also repairs hold in shift mode.
+# clock tree stage also repairs hold in shift mode. The tool include may name a hook for the
+# clock trunk, which the clock and route stages use.
+PNR_CLOCK_HOOK ?=
+
 $(ENGINE_PNR)/%.odb: export FLOW_SLICE_VIEWS = $(SLICE_FINAL)
 $(ENGINE_PNR)/%.odb: export FLOW_SHIFT_SDC = $(ENGINE_SHIFT_SDC)
+$(ENGINE_PNR)/%.odb: export FLOW_CLOCK_HOOK = $(PNR_CLOCK_HOOK)
 
 $(eval $(call pnr_stage,engine,1_floorplan,flow/engine/floorplan.tcl,flow/engine/pdn.tcl $(ENGINE_NETLIST) $(SLICE_VIEW_FILES),$(ENGINE_NETLIST),ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,2_scan_swap,flow/scan/swap.tcl,$(ENGINE_PNR)/1_floorplan.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,3_1_global,flow/engine/place.tcl,$(ENGINE_PNR)/2_scan_swap.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,3_2_scan_stitch,flow/engine/stitch.tcl,$(ENGINE_PNR)/3_1_global.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,3_3_place,flow/engine/detail.tcl,flow/engine/repeaters.tcl $(ENGINE_PNR)/3_2_scan_stitch.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
-$(eval $(call pnr_stage,engine,4_clock,flow/engine/clock.tcl,$(ENGINE_PNR)/3_3_place.odb $(SLICE_VIEW_FILES) $$$$(ENGINE_SHIFT_SDC),,ENGINE_FUNC_SDC))
-$(eval $(call pnr_stage,engine,5_2_route,flow/engine/route.tcl,$(ENGINE_PNR)/4_clock.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
+$(eval $(call pnr_stage,engine,4_clock,flow/engine/clock.tcl,$(ENGINE_PNR)/3_3_place.odb $(SLICE_VIEW_FILES) $$$$(ENGINE_SHIFT_SDC) $$$$(PNR_CLOCK_HOOK),,ENGINE_FUNC_SDC))
+$(eval $(call pnr_stage,engine,5_2_route,flow/engine/route.tcl,$(ENGINE_PNR)/4_clock.odb $(SLICE_VIEW_FILES) $$$$(PNR_CLOCK_HOOK),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,6_1_fill,flow/engine/fill.tcl,$(ENGINE_PNR)/5_2_route.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
 
 floorplan-engine: $(ENGINE_PNR)/1_floorplan.odb

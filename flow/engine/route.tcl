@@ -15,23 +15,10 @@ proc read_modes {} {
   foreach sdc $::env(FLOW_SHIFT_SDC) {
     read_sdc $sdc
   }
-  widen_slice_input_hold scan_clk
   set_propagated_clock [all_clocks]
   set_mode func
   read_constraints
-  widen_slice_input_hold core_clk
   set_propagated_clock [all_clocks]
-}
-
-# Give the inputs that feed the slices a hold margin of their own for the repairs
-# Flat timing across the levels takes the minimum input delay from the mean clock arrival of
-# every register, the slices' included, which stands about 9 ps ahead of the top's own mean at
-# FF. The header and scan inputs, captured inside the slices, then read about 9 ps less hold
-# slack than here. Only the repairs see the wider margin; the constraints of sign-off are
-# unchanged.
-proc widen_slice_input_hold {clock} {
-  set inputs [get_ports {hdr_valid* hdr_start* hdr_port* hdr_data* scan_in*}]
-  set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$::slice_input_hold_margin}] $inputs
 }
 
 # route globally
@@ -65,7 +52,9 @@ puts [format "5_1_global_route: worst hold slack %.1f ps" [sta::worst_slack -min
 save_stage 5_1_global_route
 
 # route in detail
-detailed_route -output_drc $results/5_2_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+# The clock trunk goes first, on its own rule, and gives way last.
+set trunk_nets [lmap net [concat [get_nets clk] [get_nets clock_trunk_*]] {get_name $net}]
+detailed_route {*}[route_first_options $trunk_nets] -output_drc $results/5_2_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # save before extraction, which drops the router's patches
 save_stage 5_2_route
@@ -84,10 +73,12 @@ foreach inst [$block getInsts] {
   set place([$inst getName]) [$inst getLocation]
 }
 
-# pad the ends that miss hold on the extracted wires
+# repair slew and pad the ends that miss hold on the extracted wires
 # The global routes foretell the clocks of a few gated branches up to 20 ps early, which
-# leaves scan shift paths into them short.
+# leaves scan shift paths into them short. Read-back outputs of a slice cross it on M7 alone,
+# and sign-off has read their slew 10% above the flow's extraction, so the repair keeps 15%.
 global_route -start_incremental
+repair_design -slew_margin 15
 repair_hold $routed_hold_margin
 detailed_placement
 check_placement -verbose

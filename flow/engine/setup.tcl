@@ -11,8 +11,17 @@ source [file dirname [info script]]/../lib.tcl
 # it the estimates and repairs keep their defaults.
 proc keep_repairs_to_limits {} {}
 proc estimate_as_extracted {} {}
-if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
-  source $::env(FLOW_HOOK)
+proc keep_trunk_layers {nets layers} {}
+proc route_first_options {nets} {
+  return {}
+}
+proc build_clock_trees {buffers} {
+  clock_tree_synthesis -buf_list $buffers
+}
+foreach hook {FLOW_HOOK FLOW_CLOCK_HOOK} {
+  if {[info exists ::env($hook)] && $::env($hook) ne ""} {
+    source $::env($hook)
+  }
 }
 
 # technology, cells and the slice
@@ -54,8 +63,7 @@ set clock_layers M4-M7
 # well, so the routed design is held to a margin of its own. Sign-off has read hold up to 3 ps
 # under the flow's extraction.
 set hold_margin 5
-set routed_hold_margin 4
-set slice_input_hold_margin 10
+set routed_hold_margin 5
 
 # north strip
 # A band of rows along the north edge stays outside the group fences for the result port
