@@ -351,8 +351,8 @@ the top's registers land against the slices' at FF.
 
 The table below derives the trunk from the kit's wire and cell data and the
 slices' timing views. It takes each buffer's load as lumped and the M6
-wires over the substrate, so it reads the pins about 13 ps later than the
-flow's extraction of the built layout does (182.5 ps at SS, 126.7 ps at FF,
+wires over the substrate, so it reads the pins 13 to 16 ps later than the
+flow's extraction of the built layout does (182.3 ps at SS, 126.6 ps at FF,
 ``make check-clock-pins``), and it expects the pins to match within 0.7 ps
 from the buffers' places. The routes' own jogs and via counts come on top.
 The clock pin check allows 5 ps between the slices, a tenth of the 50 ps

@@ -164,7 +164,7 @@ figure that the run did not produce.
      - 0
      - 0
      - 940.6 x 131.2
-   * - release 1.0, clean make signoff of 5df5339 (the record at tag ``release-1.0``)
+   * - release 1.0, clean make signoff of 5df5339 (runs/signoff-release.rst as of commit 442a864)
      - all four whole sign-offs SIGNOFF PASS, every own check passing
      - +67.9 (sign-off, engine)
      - 0
@@ -188,11 +188,43 @@ figure that the run did not produce.
      - 0
      - 0
      - 105.2 x 104.22, 20 cells added
-   * - `signoff-release <signoff-release.rst>`_, clean make signoff of b93edf2 (release 1.1)
+   * - release 1.1, clean make signoff of b93edf2 (runs/signoff-release.rst as of commit ca395a3)
      - all four whole sign-offs SIGNOFF PASS, every own check passing
      - +67.3 (sign-off, engine_eco)
      - 0
      - +2.2 (sign-off, engine)
+     - 0
+     - 0
+     - 105.2 x 104.22 and 940.6 x 131.2
+   * - `engine-clock <engine-clock.rst>`_, trial 1: wide trunk wires
+     - engine whole sign-off; slack FAIL
+     - +131.6 (sign-off)
+     - 0
+     - -8.4 (sign-off)
+     - 0
+     - 0
+     - 940.6 x 131.2
+   * - `engine-clock <engine-clock.rst>`_, trial 2: wide root and half nets
+     - engine whole sign-off; slack FAIL
+     - +111.4 (sign-off)
+     - 0
+     - -1.2 (sign-off)
+     - 0
+     - 0
+     - 940.6 x 131.2
+   * - `engine-clock <engine-clock.rst>`_, trial 4: minimum-width trunk, routed slew repair
+     - engine whole sign-off; PASS but record and levels
+     - +95.3 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - 0
+     - 0
+     - 940.6 x 131.2
+   * - `signoff-release <signoff-release.rst>`_, clean make signoff of bd01939 (release 1.2)
+     - all four whole sign-offs SIGNOFF PASS, every own check passing
+     - +94.8 (sign-off, engine)
+     - 0
+     - +2.8 (sign-off, engine)
      - 0
      - 0
      - 105.2 x 104.22 and 940.6 x 131.2

@@ -2,36 +2,36 @@ name,figure,value
 engine,bench_headers_per_kcycle,4000
 engine,bench_latency_cycles,11
 engine,bench_slices,8
-engine,cell_area_um2,2077.36
+engine,cell_area_um2,2042.13
 engine,core_area_um2,121118
 engine,die_area_um2,123429
 engine,excepted_endpoints,0
 engine,exceptions,2
 engine,headers_per_kcycle_per_slice,500
-engine,hold_slack_ns,0.002151
+engine,hold_slack_ns,0.002762
 engine,period_ns,1
-engine,power_mw,414.615
-engine,setup_slack_ns,0.06785
+engine,power_mw,414.484
+engine,setup_slack_ns,0.094772
 engine,synth_cells,9753
 engine,timed_endpoints,18024
-engine,wire_length_um,582992
+engine,wire_length_um,584130
 engine_eco,bench_headers_per_kcycle,4000
 engine_eco,bench_latency_cycles,11
 engine_eco,bench_slices,8
-engine_eco,cell_area_um2,2077.36
+engine_eco,cell_area_um2,2042.13
 engine_eco,core_area_um2,121118
 engine_eco,die_area_um2,123429
 engine_eco,eco_cells,0
 engine_eco,excepted_endpoints,0
 engine_eco,exceptions,2
 engine_eco,headers_per_kcycle_per_slice,500
-engine_eco,hold_slack_ns,0.002151
+engine_eco,hold_slack_ns,0.002936
 engine_eco,period_ns,1
-engine_eco,power_mw,414.645
-engine_eco,setup_slack_ns,0.067339
+engine_eco,power_mw,414.514
+engine_eco,setup_slack_ns,0.097155
 engine_eco,synth_cells,9753
 engine_eco,timed_endpoints,18024
-engine_eco,wire_length_um,582992
+engine_eco,wire_length_um,584130
 slice,bench_headers_per_kcycle,500
 slice,bench_latency_cycles,11
 slice,cell_area_um2,1840.17

@@ -508,11 +508,11 @@ class Trunk:
         """Return every net as (driver kind, input node, shared part, branches, length of each branch)."""
         row_middle = ROW_Y + ROW_HEIGHT / 2
         drop = row_middle - SLICE_PIN_Y
-        lead_run = abs(PORT_X - geometry["root"]["A"])
+        port_run = abs(PORT_X - geometry["root"]["A"])
         nets = [("port", "port", [],
                  {"root": ([self.metal("M5", PORT_Y - row_middle), (self.vias["V5"], 0.0),
-                            self.metal("M6", lead_run)] + self.stack(), self.buffers["root"].capacitance)},
-                 {"root": lead_run + PORT_Y - row_middle})]
+                            self.metal("M6", port_run)] + self.stack(), self.buffers["root"].capacitance)},
+                 {"root": port_run + PORT_Y - row_middle})]
         branches, lengths = {}, {}
         for half in range(2):
             length = abs(geometry[f"half_{half}"]["A"] - geometry["root"]["Y"])
@@ -671,7 +671,7 @@ def main():
     output.append("")
 
     # stage table
-    stage_names = {"port": "clk, the lead to the root", "root": "clock_trunk_root, to a half buffer",
+    stage_names = {"port": "clk, from the port to the root", "root": "clock_trunk_root, to a half buffer",
                    "half": "clock_trunk_half_*, to a pair buffer", "pair": "clock_trunk_pair_*, to a slice pin"}
     rows = []
     for corner in CORNERS:
