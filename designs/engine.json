@@ -18,6 +18,7 @@
     "rtl/control_clock.sv",
     "rtl/command_crossing.sv",
     "rtl/axi_lite_slave.sv",
+    "rtl/revision_ties.sv",
     "rtl/engine_registers.sv",
     "rtl/broadcaster.sv",
     "rtl/update_pipeline.sv",

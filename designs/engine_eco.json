@@ -18,6 +18,7 @@
     "build/eco/rtl/control_clock.sv",
     "build/eco/rtl/command_crossing.sv",
     "build/eco/rtl/axi_lite_slave.sv",
+    "build/eco/rtl/revision_ties.sv",
     "build/eco/rtl/engine_registers.sv",
     "build/eco/rtl/broadcaster.sv",
     "build/eco/rtl/update_pipeline.sv",

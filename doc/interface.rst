@@ -779,7 +779,8 @@ Registers are 32 bits wide at byte addresses. Bits not named read 0.
      - ``INFO``
      - RO
      - [3:0] SLICES, [7:4] reset depth D (4), [15:8] slice latency (11),
-       [31:16] revision (0x0001)
+       [31:16] revision, 0x0001 in the base revision and 0x0002 in the ECO
+       revision
    * - 0x004
      - ``STATUS``
      - RO
@@ -1087,7 +1088,9 @@ flags ([30], [31], [32], [46]) still report what the zoning lookup found, so
 a permitted zoning miss reads zoning hit 0 with action ``FORWARD``. At the
 engine, such a result counts in the hit counter (k = 0) and never in the
 zone-deny counter. D_ID FFFFEF and every other D_ID keep the base outcome.
-All ports, registers, latencies and timing are as in the base revision.
-Note that the revision field of ``INFO`` stays 0x0001, because the ECO adds
-no cell at the top, so software cannot read which revision it runs on. The
-revision must be taken from an identification register outside this block.
+All ports, registers, latencies and timing are as in the base revision,
+except for the revision field of ``INFO``, which reads 0x0002. You can tell
+the two revisions apart by reading ``INFO`` [31:16] after the power-on reset
+(0x0001 for the base revision, 0x0002 for the ECO revision). Each bit of the
+field is driven by one of a pair of tie cells, and the ECO moves bits 0 and 1
+to their other tie in metal, so no cell is added at the top.

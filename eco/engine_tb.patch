@@ -22,6 +22,15 @@
      return pack_result(result);
    endfunction
  
+@@ -1969,7 +1975,7 @@
+     end
+     slices = int'(info[3:0]);
+     last_slice = slices - 1;
+-    if (info !== {16'h0001, 8'd11, 4'd4, info[3:0]}) begin
++    if (info !== {16'h0002, 8'd11, 4'd4, info[3:0]}) begin
+       fail($sformatf("INFO reads %h", info));
+     end
+     note($sformatf("%s: %0d slices", test_name, slices));
 @@ -3599,6 +3605,131 @@
    endtask
  

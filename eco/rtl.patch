@@ -1,3 +1,14 @@
+--- a/rtl/engine_registers.sv
++++ b/rtl/engine_registers.sv
+@@ -182,7 +182,7 @@
+   logic [15:0] revision;
+ 
+   revision_ties #(
+-    .VALUE (16'h0001)
++    .VALUE (16'h0002)
+   ) u_revision (
+     .value (revision)
+   );
 --- a/rtl/header_aligner.sv
 +++ b/rtl/header_aligner.sv
 @@ -19,6 +19,7 @@

@@ -2,9 +2,11 @@
 
 from collections import deque
 
-from slice_model import CLEAR, READ, Inputs, LookupSlice
+from slice_model import CLEAR, LATENCY, READ, Inputs, LookupSlice
 
 RESET_DEPTH = 4
+REVISION = 0x0001
+ECO_REVISION = 0x0002
 EVENT_DEPTH = 4
 CLEAR_ALL = 3
 COUNTER_WRAP = 1 << 32
@@ -23,6 +25,7 @@ class ForwardingEngine:
 
     def __init__(self, slices=8, eco=False):
         self.slices = [LookupSlice(eco=eco) for _ in range(slices)]
+        self.revision = ECO_REVISION if eco else REVISION
         self.groups = [(slices - 1 - index) // 2 for index in range(slices)]
         self.reset_pipeline = deque([0] * RESET_DEPTH)
         self.core_reset = 1
@@ -37,6 +40,11 @@ class ForwardingEngine:
         self.reload = 1
         self.error = 0
         self.last_op = None
+
+    @property
+    def info(self):
+        """INFO: revision, slice latency, reset depth and slice count."""
+        return self.revision << 16 | LATENCY << 8 | RESET_DEPTH << 4 | len(self.slices)
 
     @property
     def busy(self):

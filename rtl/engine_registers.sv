@@ -37,7 +37,6 @@ module engine_registers #(
   output logic         irq
 );
 
-  localparam logic [15:0] REVISION = 16'h0001;
   localparam logic [3:0] RESET_DEPTH = 4'd4;
   localparam logic [7:0] SLICE_LATENCY = 8'd11;
   localparam logic [1:0] OP_READ = 2'd1;
@@ -177,6 +176,17 @@ module engine_registers #(
     irq <= |(irq_status_next & irq_enable_next);
   end
 
+  // Revision from tie cells
+  // The value comes from placed tie cells rather than a constant, so that a later revision can
+  // change it in metal alone.
+  logic [15:0] revision;
+
+  revision_ties #(
+    .VALUE (16'h0001)
+  ) u_revision (
+    .value (revision)
+  );
+
   // Decode the read
   logic        read_counter;
   logic        read_rbk;
@@ -192,7 +202,7 @@ module engine_registers #(
     read_value = '0;
 
     case (read_word)
-      INFO_WORD: read_value = {REVISION, SLICE_LATENCY, RESET_DEPTH, 4'(SLICES)};
+      INFO_WORD: read_value = {revision, SLICE_LATENCY, RESET_DEPTH, 4'(SLICES)};
       STATUS_WORD: read_value = {28'b0, rbk_valid, error, reload, engine_busy};
       IRQ_STATUS_WORD: read_value = {30'b0, irq_status};
       IRQ_ENABLE_WORD: read_value = {30'b0, irq_enable};

@@ -11,7 +11,7 @@
 
 CHECKS = build/checks
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-SIM_MODELS = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv
+SIM_MODELS = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/TIEHIx1_ASAP7_75t_L.sv tb/models/TIELOx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv
 STA ?= sta -no_splash -exit
 comma := ,
 SIGNOFF_CHECKS += checks checks-bad checks-eco check-floorplan-slice check-floorplan-bad-slice

@@ -485,6 +485,12 @@ def test_eco_keeps_earlier_rules():
     assert bench.result(start + 11).error == NOT_READY
 
 
+def test_info_reads_revision():
+    assert engine_model.ForwardingEngine(slices=8).info == 0x00010B48
+    assert engine_model.ForwardingEngine(slices=8, eco=True).info == 0x00020B48
+    assert engine_model.ForwardingEngine(slices=1, eco=True).info >> 16 == 0x0002
+
+
 def test_eco_engine_counts_hits():
     engine = engine_model.ForwardingEngine(slices=1, eco=True)
     idle = [(0, 0, 0, 0)]
