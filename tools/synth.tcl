@@ -59,6 +59,19 @@ foreach sdc $constraints {
 # Keep the instantiated clock gates, the always-open ones too.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# Keep the instantiated tie cells, the unloaded ones too, and every net that one of them drives.
+# A dont-touch net is a border that logic does not cross, so the read logic takes the revision
+# bits as signals and a bit can later move to its other tie in metal alone.
+set ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $ties] > 0} {
+    set_dont_touch $ties
+    foreach net [get_nets -of_objects $ties] {
+        if {[llength [get_pins -of_objects $net]] > 1} {
+            set_dont_touch $net
+        }
+    }
+}
+
 synthesize -stages $out/stages
 
 # reports

@@ -12,8 +12,9 @@ SYNTH_VERSION = $(SYNTH) --version
 SYNTH_RUN = $(SYNTH) --run-record $(@D)/run.json tools/synth.tcl
 
 # lint of one top
-# The simulation models of the clock gate cell and the SRAMs stand as trusted declarations.
-LINT_MODELS = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv
+# The simulation models of the clock gate cell, the tie cells and the SRAMs stand as trusted
+# declarations.
+LINT_MODELS = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/TIEHIx1_ASAP7_75t_L.sv tb/models/TIELOx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv
 LINT = $(SYNTH) lint --rules chip $(addprefix --ours ,$(LINT_MODELS)) --top $(1)
 
 # place and route, simulation
