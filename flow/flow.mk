@@ -1,7 +1,8 @@
 # Physical flow
 
 .PHONY: floorplan-slice swap-slice global-slice stitch-slice place-slice clock-slice route-slice \
-	fill-slice final-slice views-slice gds-slice picture-slice check-floorplan-slice check-floorplan-bad-slice
+	fill-slice final-slice views-slice gds-slice picture-slice check-floorplan-slice check-floorplan-bad-slice \
+	report-spares-slice report-spares-bad-slice
 
 PNR_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -30,7 +31,7 @@ SLICE_NETLIST = build/slice/synth/lookup_slice.v
 
 $(eval $(call pnr_stage,slice,1_floorplan,flow/slice/floorplan.tcl,flow/slice/pdn.tcl $(SLICE_NETLIST),$(SLICE_NETLIST),SLICE_FUNC_SDC))
 $(eval $(call pnr_stage,slice,2_scan_swap,flow/scan/swap.tcl,$(SLICE_PNR)/1_floorplan.odb,,SLICE_FUNC_SDC))
-$(eval $(call pnr_stage,slice,3_1_global,flow/slice/place.tcl,$(SLICE_PNR)/2_scan_swap.odb,,SLICE_FUNC_SDC))
+$(eval $(call pnr_stage,slice,3_1_global,flow/slice/place.tcl,flow/spares.tcl flow/slice/spares.tcl $(SLICE_PNR)/2_scan_swap.odb,,SLICE_FUNC_SDC))
 $(eval $(call pnr_stage,slice,3_2_scan_stitch,flow/scan/stitch.tcl,$(SLICE_PNR)/3_1_global.odb,,SLICE_FUNC_SDC))
 $(eval $(call pnr_stage,slice,3_3_place,flow/slice/detail.tcl,$(SLICE_PNR)/3_2_scan_stitch.odb,,SLICE_FUNC_SDC))
 $(eval $(call pnr_stage,slice,4_clock,flow/slice/clock.tcl,$(SLICE_PNR)/3_3_place.odb,,SLICE_FUNC_SDC))
@@ -106,15 +107,17 @@ SLICE_PLACED_NETLIST = $(SLICE_PNR)/3_3_place.v
 $(SLICE_PNR)/3_3_place.def $(SLICE_PNR)/3_3_place.v: $(SLICE_PNR)/3_3_place.odb
 
 # layout picture
-# The router draws no pictures, so the open OpenROAD draws it from the DEF.
+# The router draws no pictures, so the open OpenROAD draws it from the DEF. The slice's picture
+# highlights the spare cells, which takes the GUI, run offscreen.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+SLICE_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit
 
 picture-slice: $(SLICE_PNR)/slice_placed.png
 
 $(SLICE_PNR)/slice_placed.png: $(SLICE_PNR)/3_3_place.odb flow/picture.tcl
 	FLOW_CORNERS= FLOW_RESULTS=$(SLICE_PNR) FLOW_SETUP=flow/slice/setup.tcl \
 	FLOW_DEF=$(SLICE_PNR)/3_3_place.def FLOW_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(PICTURE) flow/picture.tcl > $(SLICE_PNR)/picture.log 2>&1
+	$(SLICE_PICTURE) flow/picture.tcl > $(SLICE_PNR)/picture.log 2>&1
 
 # floorplan and scan targets
 # The check reads the routed slice, whose utilization the specification gives.
@@ -136,6 +139,27 @@ check-floorplan-bad-slice: $(SLICE_ROUTED).odb flow/check_floorplan.tcl tests/ca
 	fi
 	grep FAIL $(SLICE_PNR)/check_bad_floorplan.log
 	@echo "floorplan check failed the bad floorplan, as it must"
+
+# spare cell report
+# The report reads the filled slice's database, because DEF keeps no dont-touch marks. It must
+# fail on a copy with a priority copy's cluster, the west edge's clusters and three gates lost.
+SPARE_REPORT = FLOW_CORNERS= FLOW_RESULTS=$(SLICE_PNR) FLOW_SETUP=flow/slice/setup.tcl FLOW_LEVEL=slice \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -threads 1 -exit
+
+report-spares-slice: $(SLICE_PNR)/6_1_fill.odb scripts/spare_report.tcl flow/spares.tcl
+	FLOW_DB=$(SLICE_PNR)/6_1_fill.odb FLOW_REPORT=$(SLICE_PNR)/spares.rpt \
+	$(SPARE_REPORT) scripts/spare_report.tcl 2>&1 | tee $(SLICE_PNR)/spares.log
+
+report-spares-bad-slice: $(SLICE_PNR)/6_1_fill.odb scripts/spare_report.tcl flow/spares.tcl tests/cases/bad_spares.tcl
+	FLOW_DB=$(SLICE_PNR)/6_1_fill.odb FLOW_BAD_DB=$(SLICE_PNR)/bad_spares.odb \
+	$(SPARE_REPORT) tests/cases/bad_spares.tcl > $(SLICE_PNR)/bad_spares.log 2>&1
+	if FLOW_DB=$(SLICE_PNR)/bad_spares.odb FLOW_REPORT=$(SLICE_PNR)/spares_bad.rpt \
+		$(SPARE_REPORT) scripts/spare_report.tcl > $(SLICE_PNR)/spares_bad.log 2>&1; then \
+		echo "spare report passed a slice with lost spare cells"; exit 1; \
+	fi
+	grep FAIL $(SLICE_PNR)/spares_bad.log
+	grep -q "Spare report: .* failed" $(SLICE_PNR)/spares_bad.log
+	@echo "spare report failed the bad slice, as it must"
 
 # placed design check
 # The placed slice must have every endpoint constrained, no constraint that matches nothing,
