@@ -3,7 +3,7 @@
 .PHONY: checks checks-bad checks-eco check-reset-eco check-slvt-eco check-flat-timing-eco check-clock-skew-eco \
 	check-floorplan-slice-eco check-scan check-scan-slice check-scan-engine check-reset check-reset-slice \
 	check-reset-engine check-slvt check-flat-timing check-clock-skew check-engine-floorplan \
-	check-bad-scan check-bad-reset check-bad-slvt check-bad-flat-timing check-bad-clock-skew \
+	check-bad-scan check-bad-reset check-bad-slvt check-bad-flat-timing check-bad-annotation check-bad-clock-skew \
 	check-bad-engine-floorplan check-clock-pins check-clock-pins-eco check-bad-clock-pins report-engine-clock
 
 # The RTL lists are set by the Makefile after this file may have been read.
@@ -30,7 +30,7 @@ endef
 
 checks: check-scan check-reset check-slvt check-flat-timing check-clock-skew check-engine-floorplan check-clock-pins
 
-checks-bad: check-bad-scan check-bad-reset check-bad-slvt check-bad-flat-timing check-bad-clock-skew \
+checks-bad: check-bad-scan check-bad-reset check-bad-slvt check-bad-flat-timing check-bad-annotation check-bad-clock-skew \
 	check-bad-engine-floorplan check-bad-clock-pins
 
 # scan shift through every chain
@@ -137,6 +137,27 @@ check-bad-flat-timing:
 		--netlist $(FLAT_SLICE_NETLIST) --top-spef '$(FLAT_SLICE_SPEF)' \
 		--mode func=$(CHECKS)/bad/slice_func_tight.sdc$(comma)constraints/port_drivers.sdc \
 		$(FLAT_COMMON) --out $(CHECKS)/bad/flat,$(CHECKS)/bad/flat_timing.log)
+
+# The copy of the slice's parasitics lacks the first net that joins two cells, so its driver
+# has no parasitics and falls in none of the classes that the flat timing accepts.
+BAD_SPEF_NET = '/^\*NAME_MAP/ { map = 1 } /^\*(PORTS|D_NET)/ { map = 0 } map && NF == 2 { names[$$1] = $$2 } \
+	/^\*D_NET/ { held = ""; holding = !done; cells = 0; net = $$2 } \
+	holding { held = held $$0 "\n"; cells += /^\*I /; if (/^\*END/) { holding = 0; \
+		if (cells >= 2) { done = 1; print "flat timing: removed the parasitics of net " names[net] > "/dev/stderr" } \
+		else printf "%s", held }; next } { print }'
+
+check-bad-annotation:
+	mkdir -p $(CHECKS)/bad
+	for corner in SS FF; do \
+		awk $(BAD_SPEF_NET) $(subst {corner},$$corner,$(FLAT_SLICE_SPEF)) > $(CHECKS)/bad/slice_unannotated_$$corner.spef || exit 1; \
+		! cmp -s $(subst {corner},$$corner,$(FLAT_SLICE_SPEF)) $(CHECKS)/bad/slice_unannotated_$$corner.spef || exit 1; \
+	done
+	$(call expect_failure,flat timing,python3 scripts/flat_timing.py --top lookup_slice \
+		--netlist $(FLAT_SLICE_NETLIST) --top-spef '$(CHECKS)/bad/slice_unannotated_{corner}.spef' \
+		--mode func=constraints/slice_func.sdc$(comma)constraints/port_drivers.sdc \
+		$(FLAT_COMMON) --out $(CHECKS)/bad/annotation,$(CHECKS)/bad/annotation.log)
+	@grep -q 'drivers without parasitics of no justified class: 1,' $(CHECKS)/bad/annotation.log || \
+		{ echo "flat timing: the bad input failed for another reason"; exit 1; }
 
 # clock skew across the levels, from the flat timing sessions
 # Every register of every level must be clocked within 5% of the period (50 ps) of the mean
@@ -290,3 +311,4 @@ report-slice-header-hold-bad:
 	! cmp -s constraints/slice_func.sdc $(CHECKS)/bad/slice_func_hold40.sdc
 	$(call expect_failure,header hold,$(call header_hold,$(CHECKS)/bad/slice_func_hold40.sdc \
 		constraints/port_drivers.sdc,$(CHECKS)/bad/header_hold),$(CHECKS)/bad/header_hold.log)
+

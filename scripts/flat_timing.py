@@ -13,6 +13,19 @@ import runner
 MISMATCH = re.compile(r"does not match net size|\.spef line|not found\. Creating black box")
 PHYSICAL_ONLY = re.compile(r"module (FILLER|TAPCELL|DECAP)\w* not found")
 
+# Drivers without parasitics that the timing accepts, each with its reason and the rule it must meet.
+# A partially annotated driver has a wire that lacks parasitics, so it is never accepted.
+JUSTIFIED = (
+    ("open output", "the pin has no net, so nothing was routed or extracted",
+     lambda driver: driver["net"] == "-"),
+    ("no load", "the net has no load, so no path is timed through it and no timed arc reads its capacitance",
+     lambda driver: driver["net"] != "-" and driver["loads"] == "0"),
+    ("tie output", "the net holds a constant, so no path is timed through its wire",
+     lambda driver: driver["function"] in ("0", "1")),
+)
+UNJUSTIFIED_SHOWN = 20
+DRIVER_COLUMNS = ["kind", "pin", "cell", "net", "loads", "function", "missing_loads"]
+
 
 def liberty_files(kit, corner, macros):
     """Return the kit's LVT and SLVT cells, the RVT port drivers and the SRAMs of a corner."""
@@ -28,6 +41,33 @@ def tcl_list(items):
     return " ".join("{" + item + "}" for item in items)
 
 
+def classify_drivers(path, found):
+    """Return the count of each justified class and the drivers of none, or raise ValueError."""
+    lines = pathlib.Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != DRIVER_COLUMNS:
+        raise ValueError(f"{path} has no header line")
+    counts = {name: 0 for name, _, _ in JUSTIFIED}
+    listed = {"unannotated": 0, "partially_unannotated": 0}
+    unjustified = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(DRIVER_COLUMNS) or fields[0] not in listed:
+            raise ValueError(f"{path} line {number} is not understood: {line}")
+        driver = dict(zip(DRIVER_COLUMNS, fields))
+        listed[driver["kind"]] += 1
+        if driver["kind"] == "partially_unannotated":
+            unjustified.append(f"{driver['pin']} (partial, {driver['missing_loads']} loads without parasitics)")
+            continue
+        name = next((name for name, _, rule in JUSTIFIED if rule(driver)), None)
+        if name:
+            counts[name] += 1
+        else:
+            unjustified.append(f"{driver['pin']} ({driver['cell']}, net {driver['net']}, {driver['loads']} loads)")
+    if listed != found:
+        raise ValueError(f"{path} lists {listed}, the session reported {found}")
+    return counts, unjustified
+
+
 def run_session(args, mode, sdc_files, corner):
     """Write and run one session; return its name, figures and problems."""
     name = f"{mode}_{corner}"
@@ -38,8 +78,9 @@ def run_session(args, mode, sdc_files, corner):
     # Remove the last run's outputs, so that a failed session leaves nothing for the skew check.
     report = folder / "paths.rpt"
     arrivals = folder / "arrivals.tsv"
-    report.unlink(missing_ok=True)
-    arrivals.unlink(missing_ok=True)
+    unannotated = folder / "unannotated.tsv"
+    for output in (report, arrivals, unannotated):
+        output.unlink(missing_ok=True)
 
     # check every input
     top_spef = args.top_spef.format(corner=corner)
@@ -64,6 +105,7 @@ def run_session(args, mode, sdc_files, corner):
         f"set sdc_files [list {tcl_list(sdc_files)}]\n"
         f"set report {{{report}}}\n"
         f"set arrivals {{{arrivals}}}\n"
+        f"set unannotated {{{unannotated}}}\n"
         f"source {args.script}\n")
     code, log = runner.run(f"{args.sta} {session}", folder / "session.log", args.timeout)
 
@@ -76,11 +118,31 @@ def run_session(args, mode, sdc_files, corner):
         match = re.match(r"FLAT slack (setup|hold) (\S+)$", line)
         if match:
             figures[match.group(1)] = float(match.group(2))
-        match = re.match(r"Found (\d+) unannotated drivers", line)
+        match = re.match(r"Found (\d+) (unannotated|partially unannotated) drivers\.$", line)
         if match:
-            figures["unannotated"] = int(match.group(1))
+            figures[match.group(2).replace(" ", "_")] = int(match.group(1))
     if code != 0 or "FLAT done" not in log:
         problems.append(f"session ended with {code}, see {folder / 'session.log'}")
+
+    # judge every driver without parasitics by the justified classes
+    found = {kind: figures.get(kind) for kind in ("unannotated", "partially_unannotated")}
+    if None in found.values():
+        problems.append(f"no parasitics annotation summary in {folder / 'session.log'}")
+    elif not unannotated.is_file():
+        problems.append(f"no list of unannotated drivers, see {folder / 'session.log'}")
+    else:
+        try:
+            figures["classes"], unjustified = classify_drivers(unannotated, found)
+        except ValueError as error:
+            problems.append(str(error))
+        else:
+            if unjustified:
+                problems.append(f"drivers without parasitics of no justified class: {len(unjustified)}, "
+                                f"see {unannotated}")
+                problems += [f"  {driver}" for driver in unjustified[:UNJUSTIFIED_SHOWN]]
+                if len(unjustified) > UNJUSTIFIED_SHOWN:
+                    problems.append(f"  and {len(unjustified) - UNJUSTIFIED_SHOWN} more")
+
     for check in ("setup", "hold"):
         if check not in figures:
             problems.append(f"no {check} slack in {folder / 'session.log'}")
@@ -115,6 +177,8 @@ def main():
         for corner in args.corner:
             sessions.append((mode, files.split(","), corner))
     print(f"flat timing: {args.top}, {len(sessions)} sessions, {args.jobs} at a time")
+    for label, reason, _ in JUSTIFIED:
+        print(f"flat timing: drivers without parasitics accepted as {label}: {reason}")
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         results = list(pool.map(lambda session: run_session(args, *session), sessions))
 
@@ -124,7 +188,9 @@ def main():
         setup = f"{figures['setup']:8.1f}" if "setup" in figures else "       -"
         hold = f"{figures['hold']:8.1f}" if "hold" in figures else "       -"
         unannotated = figures.get("unannotated", "-")
-        print(f"flat timing: {name:10s} setup {setup} ps  hold {hold} ps  unannotated drivers {unannotated}")
+        classes = ", ".join(f"{count} {label}" for label, count in figures.get("classes", {}).items() if count)
+        print(f"flat timing: {name:10s} setup {setup} ps  hold {hold} ps  unannotated drivers {unannotated}"
+              + (f" ({classes})" if classes else ""))
         for problem in problems:
             print(f"flat timing: {name}: {problem}")
         failed += bool(problems)

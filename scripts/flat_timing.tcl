@@ -22,7 +22,62 @@ foreach {block spef} $block_spefs {
     puts "FLAT spef [get_full_name $copy] $spef"
   }
 }
-report_parasitic_annotation
+
+# list every driver without parasitics
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+
+# Write what the classes are judged by: the pin's net, its loads across the levels and the
+# function of the cell's output. A partially annotated driver is followed by its loads that
+# lack parasitics, two spaces in.
+set drivers_file [open $unannotated w]
+puts $drivers_file "kind\tpin\tcell\tnet\tloads\tfunction\tmissing_loads"
+set kind ""
+set drivers {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    puts $line
+    set kind [string map {" " _} $kind]
+    set name ""
+  } elseif {$kind ne "" && [regexp {^ (\S.*)$} $line -> name]} {
+    lappend drivers [list $kind $name]
+    set missing($name) 0
+  } elseif {$kind eq "partially_unannotated" && $name ne "" && [regexp {^  \S} $line]} {
+    incr missing($name)
+  } elseif {[string trim $line] ne ""} {
+    error "report_parasitic_annotation line not understood: $line"
+  }
+}
+foreach driver $drivers {
+  lassign $driver kind name
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    error "driver $name names [llength $pin] pins"
+  }
+  set net [$pin net]
+  set net_name -
+  set loads 0
+  if {$net ne "NULL"} {
+    set net_name [get_full_name $net]
+    set connected [$net connected_pin_iterator]
+    while {[$connected has_next]} {
+      if {[[$connected next] is_load]} {
+        incr loads
+      }
+    }
+    $connected finish
+  }
+  set port [$pin liberty_port]
+  set function [expr {$port eq "NULL" ? "-" : [$port function]}]
+  if {$function eq ""} {
+    set function -
+  }
+  puts $drivers_file [join [list $kind [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name] \
+    $net_name $loads $function $missing($name)] "\t"]
+}
+close $drivers_file
+puts "FLAT unannotated [llength $drivers] $unannotated"
 
 # read the mode's constraints after the tree
 set ::clock_tree_built 1
