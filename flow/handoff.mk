@@ -112,3 +112,37 @@ handoff: handoff-base handoff-eco
 
 # sign-off build
 SIGNOFF_BUILD += handoff
+
+# mask change list
+# The base and ECO engine GDS are compared layer by layer as flattened geometry. Every layer
+# but M1 to M9 and V1 to V9 counts as front-end, and the list fails when one of them differs,
+# because a metal-only ECO must reuse the base revision's front-end masks.
+.PHONY: mask-changes mask-changes-bad
+
+MASK_PYTHON = $(or $(PYTHON_EXE),python3)
+MASK_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+MASK_BASE_GDS ?= $(ENGINE_PNR)/forwarding_engine.gds
+MASK_ECO_GDS ?= $(ENGINE_ECO_GDS)
+MASK_CHANGES ?= $(HANDOFF)/mask_changes.txt
+MASK_CHANGES_BAD ?= $(HANDOFF)/mask_changes_bad
+
+# Compare two GDS files for a metal-only change: base, ECO, table
+mask_changes = $(MASK_PYTHON) scripts/mask_changes.py --base $(1) --eco $(2) --tech $(MASK_TECH) --metal-only --out $(3)
+
+mask-changes: $(MASK_BASE_GDS) $(MASK_ECO_GDS)
+	@mkdir -p $(dir $(MASK_CHANGES))
+	$(call mask_changes,$(MASK_BASE_GDS),$(MASK_ECO_GDS),$(MASK_CHANGES)) 2>&1 | tee $(MASK_CHANGES:.txt=.log)
+
+# The copy of the ECO GDS has one logic cell of the top moved by a site, which must show as a
+# front-end change. Exit status 2 (no comparison) does not count as that failure.
+mask-changes-bad: $(MASK_ECO_GDS)
+	mkdir -p $(MASK_CHANGES_BAD)
+	$(MASK_PYTHON) tests/cases/mask_moved_cell.py --gds $< --out $(MASK_CHANGES_BAD)/forwarding_engine_moved.gds
+	@echo "mask changes: running on a bad input"
+	@status=0; $(call mask_changes,$<,$(MASK_CHANGES_BAD)/forwarding_engine_moved.gds,$(MASK_CHANGES_BAD)/mask_changes.txt) \
+		> $(MASK_CHANGES_BAD)/mask_changes.log 2>&1 || status=$$?; \
+	grep -e '^mask changes: ERROR' -e '^Verdict' -e '^mask changes: \(PASS\|FAIL\)' $(MASK_CHANGES_BAD)/mask_changes.log; \
+	if [ $$status -ne 1 ]; then echo "mask changes: exit status $$status on the moved cell, 1 expected"; exit 1; fi
+	@grep -q '^mask changes: FAIL, the change is not metal-only, front-end layers differ: ' \
+		$(MASK_CHANGES_BAD)/mask_changes.log
+	@echo "mask changes: failed the bad input, as it must"
