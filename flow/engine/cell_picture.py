@@ -19,8 +19,11 @@ CLASSES = [
     ("hold", "Hold cell", (150, 70, 200)),
     ("repeater", "Update repeater", (235, 130, 20)),
     ("clock", "Clock tree", (215, 25, 30)),
+    ("spare", "Spare cell", (0, 175, 190)),
+    ("revision", "Revision tie", (235, 190, 0)),
     ("trunk", "Trunk buffer", (20, 20, 20)),
 ]
+OPTIONAL_CLASSES = {"spare", "revision", "trunk"}
 PRIORITY = {key: index + 1 for index, (key, _, _) in enumerate(CLASSES)}
 WIRE_PRIORITY = 200
 MARK_PRIORITY = 250
@@ -480,6 +483,10 @@ def classify(components, macros, clock_pins):
             classes[name] = "physical"
         elif TRUNK_CELL.fullmatch(name):
             classes[name] = "trunk"
+        elif name.startswith("spare_"):
+            classes[name] = "spare"
+        elif "u_revision" in name and re.match(r"TIE(HI|LO)", master):
+            classes[name] = "revision"
         elif name in clock_cells:
             classes[name] = "clock"
         elif name.startswith("update_repeater"):
@@ -699,7 +706,7 @@ def label_cells(canvas, view, trunk_cells):
 def legend_entries(counts, trunk, taps):
     """Return the legend entries as swatch style, colour and text."""
     entries = [("box", colour, f"{label} {counts[key]}") for key, label, colour in CLASSES
-               if key != "trunk" or counts[key]]
+               if key not in OPTIONAL_CLASSES or counts[key]]
     if trunk:
         entries.append(("line", TRUNK_WIRE, f"Clock trunk {len(trunk)} net{'s' if len(trunk) > 1 else ''}"))
         if taps:
@@ -794,9 +801,10 @@ def main():
     # Sparse classes get a mark of a few pixels, so a lone clock buffer still shows.
     die_view = View(die, (margin, margin), scale)
     detail_view = View(detail, (margin, detail_top), zoom)
-    trunk_cells = draw_cells(canvas, die_view, components, classes, macros, {"clock": 2, "trunk": 7})
+    trunk_cells = draw_cells(canvas, die_view, components, classes, macros,
+                             {"clock": 2, "spare": 3, "revision": 3, "trunk": 7})
     draw_cells(canvas, detail_view, components, classes, macros,
-               {"clock": 3, "repeater": 2, "hold": 2, "trunk": 9})
+               {"clock": 3, "repeater": 2, "hold": 2, "spare": 3, "revision": 4, "trunk": 9})
     canvas.outline(die_view.x(detail[0]), die_view.y(detail[3] - 1e-6), die_view.x(detail[2] - 1e-6),
                    die_view.y(detail[1]), TEXT)
 

@@ -24,7 +24,7 @@ $(ENGINE_PNR)/%.odb: export FLOW_CLOCK_HOOK = $(PNR_CLOCK_HOOK)
 
 $(eval $(call pnr_stage,engine,1_floorplan,flow/engine/floorplan.tcl,flow/engine/pdn.tcl $(ENGINE_NETLIST) $(SLICE_VIEW_FILES),$(ENGINE_NETLIST),ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,2_scan_swap,flow/scan/swap.tcl,$(ENGINE_PNR)/1_floorplan.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
-$(eval $(call pnr_stage,engine,3_1_global,flow/engine/place.tcl,$(ENGINE_PNR)/2_scan_swap.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
+$(eval $(call pnr_stage,engine,3_1_global,flow/engine/place.tcl,flow/spares.tcl flow/engine/spares.tcl $(ENGINE_PNR)/2_scan_swap.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,3_2_scan_stitch,flow/engine/stitch.tcl,$(ENGINE_PNR)/3_1_global.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,3_3_place,flow/engine/detail.tcl,flow/engine/repeaters.tcl $(ENGINE_PNR)/3_2_scan_stitch.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,4_clock,flow/engine/clock.tcl,$(ENGINE_PNR)/3_3_place.odb $(SLICE_VIEW_FILES) $$$$(ENGINE_SHIFT_SDC) $$$$(PNR_CLOCK_HOOK),,ENGINE_FUNC_SDC))
@@ -90,3 +90,35 @@ $(ENGINE_PNR)/engine_cells.png: $(ENGINE_PNR)/engine_cells.sha256
 
 # sign-off build
 SIGNOFF_BUILD += gds-engine picture-engine-cells
+
+# spare cell report
+# The report reads the filled engine. Point the variables at another folder or stage to report
+# on that. The bad copy lacks the cluster nearest the middle of all, and the report must fail
+# on it.
+.PHONY: report-spares-engine report-spares-bad-engine
+
+SPARE_ENGINE_PNR ?= $(ENGINE_PNR)
+SPARE_ENGINE_STAGE ?= 6_1_fill
+SPARE_ENGINE_VIEWS ?= $(SLICE_FINAL)
+SPARE_ENGINE_RUN = FLOW_SETUP=flow/engine/setup.tcl FLOW_SLICE_VIEWS=$(SPARE_ENGINE_VIEWS) FLOW_SDC="$(ENGINE_FUNC_SDC)" \
+	FLOW_STAGE=$(SPARE_ENGINE_STAGE) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -threads 1 -exit
+SPARE_ENGINE_LOG = $(SPARE_ENGINE_PNR)/spare_report.log
+
+report-spares-engine: $(SPARE_ENGINE_PNR)/$(SPARE_ENGINE_STAGE).odb scripts/spare_report_engine.tcl flow/spares.tcl
+	@echo "spare report: $(SPARE_ENGINE_PNR)/$(SPARE_ENGINE_STAGE).odb, log in $(SPARE_ENGINE_LOG)"
+	@FLOW_RESULTS=$(SPARE_ENGINE_PNR) $(SPARE_ENGINE_RUN) scripts/spare_report_engine.tcl > $(SPARE_ENGINE_LOG) 2>&1 \
+		|| { grep -e '^spare report' -e '^Error' $(SPARE_ENGINE_LOG); exit 1; }
+	@grep '^spare report' $(SPARE_ENGINE_LOG)
+
+report-spares-bad-engine: $(SPARE_ENGINE_PNR)/$(SPARE_ENGINE_STAGE).odb scripts/spare_report_engine.tcl \
+		tests/cases/bad_spares_engine.tcl flow/spares.tcl
+	FLOW_RESULTS=$(SPARE_ENGINE_PNR) $(SPARE_ENGINE_RUN) tests/cases/bad_spares_engine.tcl \
+		> $(SPARE_ENGINE_PNR)/bad_spares.log 2>&1 || { tail -n 5 $(SPARE_ENGINE_PNR)/bad_spares.log; exit 1; }
+	@grep '^Removing' $(SPARE_ENGINE_PNR)/bad_spares.log
+	@if FLOW_RESULTS=$(SPARE_ENGINE_PNR)/bad $(SPARE_ENGINE_RUN) scripts/spare_report_engine.tcl \
+		> $(SPARE_ENGINE_PNR)/bad/spare_report.log 2>&1; then \
+		grep '^spare report' $(SPARE_ENGINE_PNR)/bad/spare_report.log; \
+		echo "spare report passed an engine without a cluster"; exit 1; \
+	fi
+	@grep -e '^spare report: FAIL' -e '^spare report:   ' $(SPARE_ENGINE_PNR)/bad/spare_report.log
+	@echo "spare report failed the engine without a cluster, as it must"

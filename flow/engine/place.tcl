@@ -72,4 +72,7 @@ foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# add the spare clusters and place the revision ties
+source [file dirname [info script]]/spares.tcl
+
 save_stage 3_1_global
