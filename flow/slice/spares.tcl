@@ -60,6 +60,7 @@ proc in_halo {x y} {
 
 # collect the logic cells, the free ones and the gated registers
 # Registers are gated when an ICG output drives their clock pin directly, as it does before the tree.
+# The stash entries are table storage, not pipeline stages, so spare flops never join their gates.
 set logic {}
 set free {}
 set gated {}
@@ -78,7 +79,9 @@ foreach inst [$block getInsts] {
   }
   set clock [[$inst findITerm CLK] getNet]
   foreach iterm [$clock getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]] &&
+        ![string match *entry_gate* [$gate getName]]} {
       lappend gated [list $x $y $clock]
     }
   }
