@@ -23,3 +23,28 @@ proc keep_repairs_to_limits {} {
 proc estimate_as_extracted {} {
   set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules -flow
 }
+
+# Route an ECO's changed nets on its layers, without timing
+# The router takes each net's layers from set_net_routing. Routing with timing would weigh the
+# slack of nets that do not change.
+proc route_changed_nets {nets layers report} {
+  set_net_routing -layers $layers $nets
+  global_route -congestion_report_file $report.congestion.rpt
+  detailed_route -output_drc $report -bottom_routing_layer M2 \
+    -top_routing_layer [lindex [split $::signal_layers -] 1] -no_timing -verbose 1
+}
+
+# Count the wiring faults and the routing violations of the routed layout
+proc count_route_faults {report} {
+  set faults [check_wiring]
+  detailed_route -check_only -output_drc $report
+  set markers 0
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $file
+  return [list $faults $markers]
+}
