@@ -1,7 +1,8 @@
-# ECO revision of the slice
+# ECO revision
 
-.PHONY: synth-slice-eco reference-slice-eco eco-slice eco-engine views-slice-eco gds-slice-eco gds-engine-eco equiv-slice-eco \
-	equiv-bad-slice-eco check-scan-slice-eco check-scan-engine-eco
+.PHONY: synth-slice-eco reference-slice-eco reference-engine-eco eco-slice eco-engine views-slice-eco \
+	gds-slice-eco gds-engine-eco equiv-slice-eco equiv-engine-eco equiv-bad-slice-eco check-spare-map \
+	check-scan-slice-eco check-scan-engine-eco
 
 # patched slice synthesis
 # It runs the base slice's script, settings and constraints on the patched sources.
@@ -86,17 +87,48 @@ $(SLICE_ECO_BAD_DECODE)/synth/lookup_slice.v: $(SLICE_ECO_BAD_DECODE)/synth/inpu
 
 $(eval $(call slice_eco_reference,$(SLICE_ECO_BAD_DECODE),$(SLICE_ECO_BAD_DECODE)/synth/lookup_slice.v))
 
-# ECO on the routed base
-# The stage reruns whenever the base database, the patch or the scripts change, and writes the
-# filled database under the name that the final and view scripts read.
-$(SLICE_ECO_PNR)/6_1_fill.sha256: flow/slice/eco.tcl flow/lib.tcl flow/slice/setup.tcl $(SLICE_ECO_BASE).odb \
-		$(SLICE_ECO_PNR)/patch.tcl $$(SLICE_FUNC_SDC) $$(PNR_HOOK) FORCE | build
+# patch on the spare functions
+# The patch is remapped onto the functions of the spare cells, and each remapped output is
+# proved equal to the patch's own over all values of its inputs.
+$(SLICE_ECO_PNR)/spare_map.sha256: flow/eco_spare_map.py flow/eco_patch.py flow/spares.tcl \
+		$(SLICE_ECO_PNR)/patch.tcl $(ECO_PATCH_LIBS) FORCE | build
+	$(call stamp_content,python3 --version)
+
+$(SLICE_ECO_PNR)/spare_map.tcl: $(SLICE_ECO_PNR)/spare_map.sha256
+	python3 flow/eco_spare_map.py --patch $(SLICE_ECO_PNR)/patch.tcl $(addprefix --lib ,$(ECO_PATCH_LIBS)) \
+		--out $@ --report $(@D)/spare_map.txt 2>&1 | tee $(@D)/spare_map.log
+
+# Map, route and finish a metal-only ECO: results folder, mapping script, finishing script
+# Every other routed net is held as special wiring while the router works, so that only the
+# changed nets get new wires, on the ECO's layers. Their routes are then put back into the
+# patched DEF, which the finishing script checks, times and saves. Where the route cannot reach
+# a spare's pins among the held wires, the change is mapped again without that spare.
+ECO_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+ECO_LAYERS = M2-M4
+ECO_ROUNDS = 3
+
+define metal_eco
+	python3 flow/eco_rounds.py --results $(1) --router "$(PNR) -threads $(PNR_THREADS) -exit" --map $(2) \
+		--finish $(3) $(addprefix --lef ,$(ECO_LEFS)) --layers $(ECO_LAYERS) --rounds $(ECO_ROUNDS) 2>&1 | tee $(1)/eco.log
+endef
+
+# metal-only ECO on the filled base
+# The patch goes onto the base's spare cells, and only the nets whose pins change are routed
+# again. The stage writes the database under the name that the final and view scripts read.
+$(SLICE_ECO_PNR)/6_1_fill.sha256: flow/slice/eco.tcl flow/slice/eco_finish.tcl flow/eco_spares.tcl flow/spares.tcl \
+		flow/eco_route.tcl flow/eco_rounds.py flow/eco_hold_wires.py flow/eco_splice.py flow/lib.tcl flow/slice/setup.tcl \
+		$(SLICE_ECO_BASE).odb $(SLICE_ECO_PNR)/spare_map.tcl $$(SLICE_FUNC_SDC) $$(PNR_HOOK) FORCE | build
 	$(call stamp_content,$(PNR_VERSION))
 
+SLICE_ECO_ENV = FLOW_SDC="$(SLICE_FUNC_SDC)" FLOW_HOOK=$(PNR_HOOK)
+
 $(SLICE_ECO_PNR)/6_1_fill.odb: $(SLICE_ECO_PNR)/6_1_fill.sha256
-	FLOW_RESULTS=$(SLICE_ECO_PNR) FLOW_SETUP=flow/slice/setup.tcl FLOW_SDC="$(SLICE_FUNC_SDC)" \
-	FLOW_HOOK=$(PNR_HOOK) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BASE=$(SLICE_ECO_BASE).odb FLOW_PATCH=$(SLICE_ECO_PNR)/patch.tcl \
-	$(PNR) -threads $(PNR_THREADS) -exit flow/slice/eco.tcl 2>&1 | tee $(@D)/eco.log
+	FLOW_RESULTS=$(SLICE_ECO_PNR) FLOW_SETUP=flow/slice/setup.tcl PLATFORM_DIR=$(PLATFORM_DIR) $(SLICE_ECO_ENV) \
+	FLOW_BASE=$(SLICE_ECO_BASE).odb FLOW_SPARE_MAP=$(SLICE_ECO_PNR)/spare_map.tcl \
+	$(call metal_eco,$(SLICE_ECO_PNR),flow/slice/eco.tcl,flow/slice/eco_finish.tcl)
+
+$(SLICE_ECO_PNR)/eco_names.txt: $(SLICE_ECO_PNR)/6_1_fill.odb
 
 # final layout and hand-off views, as for the base
 ECO_FINAL_ENV = FLOW_RESULTS=$(SLICE_ECO_PNR) FLOW_FINAL=$(SLICE_ECO_FINAL) FLOW_SETUP=flow/slice/setup.tcl \
@@ -136,34 +168,68 @@ eco-slice: $(SLICE_ECO_FINAL)/lookup_slice.odb
 views-slice-eco: $(foreach corner,$(SLICE_CORNERS),$(SLICE_ECO_FINAL)/lookup_slice_$(corner).lib)
 gds-slice-eco: $(SLICE_ECO_FINAL)/lookup_slice.gds
 
+# ECO netlist under the reference's register names
+# The layout keeps the spare flops' names, and the ECO writes which reference register each used
+# one stands for. A copy of the ECO netlist takes those names, and leaves out the unused spare
+# flops, whose outputs reach only scan inputs, so that the register by register proof pairs every
+# register by name. The copy also comes with a bad decode, whose last gate has NAND and NOR
+# swapped.
+SLICE_ECO_NAMED = build/slice_eco/named
+SLICE_ECO_NAMES = $(SLICE_ECO_PNR)/eco_names.txt
+
+$(SLICE_ECO_NAMED)/lookup_slice.v: flow/eco_name_map.py $(SLICE_ECO_FINAL)/lookup_slice.v $(SLICE_ECO_NAMES)
+	mkdir -p $(@D)
+	python3 flow/eco_name_map.py --netlist $(SLICE_ECO_FINAL)/lookup_slice.v --map $(SLICE_ECO_NAMES) \
+		$(addprefix --lib ,$(ECO_PATCH_LIBS)) --out $@
+
+$(SLICE_ECO_NAMED)/bad_decode.v: flow/eco_name_map.py $(SLICE_ECO_FINAL)/lookup_slice.v $(SLICE_ECO_NAMES)
+	mkdir -p $(@D)
+	python3 flow/eco_name_map.py --netlist $(SLICE_ECO_FINAL)/lookup_slice.v --map $(SLICE_ECO_NAMES) \
+		$(addprefix --lib ,$(ECO_PATCH_LIBS)) --bad-decode 'u_result_builder.stage1_well_known$$_DFF_P_' --out $@
+
 # equivalence of the reference and ECO netlists
-# Both netlists are proved equal to the patched RTL. Register by register, the reference is
-# proved equal to the resynthesized patched netlist and the ECO netlist to the reference.
+# The reference and the named copy of the ECO netlist are proved equal to the patched RTL. Under
+# its spare names the ECO netlist gives the proof no relation between the registers to start
+# from. Register by register, the reference is proved equal to the resynthesized patched netlist
+# and the named copy to the reference.
 include tools/eco.mk
 
 equiv-slice-eco: $(SLICE_ECO_FINAL)/lookup_slice.v $(SLICE_ECO_REFERENCE)/lookup_slice.v \
-		$(SLICE_ECO_SYNTH)/lookup_slice.v $$(SLICE_ECO_RTL)
+		$(SLICE_ECO_SYNTH)/lookup_slice.v $(SLICE_ECO_NAMED)/lookup_slice.v $$(SLICE_ECO_RTL)
 	$(call prove_equal,slice_eco,lookup_slice,$(SLICE_ECO_REFERENCE)/lookup_slice.v,$(SLICE_ECO_RTL),,reference)
-	$(call prove_equal,slice_eco,lookup_slice,$<,$(SLICE_ECO_RTL),,final)
+	$(call prove_equal,slice_eco,lookup_slice,$(SLICE_ECO_NAMED)/lookup_slice.v,$(SLICE_ECO_RTL),,final)
 	$(call prove_registers_equal,slice_eco,lookup_slice,$(SLICE_ECO_SYNTH)/lookup_slice.v,$(SLICE_ECO_REFERENCE)/lookup_slice.v,reference_registers)
-	$(call prove_registers_equal,slice_eco,lookup_slice,$(SLICE_ECO_REFERENCE)/lookup_slice.v,$<,final_registers)
+	$(call prove_registers_equal,slice_eco,lookup_slice,$(SLICE_ECO_REFERENCE)/lookup_slice.v,$(SLICE_ECO_NAMED)/lookup_slice.v,final_registers)
+
+# equivalence of the engine ECO's reference with the patched RTL
+# The reference has no synthesis of its own, so the proof takes the base top's synthesis hints.
+equiv-engine-eco: $$(ENGINE_ECO_REFERENCE)/forwarding_engine.v $$(ENGINE_ECO_RTL)
+	$(call prove_equal,engine,forwarding_engine,$<,$(ENGINE_ECO_RTL),lookup_slice,eco_reference)
+
+# spare patch against a bad patch
+# A copy of the patch with its first AND gate made an OR must differ from the remapped patch.
+check-spare-map: $(SLICE_ECO_PNR)/spare_map.tcl $(SLICE_ECO_PNR)/patch.tcl
+	sed -E '0,/ AND([0-9])x([0-9])_ASAP7/s// OR\1x\2_ASAP7/' $(SLICE_ECO_PNR)/patch.tcl > $(SLICE_ECO_PNR)/bad_patch.tcl
+	! cmp -s $(SLICE_ECO_PNR)/patch.tcl $(SLICE_ECO_PNR)/bad_patch.tcl
+	! python3 flow/eco_spare_map.py --patch $(SLICE_ECO_PNR)/bad_patch.tcl $(addprefix --lib ,$(ECO_PATCH_LIBS)) \
+		--check $< --report $(SLICE_ECO_PNR)/spare_map_bad.txt
+	grep '^FAIL D of u_result_builder.stage1_well_known' $(SLICE_ECO_PNR)/spare_map_bad.txt
+	@echo "spare map: the spare patch differs from the bad patch, as it must"
 
 # bad ECOs, each of which the register by register proofs must refute
 # A reference made from a decode that also permits FFFFEF must differ from the resynthesized
-# netlist. ECO netlists whose zone deny gate ignores the flag, or whose decode ORs in place of
-# ANDing, must differ from the reference.
+# netlist. Named ECO netlists whose zone deny ignores the flag, or whose decode's last gate has
+# NAND and NOR swapped, must differ from the reference.
 SLICE_ECO_BAD = build/slice_eco/bad
 
-equiv-bad-slice-eco: $(SLICE_ECO_FINAL)/lookup_slice.v $(SLICE_ECO_REFERENCE)/lookup_slice.v \
-		$(SLICE_ECO_SYNTH)/lookup_slice.v $(SLICE_ECO_BAD_DECODE)/lookup_slice.v
+equiv-bad-slice-eco: $(SLICE_ECO_NAMED)/lookup_slice.v $(SLICE_ECO_NAMED)/bad_decode.v \
+		$(SLICE_ECO_REFERENCE)/lookup_slice.v $(SLICE_ECO_SYNTH)/lookup_slice.v $(SLICE_ECO_BAD_DECODE)/lookup_slice.v
 	mkdir -p $(SLICE_ECO_BAD)
 	python3 flow/eco_tie_flag.py --netlist $< --register 'u_result_builder.stage7_well_known$$_DFF_P_' --value 1 \
 		--out $(SLICE_ECO_BAD)/zone_ignores_flag.v
-	sed -E 's/^( *)AND5x1_ASAP7_75t_L( +eco_cell_)/\1OR5x1_ASAP7_75t_L\2/' $< > $(SLICE_ECO_BAD)/decode_or.v
-	! cmp -s $< $(SLICE_ECO_BAD)/decode_or.v
 	$(call refute_registers_equal,slice_eco,lookup_slice,$(SLICE_ECO_SYNTH)/lookup_slice.v,$(SLICE_ECO_BAD_DECODE)/lookup_slice.v,bad_decode_permits_ffffef)
 	$(call refute_registers_equal,slice_eco,lookup_slice,$(SLICE_ECO_REFERENCE)/lookup_slice.v,$(SLICE_ECO_BAD)/zone_ignores_flag.v,bad_zone_ignores_flag)
-	$(call refute_registers_equal,slice_eco,lookup_slice,$(SLICE_ECO_REFERENCE)/lookup_slice.v,$(SLICE_ECO_BAD)/decode_or.v,bad_decode_or)
+	$(call refute_registers_equal,slice_eco,lookup_slice,$(SLICE_ECO_REFERENCE)/lookup_slice.v,$(SLICE_ECO_NAMED)/bad_decode.v,bad_decode_nand_nor)
 	@echo "equivalence: refuted every bad ECO, as it must"
 
 # scan shift through every chain of the ECO slice, alone and inside the base engine
@@ -175,22 +241,46 @@ check-scan-engine-eco: $(SLICE_ECO_FINAL)/lookup_slice.v
 	$(call need,SIM_GATES)
 	$(call scan_shift,engine_eco,forwarding_engine,$(SCAN_ENGINE_NETLIST) $<)
 
-# engine ECO database
-# The routed base engine is taken whole with the ECO slice's views, filled and written as the
-# ECO engine's database, so no top cell is added or moved.
+# engine ECO reference netlist
+# The base top's synthesized netlist with the ECO revision's field, set by the same edit as the
+# layout's. It is proved equal to the patched RTL.
 ENGINE_ECO = build/engine_eco
 ENGINE_ECO_GDS = $(ENGINE_ECO)/forwarding_engine.gds
+ENGINE_ECO_REFERENCE = $(ENGINE_ECO)/reference
+ENGINE_ECO_REVISION = revision=$$(sed -n "s/^ *\.VALUE (16'h\([0-9A-Fa-f]*\)).*/0x\1/p" $(ECO_SOURCES)/rtl/engine_registers.sv); \
+	test -n "$$revision" || { echo "no revision value in the ECO's RTL"; exit 1; };
 
-$(ENGINE_ECO)/6_1_fill.sha256: flow/engine/eco.tcl flow/lib.tcl flow/engine/setup.tcl $(ENGINE_PNR)/5_2_route.odb \
-		$(ENGINE_PNR)/5_2_route.spef $(SLICE_ECO_FINAL)/lookup_slice.lef $(SLICE_ECO_FINAL)/lookup_slice_FF.lib \
+$(ENGINE_ECO_REFERENCE)/forwarding_engine.sha256: flow/engine/eco_reference.tcl flow/engine/revision.tcl \
+		flow/eco_spares.tcl flow/lib.tcl flow/engine/setup.tcl $$(ENGINE_SYNTH)/forwarding_engine.v \
+		$$(ECO_SOURCES)/applied $(SLICE_VIEW_FILES) FORCE | build
+	$(call stamp_content,$(PNR_VERSION))
+
+$(ENGINE_ECO_REFERENCE)/forwarding_engine.v: $(ENGINE_ECO_REFERENCE)/forwarding_engine.sha256
+	$(ENGINE_ECO_REVISION) \
+	FLOW_RESULTS=$(@D) FLOW_SETUP=flow/engine/setup.tcl FLOW_SLICE_VIEWS=$(SLICE_FINAL) FLOW_REVISION=$$revision \
+	FLOW_BASE_NETLIST=$(ENGINE_SYNTH)/forwarding_engine.v FLOW_NETLIST=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR) -threads 1 -exit flow/engine/eco_reference.tcl 2>&1 | tee $(@D)/reference.log
+
+reference-engine-eco: $(ENGINE_ECO_REFERENCE)/forwarding_engine.v
+
+# engine metal-only ECO on the filled base
+# The revision bits move to their other tie cells, and the ECO slice's views stand in for the
+# base slice's, whose abstract has the same outline and pins.
+ENGINE_ECO_ENV = FLOW_SDC="$(ENGINE_FUNC_SDC)" FLOW_SHIFT_SDC="$(ENGINE_SHIFT_SDC)" FLOW_HOOK=$(PNR_HOOK) \
+	FLOW_SLICE_VIEWS=$(SLICE_ECO_FINAL)
+
+$(ENGINE_ECO)/6_1_fill.sha256: flow/engine/eco.tcl flow/engine/eco_finish.tcl flow/engine/revision.tcl \
+		flow/eco_spares.tcl flow/spares.tcl flow/eco_route.tcl flow/eco_rounds.py flow/eco_hold_wires.py flow/eco_splice.py \
+		flow/lib.tcl flow/engine/setup.tcl $(ENGINE_PNR)/6_1_fill.odb $$(ECO_SOURCES)/applied \
+		$(SLICE_ECO_FINAL)/lookup_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_ECO_FINAL)/lookup_slice_$(corner).lib) \
 		$$(ENGINE_FUNC_SDC) $$(ENGINE_SHIFT_SDC) $$(PNR_HOOK) FORCE | build
 	$(call stamp_content,$(PNR_VERSION))
 
 $(ENGINE_ECO)/6_1_fill.odb: $(ENGINE_ECO)/6_1_fill.sha256
-	FLOW_RESULTS=$(ENGINE_ECO) FLOW_SETUP=flow/engine/setup.tcl FLOW_SDC="$(ENGINE_FUNC_SDC)" \
-	FLOW_SHIFT_SDC="$(ENGINE_SHIFT_SDC)" FLOW_HOOK=$(PNR_HOOK) PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_SLICE_VIEWS=$(SLICE_ECO_FINAL) FLOW_BASE=$(ENGINE_PNR)/5_2_route.odb FLOW_BASE_SPEF=$(ENGINE_PNR)/5_2_route.spef \
-	$(PNR) -threads $(PNR_THREADS) -exit flow/engine/eco.tcl 2>&1 | tee $(@D)/eco.log
+	$(ENGINE_ECO_REVISION) \
+	FLOW_RESULTS=$(ENGINE_ECO) FLOW_SETUP=flow/engine/setup.tcl PLATFORM_DIR=$(PLATFORM_DIR) $(ENGINE_ECO_ENV) \
+	FLOW_BASE=$(ENGINE_PNR)/6_1_fill.odb FLOW_REVISION=$$revision \
+	$(call metal_eco,$(ENGINE_ECO),flow/engine/eco.tcl,flow/engine/eco_finish.tcl)
 
 $(ENGINE_ECO)/6_1_fill.def $(ENGINE_ECO)/6_1_fill.v: $(ENGINE_ECO)/6_1_fill.odb
 
@@ -214,5 +304,5 @@ $(ENGINE_ECO_GDS): $(ENGINE_ECO_GDS).sha256
 gds-engine-eco: $(ENGINE_ECO_GDS)
 
 # sign-off build
-SIGNOFF_BUILD += synth-slice-eco reference-slice-eco eco-slice views-slice-eco gds-slice-eco gds-engine-eco
-SIGNOFF_CHECKS += equiv-slice-eco equiv-bad-slice-eco check-scan-slice-eco check-scan-engine-eco
+SIGNOFF_BUILD += synth-slice-eco reference-slice-eco eco-slice views-slice-eco gds-slice-eco reference-engine-eco gds-engine-eco
+SIGNOFF_CHECKS += equiv-slice-eco equiv-engine-eco equiv-bad-slice-eco check-spare-map check-scan-slice-eco check-scan-engine-eco

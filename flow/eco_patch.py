@@ -1,6 +1,7 @@
 # ECO patch from two netlists
 
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import random
@@ -418,6 +419,8 @@ def main():
     parser.add_argument("--flops", choices=["scan", "plain"], default="scan",
                         help="new registers as scan flops, for a laid-out netlist, or as synthesized")
     parser.add_argument("--prefix", default="eco", help="prefix of new cell and net names")
+    parser.add_argument("--spares", default="spare_*",
+                        help="name pattern of the base's spare cells, which the new netlist lacks")
     parser.add_argument("--out", required=True, help="Tcl patch to write")
     parser.add_argument("--report", required=True, help="text report to write")
     arguments = parser.parse_args()
@@ -449,7 +452,7 @@ def main():
         elif eco_signatures.of(net) != base_signatures.of(base_sinks[key]):
             targets.append((key, "changed"))
     for key in base_sinks:
-        if key in eco_sinks or key[0] is None:
+        if key in eco_sinks or key[0] is None or fnmatch.fnmatchcase(key[0], arguments.spares):
             continue
         if key[0] in eco.instances:
             raise SystemExit(f"eco patch: {key[0]}.{key[1]} is connected in the base netlist only")

@@ -146,3 +146,4 @@ mask-changes-bad: $(MASK_ECO_GDS)
 	@grep -q '^mask changes: FAIL, the change is not metal-only, front-end layers differ: ' \
 		$(MASK_CHANGES_BAD)/mask_changes.log
 	@echo "mask changes: failed the bad input, as it must"
+SIGNOFF_CHECKS += mask-changes mask-changes-bad

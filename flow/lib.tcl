@@ -104,3 +104,16 @@ proc report_worst_paths {name count} {
   }
   close $table
 }
+
+# Route the changed nets of an ECO, given as names, on the given layers
+# The make include may name a hook that keeps them to those layers. Here they take the router's
+# defaults.
+proc route_changed_nets {nets layers report} {
+  global_route -congestion_report_file $report.congestion.rpt
+  detailed_route -output_drc $report
+}
+
+# Return the wiring faults and routing violations of the routed layout, -1 where not counted
+proc count_route_faults {report} {
+  return {-1 -1}
+}

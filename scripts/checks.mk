@@ -4,7 +4,8 @@
 	check-floorplan-slice-eco check-scan check-scan-slice check-scan-engine check-reset check-reset-slice \
 	check-reset-engine check-slvt check-flat-timing check-clock-skew check-engine-floorplan \
 	check-bad-scan check-bad-reset check-bad-slvt check-bad-flat-timing check-bad-annotation check-bad-clock-skew \
-	check-bad-engine-floorplan check-clock-pins check-clock-pins-eco check-bad-clock-pins report-engine-clock
+	check-bad-engine-floorplan check-clock-pins check-clock-pins-eco check-bad-clock-pins report-engine-clock \
+	report-spare-drive
 
 # The RTL lists are set by the Makefile after this file may have been read.
 .SECONDEXPANSION:
@@ -312,3 +313,16 @@ report-slice-header-hold-bad:
 	$(call expect_failure,header hold,$(call header_hold,$(CHECKS)/bad/slice_func_hold40.sdc \
 		constraints/port_drivers.sdc,$(CHECKS)/bad/header_hold),$(CHECKS)/bad/header_hold.log)
 
+# drive of the spare cells
+# Each cell of the spare mix drives the wire and pins of a 40 um net (8 fF) and of an 80 um net
+# (16 fF) from a 50 ps input, at SS and FF. The slews are given in the specification.
+SPARE_DRIVE_CELLS = INVx2 NAND2x1 NOR2x1 NAND4xp75 NOR4xp75 AO22x1 BUFx2 HB1xp67 SDFHx1
+
+report-spare-drive:
+	mkdir -p $(CHECKS)/spares
+	for corner in SS FF; do for load in 8 16; do \
+		PLATFORM_DIR=$(PLATFORM_DIR) SPARE_CORNER=$$corner SPARE_LOAD_FF=$$load SPARE_CELLS="$(SPARE_DRIVE_CELLS)" \
+		SPARE_NETLIST=$(CHECKS)/spares/drive_$$corner.v $(STA) scripts/spare_drive.tcl > $(CHECKS)/spares/drive_$${corner}_$${load}.log 2>&1 \
+		|| exit 1; grep 'spare drive' $(CHECKS)/spares/drive_$${corner}_$${load}.log || exit 1; \
+	done; done | tee $(CHECKS)/spares/drive.txt
+	test $$(grep -c 'spare drive' $(CHECKS)/spares/drive.txt) -eq 36

@@ -1,10 +1,12 @@
 # Forwarding engine, ECO revision
-# The routed base engine, written again with the ECO slice's views, with no top cell added or moved.
+# A metal-only change on the filled base engine, with the ECO slice's views and no top cell added, moved
+# or removed.
 include = ["signoff/engine.limits.toml", "signoff/engine_feed.toml", "signoff/engine_common.toml"]
 design = "designs/engine_eco.json"
 
+# The reference netlist is the base top's synthesized netlist with the ECO revision's field.
 [files]
-synth = "build/engine/synth/forwarding_engine.v"
+synth = "build/engine_eco/reference/forwarding_engine.v"
 def = "build/engine_eco/6_1_fill.def"
 gds = "build/engine_eco/forwarding_engine.gds"
 
@@ -17,13 +19,14 @@ lib = { slow = "build/slice_eco/final/lookup_slice_SS.lib", typical = "build/sli
 report = "build/signoff/slice_eco/report.json"
 
 # frozen start
-# The routed base engine before fill, since sign-off refuses a start equal to the final layout.
+# The revision bits move to their other tie cells on M2 to M4, and nothing else at the top changes.
 [frozen]
-start = "build/engine/pnr/5_2_route.def"
-keep = ["netlist", "placement", "clock_tree", "pins", "outline"]
+start = "build/engine/pnr/6_1_fill.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
+layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
 
 # ECO cell budget at the top
 [[goal]]
 figure = "eco_cells"
-value = "cells_added + cells_moved"
+value = "cells_added + cells_moved + cells_removed"
 max = 0

@@ -1,5 +1,5 @@
 # Lookup slice, ECO revision
-# The ECO starts from the routed base slice and keeps its clock tree, pins and outline.
+# A metal-only change on the filled base slice, with its cells, clock tree, pins and outline kept.
 include = ["signoff/slice.limits.toml", "signoff/slice_feed.toml", "signoff/slice_common.toml"]
 design = "designs/slice_eco.json"
 
@@ -10,16 +10,16 @@ def = "build/slice_eco/final/lookup_slice.def"
 gds = "build/slice_eco/final/lookup_slice.gds"
 
 # frozen start
-# The four flag registers are new sinks on existing clock leaves, which the clock tree count
-# takes as changes.
+# The ECO is a metal change on the base's spare cells. It starts from the filled base slice and
+# keeps every cell, fill included, where it was. Its new wires keep to M2 to M4, but it joins
+# nets that run on M5 and M6 and routes the tie nets of the used clusters anew, so no routing
+# layer of the slice stays unchanged.
 [frozen]
 start = "build/slice/final/lookup_slice.def"
-keep = ["clock_tree", "pins", "pin_order", "outline", "ports"]
-except = ["u_result_builder.stage*_well_known*"]
-reason = "the ECO's flag registers join the leaves of the priority registers beside them"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 
 # ECO cell budget
 [[goal]]
 figure = "eco_cells"
-value = "cells_added + cells_moved"
-max = 150
+value = "cells_added + cells_moved + cells_removed"
+max = 0
