@@ -232,14 +232,14 @@ equiv-bad-slice-eco: $(SLICE_ECO_NAMED)/lookup_slice.v $(SLICE_ECO_NAMED)/bad_de
 	$(call refute_registers_equal,slice_eco,lookup_slice,$(SLICE_ECO_REFERENCE)/lookup_slice.v,$(SLICE_ECO_NAMED)/bad_decode.v,bad_decode_nand_nor)
 	@echo "equivalence: refuted every bad ECO, as it must"
 
-# scan shift through every chain of the ECO slice, alone and inside the base engine
+# scan shift through every chain of the ECO slice, alone and inside the ECO engine
 check-scan-slice-eco: $(SLICE_ECO_FINAL)/lookup_slice.v
 	$(call need,SIM_GATES)
 	$(call scan_shift,slice_eco,lookup_slice,$<)
 
 check-scan-engine-eco: $(SLICE_ECO_FINAL)/lookup_slice.v
 	$(call need,SIM_GATES)
-	$(call scan_shift,engine_eco,forwarding_engine,$(SCAN_ENGINE_NETLIST) $<)
+	$(call scan_shift,engine_eco,forwarding_engine,$(ENGINE_ECO)/6_1_fill.v $<)
 
 # engine ECO reference netlist
 # The base top's synthesized netlist with the ECO revision's field, set by the same edit as the

@@ -8,6 +8,9 @@ set eco_table {}
 set eco_trial 0
 set eco_trial_table {}
 
+# A spare counts as near the cells that a change touches within the clusters' cover of 20 um.
+set spare_reach 20.0
+
 # Remember a net whose pins change
 proc mark_changed {net} {
   if {$net ne "NULL" && ![$net isSpecial]} {
@@ -235,6 +238,9 @@ proc map_patch_again {flops gates} {
   }
   puts [format "ECO: the patch fits a second time on the spares left, %d cells, at most %.1f um from their targets" \
     [llength $::eco_trial_table] $worst]
+  if {$worst > $::spare_reach} {
+    error "ECO: the second fit of the patch takes a spare [format %.1f $worst] um from its target, over $::spare_reach um"
+  }
   return $worst
 }
 

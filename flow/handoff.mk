@@ -12,37 +12,40 @@ ENGINE_ECO_GDS ?= build/engine_eco/forwarding_engine.gds
 
 # engine views
 # As at the slice, each corner's Liberty comes from a session with that corner alone, timed
-# from the functional constraints without port drivers. The ECO engine is the base routing
-# with the ECO slice inside, so its Liberty reads the base SPEF of the same corner with the
-# ECO slice's Liberty of that corner, and it shares the base abstract.
+# from the functional constraints without port drivers. The ECO engine is the base layout with
+# two revision nets moved, so it is extracted again and timed with the ECO slice's Liberty of the
+# same corner, and it shares the base abstract, whose pins and blockages the ECO keeps.
 ENGINE_VIEWS = build/engine/views
 ENGINE_ECO_VIEWS = build/engine_eco/views
 ENGINE_VIEWS_SDC = constraints/engine_func.sdc
-ENGINE_VIEWS_ENV = FLOW_RESULTS=$(ENGINE_PNR) FLOW_SETUP=flow/engine/setup.tcl FLOW_SDC="$(ENGINE_VIEWS_SDC)" \
+engine_views_env = FLOW_RESULTS=$(1) FLOW_SETUP=flow/engine/setup.tcl FLOW_SDC="$(ENGINE_VIEWS_SDC)" \
 	PLATFORM_DIR=$(PLATFORM_DIR)
-ENGINE_VIEWS_INPUTS = flow/engine/views.tcl flow/lib.tcl flow/engine/setup.tcl $(ENGINE_PNR)/6_1_fill.odb
+ENGINE_VIEWS_ENV = $(call engine_views_env,$(ENGINE_PNR))
+ENGINE_VIEWS_INPUTS = flow/engine/views.tcl flow/lib.tcl flow/engine/setup.tcl
 
-$(ENGINE_VIEWS)/forwarding_engine.lef.sha256: $(ENGINE_VIEWS_INPUTS) $(SLICE_FINAL)/lookup_slice.lef FORCE | build
+$(ENGINE_VIEWS)/forwarding_engine.lef.sha256: $(ENGINE_VIEWS_INPUTS) $(ENGINE_PNR)/6_1_fill.odb \
+	$(SLICE_FINAL)/lookup_slice.lef FORCE | build
 	$(call stamp_content,$(PNR_VERSION))
 
 $(ENGINE_VIEWS)/forwarding_engine.lef: $(ENGINE_VIEWS)/forwarding_engine.lef.sha256
 	FLOW_CORNERS= FLOW_SLICE_VIEWS=$(SLICE_FINAL) FLOW_VIEWS=$(@D) $(ENGINE_VIEWS_ENV) \
 	$(PNR) -threads $(PNR_THREADS) -exit flow/engine/views.tcl 2>&1 | tee $(@D)/views_lef.log
 
-# Engine view template: views folder, slice views folder, corner, SPEF to read (empty to extract)
+# Engine view template: views folder, slice views folder, corner, layout folder
 define engine_view
-$(1)/forwarding_engine_$(3).sha256: $$(ENGINE_VIEWS_INPUTS) $(2)/lookup_slice.lef $(2)/lookup_slice_$(3).lib \
-	$(4) $$(ENGINE_VIEWS_SDC) FORCE | build
+$(1)/forwarding_engine_$(3).sha256: $$(ENGINE_VIEWS_INPUTS) $(4)/6_1_fill.odb $(2)/lookup_slice.lef \
+	$(2)/lookup_slice_$(3).lib $$(ENGINE_VIEWS_SDC) FORCE | build
 	$$(call stamp_content,$$(PNR_VERSION))
 
 $(1)/forwarding_engine_$(3).lib: $(1)/forwarding_engine_$(3).sha256
-	FLOW_CORNERS=$(3) FLOW_SLICE_VIEWS=$(2) FLOW_VIEWS=$(1) FLOW_SPEF=$(4) $$(ENGINE_VIEWS_ENV) \
+	FLOW_CORNERS=$(3) FLOW_SLICE_VIEWS=$(2) FLOW_VIEWS=$(1) FLOW_SPEF= $$(call engine_views_env,$(4)) \
 	$$(PNR) -threads $$(PNR_THREADS) -exit flow/engine/views.tcl 2>&1 | tee $(1)/views_$(3).log
+
+$(1)/forwarding_engine_$(3).spef: $(1)/forwarding_engine_$(3).lib
 endef
 
-$(foreach corner,$(ENGINE_CORNERS),$(eval $(call engine_view,$(ENGINE_VIEWS),$(SLICE_FINAL),$(corner),)))
-$(foreach corner,$(ENGINE_CORNERS),$(eval $(ENGINE_VIEWS)/forwarding_engine_$(corner).spef: $(ENGINE_VIEWS)/forwarding_engine_$(corner).lib))
-$(foreach corner,$(ENGINE_CORNERS),$(eval $(call engine_view,$(ENGINE_ECO_VIEWS),$(SLICE_ECO_FINAL),$(corner),$(ENGINE_VIEWS)/forwarding_engine_$(corner).spef)))
+$(foreach corner,$(ENGINE_CORNERS),$(eval $(call engine_view,$(ENGINE_VIEWS),$(SLICE_FINAL),$(corner),$(ENGINE_PNR))))
+$(foreach corner,$(ENGINE_CORNERS),$(eval $(call engine_view,$(ENGINE_ECO_VIEWS),$(SLICE_ECO_FINAL),$(corner),$(ENGINE_ECO))))
 
 views-engine: $(ENGINE_VIEWS)/forwarding_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/forwarding_engine_$(corner).lib)
 views-engine-eco: $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_ECO_VIEWS)/forwarding_engine_$(corner).lib)
@@ -50,8 +53,8 @@ views-engine-eco: $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_ECO_VIEWS)/forward
 # hand-off folders
 # Each folder build/handoff/LEVEL/REVISION holds copies of that level's views, the SDC of each
 # mode as sign-off reads it (the mode's file, then the port drivers), and a list of checksums.
-# The engine's netlist, SPEF and abstract are the same in both revisions, since the ECO leaves
-# the engine's routing alone.
+# The engine's abstract is the same in both revisions, since the ECO keeps the top's pins and
+# its M7 and moves two nets inside the outline.
 HANDOFF = build/handoff
 handoff_names = $(1).gds $(1).lef $(1).v $(1)_func.sdc $(1)_shift.sdc \
 	$(foreach corner,$(ENGINE_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
@@ -92,10 +95,10 @@ $(eval $(call handoff_copy,$(HANDOFF)/engine/base/forwarding_engine.gds,$(ENGINE
 $(eval $(call handoff_copy,$(HANDOFF)/engine/base/forwarding_engine.v,$(ENGINE_PNR)/6_1_fill.v))
 
 # engine, ECO revision
-$(call copy_views,$(HANDOFF)/engine/eco,$(ENGINE_VIEWS),forwarding_engine.lef $(ENGINE_SPEFS))
-$(call copy_views,$(HANDOFF)/engine/eco,$(ENGINE_ECO_VIEWS),$(ENGINE_LIBS))
+$(call copy_views,$(HANDOFF)/engine/eco,$(ENGINE_VIEWS),forwarding_engine.lef)
+$(call copy_views,$(HANDOFF)/engine/eco,$(ENGINE_ECO_VIEWS),$(ENGINE_LIBS) $(ENGINE_SPEFS))
 $(eval $(call handoff_copy,$(HANDOFF)/engine/eco/forwarding_engine.gds,$(ENGINE_ECO_GDS)))
-$(eval $(call handoff_copy,$(HANDOFF)/engine/eco/forwarding_engine.v,$(ENGINE_PNR)/6_1_fill.v))
+$(eval $(call handoff_copy,$(HANDOFF)/engine/eco/forwarding_engine.v,$(ENGINE_ECO)/6_1_fill.v))
 
 # constraints and checksums of every folder
 $(foreach revision,base eco, \

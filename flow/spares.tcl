@@ -36,10 +36,12 @@ proc add_spare_cluster {block name x y clock_nets scan_enable} {
   set cells {}
 
   # ties
+  # The tie-high drives a net without loads, so that a change only adds loads to it.
   set tie_low [odb::dbInst_create $block [$db findMaster $::spare_tie_low] ${name}_tie_low]
   set tie_high [odb::dbInst_create $block [$db findMaster $::spare_tie_high] ${name}_tie_high]
   set low [odb::dbNet_create $block ${name}_low]
   [$tie_low findITerm L] connect $low
+  [$tie_high findITerm H] connect [odb::dbNet_create $block ${name}_high]
   lappend cells $tie_low $tie_high
 
   # gates

@@ -248,7 +248,7 @@ report-engine-clock:
 # ECO revision
 # The ECO slice's scan shift is checked by the ECO include. Here the patched RTL gets the
 # four-state reset run, the ECO slice's netlist the SLVT share and the floorplan check, and the
-# base engine with the ECO slice's netlist and parasitics the flat timing and the clock skew.
+# ECO engine with the ECO slice's netlist and parasitics the flat timing and the clock skew.
 SLICE_ECO_FINAL ?= build/slice_eco/final
 
 checks-eco: check-reset-eco check-slvt-eco check-flat-timing-eco check-clock-skew-eco check-floorplan-slice-eco \
@@ -264,9 +264,11 @@ check-reset-eco: $$(SLICE_ECO_RTL) $$(ENGINE_ECO_RTL)
 check-slvt-eco: $(SLICE_ECO_FINAL)/lookup_slice.v
 	python3 scripts/vt_share.py --limit 25 lookup_slice=$<
 
+ENGINE_ECO_LAYOUT ?= build/engine_eco/6_1_fill
+
 check-flat-timing-eco: $(SLICE_ECO_FINAL)/lookup_slice.v
-	python3 scripts/flat_timing.py --top forwarding_engine --netlist $(FLAT_ENGINE_NETLIST) \
-		--netlist $< --top-spef '$(FLAT_ENGINE_SPEF)' --block 'lookup_slice=$(SLICE_ECO_FINAL)/lookup_slice_{corner}.spef' \
+	python3 scripts/flat_timing.py --top forwarding_engine --netlist $(ENGINE_ECO_LAYOUT).v \
+		--netlist $< --top-spef '$(ENGINE_ECO_LAYOUT).spef' --block 'lookup_slice=$(SLICE_ECO_FINAL)/lookup_slice_{corner}.spef' \
 		--mode func=constraints/engine_func.sdc,constraints/port_drivers.sdc \
 		--mode shift=constraints/engine_shift.sdc,constraints/port_drivers.sdc \
 		$(FLAT_COMMON) --out $(CHECKS)/flat/engine_eco
@@ -279,11 +281,9 @@ check-floorplan-slice-eco: $(SLICE_ECO_FINAL)/lookup_slice.def flow/check_floorp
 	mkdir -p $(CHECKS)/floorplan
 	FLOW_DEF=$< $(FLOOR_CHECK) flow/check_floorplan.tcl 2>&1 | tee $(CHECKS)/floorplan/slice_eco.log
 
-# The ECO engine is the base routing with the ECO slice inside, so it reads the base SPEF.
-CLOCK_PINS_ECO_NETLIST ?= build/engine_eco/6_1_fill.v
-
+# The ECO engine reads its own extraction, with the two revision nets moved.
 check-clock-pins-eco:
-	$(call clock_pins,engine_eco,$(CLOCK_PINS_ECO_NETLIST),$(CLOCK_PINS_SPEF),$(SLICE_ECO_FINAL))
+	$(call clock_pins,engine_eco,$(ENGINE_ECO_LAYOUT).v,$(ENGINE_ECO_LAYOUT).spef,$(SLICE_ECO_FINAL))
 
 # engine clock budget, written into the documents
 doc/clock_budget.rst: scripts/trunk_budget.py build/slice/final/lookup_slice_SS.lib build/slice/final/lookup_slice_FF.lib

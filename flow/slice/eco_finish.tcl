@@ -55,4 +55,14 @@ puts [format "ECO: through the used spares, worst setup %.1f ps at SS, worst hol
   $worst_setup $worst_hold $worst_slew]
 puts [format "ECO: whole slice, worst setup %.1f ps, worst hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# check the limits that no later step can repair
+# A metal change can neither resize nor buffer, so a miss on the changed paths, or a slew or
+# load over Liberty's limit anywhere, stops the ECO.
+set slew_misses [sta::max_slew_violation_count]
+set load_misses [sta::max_capacitance_violation_count]
+puts "ECO: $slew_misses slew and $load_misses load violations"
+if {$worst_setup < 0 || $worst_hold < 0 || $slew_misses > 0 || $load_misses > 0} {
+  error "ECO: the changed paths miss setup, hold, slew or load"
+}
+
 save_stage 6_1_fill
