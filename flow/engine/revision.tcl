@@ -41,16 +41,17 @@ proc set_revision {block value} {
     foreach object $kept {
       $object setDoNotTouch 0
     }
-    if {[$to getNet] ne "NULL"} {
-      set spare [$to getNet]
-      $spare setDoNotTouch 0
-      $to disconnect
-      if {[llength [$spare getITerms]] == 0 && [llength [$spare getBTerms]] == 0} {
-        odb::dbNet_destroy $spare
-      }
+
+    # The two ties swap nets, so the tie that the bit leaves keeps a net without loads.
+    set spare [$to getNet]
+    if {$spare eq "NULL"} {
+      set spare [odb::dbNet_create $block [string map {. _ \\ {} [ _ ] _} [[$from getInst] getName]]_open]
     }
+    $spare setDoNotTouch 0
+    $to disconnect
     $from disconnect
     $to connect $net
+    $from connect $spare
     mark_changed $net
     dict set ::eco_opened [$net getName] 1
     foreach object $kept {

@@ -331,11 +331,25 @@ foreach scope [lsort -dictionary [dict keys $tie_scopes]] {
     error "no free place for the revision ties of $scope"
   }
   lassign $place left row_y orient
+
+  # give the unused tie a net without loads
+  # A change then moves the bit's net onto a tie that is already connected, which sign-off's
+  # frozen comparison counts as a cell of the base.
+  foreach inst $pair {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        $iterm connect [odb::dbNet_create $block [string map {. _ \\ {} [ _ ] _} [$inst getName]]_open]
+      }
+    }
+  }
+
   foreach inst $pair {
     place_firm $inst [list $left $row_y $orient]
     $inst setDoNotTouch 1
     incr left [[$inst getMaster] getWidth]
   }
+
   puts [format "Revision ties of %s at (%.2f, %.2f) um, %d loads" $scope \
     [$block dbuToMicrons [lindex $place 0]] [$block dbuToMicrons $row_y] $loads]
 }
