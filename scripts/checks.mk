@@ -15,7 +15,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIM_MODELS = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/TIEHIx1_ASAP7_75t_L.sv tb/models/TIELOx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv
 STA ?= sta -no_splash -exit
 comma := ,
-SIGNOFF_CHECKS += checks checks-bad checks-eco check-floorplan-slice check-floorplan-bad-slice
+SIGNOFF_CHECKS += checks checks-bad checks-eco check-floorplan-slice check-floorplan-bad-slice \
+	report-spares-slice report-spares-bad-slice report-spares-engine report-spares-bad-engine report-spare-drive
 
 # Stop with a clear message where the tool include lacks a command
 need = $(if $($(1)),,$(error $(1) is not defined, the tool include must define it))
