@@ -10,7 +10,10 @@ while its testbench and layout script were being written. Rows C1 to C5
 come from the review of the plan for the engine's designed clock
 distribution, and rows T1 to T10 from a review of its specification
 (doc/plan.rst, Engine clock distribution, with its derivation table)
-against the requirements and that section alone. Each fault below was shown with a
+against the requirements and that section alone. Rows M1 to M5 come from
+the review of the plan for the metal-only ECO revision on spare cells, and
+rows V1 to V11 from a review of its specification (doc/plan.rst, Scan, Spare
+cells and ECO revision) against the requirements and those sections alone. Each fault below was shown with a
 concrete case, and the specification and the design carry every fix. The
 last column names the test or run that shows the fix holds. Bench runs are
 named by their plusargs, runs by their record in runs/, and the project's
@@ -364,3 +367,161 @@ own checks by their make target.
      - The section names the record and derives the 5 ps as a tenth of the
        50 ps skew window.
      - runs/engine-clock.rst
+   * - M1
+     - The plan kept the engine bench unchanged, but its power-on check
+       fails unless ``INFO`` reads revision 0x0001, and the ECO revision
+       reads 0x00020B48, so all engine ECO runs, and gate simulation and
+       mutants with them, would fail. The ECO engine's reference was the
+       base netlist, its frozen comparison kept the netlist, which the two
+       moved tie nets break, and it started from the unfilled route, against
+       which a comparison of the base layers counts every fill cell.
+     - medium
+     - The ECO's bench patch expects 0x0002 and its RTL patch sets the
+       wrapper to 0x0002. The ECO engine has its own reference netlist (the
+       base top with the revision edit), and its frozen comparison starts
+       from the filled base and keeps the base layers, placement, clock tree,
+       pins and outline. doc/interface.rst gives the ECO revision's ``INFO``.
+     - engine_eco sign-off (bench, gatesim, equiv, frozen); ``make
+       equiv-engine-eco``
+   * - M2
+     - Used spare flops keep spare names, so a register-by-register proof
+       of the ECO against its reference pairs none of them with the four
+       flag registers, and the refutation of a decode that permits FFFFEF
+       falls back to random runs that never reach that D_ID. Renaming them
+       in the layout makes the frozen comparison count four cells removed and
+       four added. The scan flop has an inverted output only.
+     - medium
+     - The layout keeps the spare names and the ECO writes a name map,
+       which the proofs apply to a copy of the netlist, with the unused spare
+       flops taken out of the copy and their scan links closed. The patch's
+       own inverters between the flag registers keep the reference's
+       polarity.
+     - ``make equiv-slice-eco`` and ``make equiv-bad-slice-eco`` (three
+       definite differences); slice_eco sign-off frozen, 0 cells added,
+       moved or removed
+   * - M3
+     - The mix named a mux, which the 7.5-track library lacks. The
+       four-input NAND and NOR exist only as xp25 and xp75 and the delay
+       cells as HBnxp67, all barred by the flow's dont-use. A NOR4xp25 into
+       8 fF gives 371 ps of slew at SS, over the 320 ps limit, and a metal
+       change can neither resize nor buffer. Clusters tied low only leave no
+       tie-high for a gate used with fewer inputs. The synthesized patch
+       (OR4, OR5, AND2, AND5, OA211) uses none of the spare functions.
+     - medium
+     - Named cells that drive the expected wire (AO22 for the mux,
+       NAND4xp75, NOR4xp75, NAND2x1, NOR2x1, INVx2, HB1xp67), with the
+       dont-use lifted for exactly these. A tie-high and a tie-low in every
+       cluster. The patch is remapped onto the spare functions and proved
+       equal to it, and a trial on the base layout met setup, hold and slew
+       at SS and FF before the base was frozen.
+     - ``make report-spare-drive``; ``make check-spare-map``;
+       runs/metal-eco.rst (trial); slice_eco sign-off slack and electrical
+   * - M4
+     - One spare flop on each priority copy's gate fits the four flag
+       copies once, not twice.
+     - low
+     - Two spare flops on each of the four gates. The chains hold 572 or
+       573 flops, under 590.
+     - ``make report-spares-slice``; ``make check-scan``
+   * - M5
+     - The engine's north strip is covered by exclusive group fences. A
+       spare cluster placed there after global placement that joins no group
+       is illegal, and legalization pushes it into the port band or the
+       channels, away from the pipeline registers it serves.
+     - low
+     - A cluster inside a fence joins that fence's group before
+       legalization.
+     - ``make report-spares-engine`` (fence of each cluster); engine
+       sign-off placement
+   * - V1
+     - The decode's three NAND4 and four NOR4 a copy hold only for inputs in
+       both polarities. With each D_ID bit in one polarity, as a scan flop's
+       inverted output gives it, a copy takes six NOR4 and two NAND4, and two
+       copies need twelve NOR4 where the four decode clusters hold eight.
+     - high
+     - The specification no longer rests the fit on the count. The ECO
+       script maps the patch a second time onto the spares that are left and
+       fails if a spare of that copy lies more than 20 um from its target.
+       In this base the decode's inputs are 12 low and 8 high.
+     - slice ECO stage (second fit, runs/metal-eco.rst)
+   * - V2
+     - No rule puts AO22s within 20 um of the outcome register for the zone
+       deny's second copy, and the cover drops clusters that the outcome
+       cluster makes redundant.
+     - medium
+     - The same second fit, with the same 20 um bound, covers it; the
+       second zone deny takes two AO22 within 20 um.
+     - slice ECO stage (second fit)
+   * - V3
+     - The 16 fF rule covers the spare's own output only. A D_ID register
+       that drives 20 fF in the base reaches about 345 ps once a NOR4 input
+       and a 40 um branch are added, over 320 ps, and no metal change can
+       buffer it.
+     - medium
+     - The ECO stops on any slew or load over Liberty's limit in the slice,
+       the tapped nets included. In this base it finds none.
+     - slice ECO stage (slew and load count); slice_eco sign-off electrical
+   * - V4
+     - No slack is kept for the zone decision's path, and a setup, slew or
+       hold miss after the route has no next step; an HB1 on a flag hop
+       would miss hold once two copies' gates differ by about 28 ps at FF.
+     - medium
+     - A miss through the used spares stops the ECO, and the specification
+       says that it has no automatic remedy. The trial left 405.9 ps of
+       setup and 18.5 ps of hold through the spares. No slack is reserved.
+     - slice ECO stage (setup and hold through the spares);
+       runs/metal-eco.rst
+   * - V5
+     - The revision ties were kept only through synthesis. A repair of tie
+       fanout could copy a used tie or delete the unloaded one of a pair,
+       which the ECO needs.
+     - medium
+     - The revision ties are dont-touch in the layout, and the engine's
+       spare report checks that all 32 exist and that each pair abuts.
+     - ``make report-spares-engine``
+   * - V6
+     - The top's chains cross from the control clock's registers to the
+       core clock's, and a divider that runs in shift would lose every other
+       bit.
+     - medium
+     - No change. The control clock is a clock gate on ``clk`` whose test
+       enable is ``scan_en``, so in shift mode every register sees
+       ``scan_clk`` through one tree, and the crossings are timed as
+       synchronous paths in shift mode.
+     - ``make check-scan`` (45 chains); sign-off slack in shift mode
+   * - V7
+     - The mix named no threshold voltage. In RVT, NOR4xp75 and HB1xp67 give
+       320.2 and 343.4 ps into 16 fF at SS.
+     - low
+     - The mix is LVT, and the specification says so.
+     - ``make report-spare-drive``
+   * - V8
+     - At 20 um, 28 clusters cover the 921.6 um strip with 2.9% to spare,
+       while legalization moves clusters.
+     - low
+     - The top plans for 19 um and places 30 clusters along the strip.
+     - ``make report-spares-engine`` (farthest 18.4 um)
+   * - V9
+     - Each cluster's tie-low drives 33 or 34 inputs, about 33 fF, and as
+       dont-touch it cannot be repaired, and a change routes the whole net
+       again.
+     - low
+     - No change. Sign-off finds no load or fanout limit broken on it, and
+       routing the tie net again is part of the metal change.
+     - slice and engine sign-off electrical
+   * - V10
+     - Sign-off's own equivalence check gets no name map, and sees the flag
+       registers under spare names and the unused spare flops unmatched.
+     - low
+     - No change needed: sign-off's check pairs renamed registers by itself
+       and passes on the ECO netlist, while the project's register-by-register
+       proofs use the name map.
+     - slice_eco sign-off equiv
+   * - V11
+     - The spare shares were given without their base (319 cells are 1.3% of
+       the planned 25,000 a slice), and the text spoke of an inverter for
+       each of four flag copies where the patch has three.
+     - low
+     - The shares are now of the placed cells of the routed layouts, and the
+       text names three inverters.
+     - doc/plan.rst, Spare cells

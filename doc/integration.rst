@@ -11,8 +11,10 @@ doc/interface.rst and the design in doc/plan.rst.
 Two revisions are delivered with the same outline, pins and timing budgets.
 The base revision applies the zoning table to all frames. The ECO revision
 also forwards each frame that hits in the forwarding table with a D_ID in
-FFFFF0 to FFFFFF, whatever the zoning table holds. You choose one by the
-views you take. The ECO revision's views have not been built yet.
+FFFFF0 to FFFFFF, whatever the zoning table holds. The ECO revision differs
+from the base revision in metal and via layers only, so wafers can be started
+as one design and finished as either (`Revisions`_). You choose one by the
+views you take.
 
 Clocks
 ------
@@ -132,7 +134,9 @@ Test
 ----
 
 Scan is full, with 45 chains of at most 600 flops. Each slice has five
-chains of 567 or 568 flops and the top five of 540 to 542 flops. Each chain
+chains of 572 or 573 flops and the top five of 548 or 549 flops, spare flops
+included. The spare flops shift like any other flop and hold their data input
+tied low in functional mode. Each chain
 lies inside one slice or the top, and runs from one ``scan_in`` bit to the
 ``scan_out`` bit of the same index. The scan flops have an inverting output
 only, so the data is inverted between consecutive flops of a chain, and a
@@ -219,11 +223,11 @@ stands for ``SS``, ``TT`` and ``FF``.
    * - Netlist
      - ``forwarding_engine.v``
      - ``build/engine/pnr/6_1_fill.v``
-     - as the base revision
+     - ``build/engine_eco/6_1_fill.v``
    * - Parasitics, one file a corner
      - ``forwarding_engine_CORNER.spef``
      - ``build/engine/views/forwarding_engine_CORNER.spef``
-     - as the base revision
+     - ``build/engine_eco/views/forwarding_engine_CORNER.spef``
    * - Functional mode constraints
      - ``forwarding_engine_func.sdc``
      - ``constraints/engine_func.sdc``, then ``constraints/port_drivers.sdc``
@@ -233,10 +237,9 @@ stands for ``SS``, ``TT`` and ``FF``.
      - ``constraints/engine_shift.sdc``, then ``constraints/port_drivers.sdc``
      - as the base revision
 
-The ECO revision changes the slice only. Its engine is the base engine's
-routed layout with the ECO slice inside, so the engine's abstract, netlist and
-parasitics are those of the base revision, and only its GDS and timing views
-differ.
+The ECO revision's engine is the base engine's filled layout with the ECO
+slice inside and the two revision nets moved, so the engine's abstract is that
+of the base revision and its other views are its own.
 
 The timing views cover the functional mode. Each corner is written in a
 router session of its own, because with several corners loaded the fast
@@ -264,6 +267,40 @@ The views hold no power data. Every power and IR drop figure of either level
 rests on the SRAMs' abstract power and is an estimate. So is the timing of
 every path through an SRAM at SS and FF, which rests on the SRAMs' typical
 view alone (see below).
+
+Revisions
+---------
+
+Software tells the revisions apart by reading ``INFO`` [31:16] after the
+power-on reset: 0x0001 is the base revision and 0x0002 the ECO revision
+(doc/interface.rst). Release 1.2 and earlier read 0x0001 in both. Each bit of
+the field is driven by one of a pair of tie cells, so the value is part of the
+metal.
+
+Both revisions are built on one set of front-end masks. The base revision
+carries spare cells in every slice and at the top (doc/plan.rst), and the ECO
+revision connects some of them by metal alone. You can start every wafer as
+the base design, hold it before the first metal, and finish it as either
+revision with the metal and via masks of that revision. The masks that differ
+are found by comparing the two engine GDS files layer by layer
+(``make mask-changes``, which fails when a front-end layer differs). The run of
+``make signoff`` for release 1.3 gave the following list.
+
+.. list-table:: GDS layers whose shapes differ between the base and ECO engine
+   :header-rows: 1
+
+   * - Layer
+     - GDS layer/datatype
+   * - M2, M3, M4, M5, M6
+     - 20/0, 30/0, 40/0, 50/0, 60/0
+   * - V1, V2, V3, V4, V5
+     - 21/0, 25/0, 35/0, 45/0, 55/0
+
+Every other layer is the same in both files, M1, V6 and above included, and
+no front-end layer (active, gate, fin, well, implant, threshold voltage,
+local interconnect or V0) differs. The ECO's new wires run on M2 to M4 with
+their vias, and it changes M5, M6, V4 and V5 where its branches join nets that
+run there and where it routes the tie nets of the used spare clusters again.
 
 What is estimated
 -----------------

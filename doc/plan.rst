@@ -768,14 +768,14 @@ Scan
 ----
 
 Scan is full. Flops are swapped to scan flops after the floorplan and stitched
-by location after global placement, by script. Each chain stays inside one
-slice or the top and holds at most 590 flops, which keeps room for the ECO's
-four flops under the specification's 600. The first synthesis gave 2,836 flops
-a slice and 2,708 at the top (runs/synthesis-1.rst), so a slice has
+by location after global placement, by script, with the spare flops among
+them (`Spare cells`_). Each chain stays inside one slice or the top and holds
+at most 590 flops, under the specification's 600. The first synthesis gave
+2,836 flops a slice and 2,708 at the top (runs/synthesis-1.rst), so a slice has
 ceil(2,836 / 590) = 5 chains and the top 5. ``lookup_slice`` has
-SCAN_CHAINS = 5, and the engine has 8 x 5 + 5 = 45 scan ports. The stitched
-chains hold 567 or 568 flops in a slice and 540 to 542 at the top
-(``make check-scan``).
+SCAN_CHAINS = 5, and the engine has 8 x 5 + 5 = 45 scan ports. With the spare
+flops the stitched chains hold 572 or 573 flops in a slice and 548 or 549 at
+the top (``make check-scan``).
 
 A slice's chain i runs from ``scan_in[i]`` on its south edge to
 ``scan_out[i]`` on its north edge, both above the i-th fifth of the core
@@ -785,6 +785,139 @@ one lane of the north strip and comes back east, so that both its ends sit
 near the east-edge scan ports (runs/engine-first.rst). Shift runs at 100 MHz
 on ``scan_clk``, with ``scan_en`` forcing the clock gates open. No flop has an
 asynchronous reset.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later change can be made in metal and
+vias alone (`ECO revision`_). They stand in clusters, each of one fixed mix of
+library cells, with the gates' inputs on the cluster's tie-low cell, their
+outputs open, and a tie-high cell beside it for the unused inputs of a gate
+that a change uses with fewer inputs. Gates and ties are dont-touch, so that
+no repair removes or resizes them. Spare flops are left free, because the tree
+builder stops at a dont-touch sink. The spare scripts lift the flow's dont-use
+for exactly the cells of the mix.
+
+.. list-table:: Cluster mix (LVT cells), with the slew of each cell into 8 fF (a 40 um net) and 16 fF at SS
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Slew at 8 / 16 fF (ps)
+     - Use
+   * - INVx2
+     - 2
+     - 0.058
+     - 56 / 99
+     - polarity, the flag copies
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - 0.088
+     - 106 / 196, 100 / 186
+     - two-input terms
+   * - NAND4xp75, NOR4xp75
+     - 2 each
+     - 0.204
+     - 95 / 168, 142 / 258
+     - wide ANDs and ORs, the decode
+   * - AO22x1
+     - 2
+     - 0.131
+     - 98 / 189
+     - select, AND-OR, the zone deny
+   * - BUFx2
+     - 1
+     - 0.073
+     - 51 / 97
+     - a long net
+   * - HB1xp67
+     - 1
+     - 0.058
+     - 142 / 280
+     - hold
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - 0.044
+     -
+     - inputs of unused gates
+   * - SDFHx1
+     - 1 or 2
+     - 0.365
+     - 104 / 193
+     - a new register
+
+The library has no mux in its 7.5-track height, so AO22 stands in for one.
+The four-input gates are the xp75 sizes, because the xp25 ones give 371 ps
+into 8 fF at SS, over the 320 ps limit. A metal change can neither resize nor
+buffer, so every cell of the mix must drive the wire that a change will give
+it: each stays under 320 ps into 16 fF, twice the load of a net that spans the
+20 um rule below in both directions. The slews are those of
+``make report-spare-drive`` (from a 50 ps input). A cluster without flops has
+14 cells and 1.59 um2, and a flop adds 0.365 um2.
+
+The mix and its density come from the known ECO remapped onto the spare
+functions (`Metal-only ECO`_), not from its synthesized cells: the decode takes
+three NAND4 and four NOR4 a copy, the four flag registers one spare flop each
+on their priority copy's clock gate, with an inverter ahead of each of the last
+three, and the zone deny two AO22. The patch must fit at least twice in the
+clusters near the cells it touches, because distance alone is no test of a
+change that can neither resize nor buffer. Near means within the 20 um of the
+cover below. The decode's count holds for inputs in both polarities as this
+base gives them (12 low, 8 high). With every input in one polarity a copy
+would take six NOR4 and two NAND4, and the second copy would draw NOR4s from
+the clusters around the four decode clusters. The count alone therefore proves
+nothing: the ECO script maps the patch a second time onto the spares that are
+left, without wiring it, and fails if a spare of that second copy lies more
+than 20 um from its target (`Metal-only ECO`_).
+
+- Each of the four priority copies gets a cluster at its registers with two
+  spare flops on the copy's own clock gate, which holds two flag copies.
+- Four clusters stand together at the D_ID extraction in the south strip,
+  found as the header aligner's field registers. They hold eight NAND4 and
+  eight NOR4, twice the decode and two more.
+- A cluster at the outcome register holds the zone deny's two AO22. The second
+  copy takes the AO22 of two clusters within 20 um of it.
+- The rest of the slice is covered so that no placed register or gate is more
+  than 20 um from a cluster centre, for changes not yet known. The logic lies
+  in two strips along the slice's long edges and in four narrow columns, which
+  no single pitch fits, so the script takes a cluster at the free place that
+  covers the most uncovered cells until all are covered, and then drops or
+  merges clusters that others make redundant. It plans for 18 um, since the
+  later steps still move and add cells.
+
+Every other cluster has one spare flop, on the gated clock of the pipeline
+register nearest it. The stash entries are table storage, not pipeline stages,
+and get none. The spare flops are balanced by the tree builder as sinks and
+stitched into the chains, with D tied low, so in shift mode they shift like
+any flop.
+
+The slice then has 21 clusters, 9 for the known ECO and 12 for the cover, with
+319 cells (25 of them flops, at least two on each priority copy's gate),
+2.9% of the 10,890 cells that the routed slice places (taps and fill not
+counted). They take 42.5 um2, or 1.25 points of the
+area outside the SRAMs, which the routed slice meets at 57.4%, within the
+specification's 56% and its 2 points. The cover needs more than the 2% that
+was planned, because a 20 um circle covers at most 39 um of the 9.9 um south
+strip and less of the narrower columns.
+
+At the top the clusters stand in the east region, beside the register file,
+the broadcaster and the counters, and along the north strip, beside the
+broadcast and read-back pipeline registers, so that every top register and
+gate there is within 20 um of one. A cluster inside a strip fence joins that
+fence's group, or legalization pushes it out of the strip. The strip is
+921.6 um long and 21.3 um tall, so a cluster covers at most 33.9 um of it, and
+the strip alone needs 28 clusters. The script plans for 19 um, as legalization
+moves a cluster's cells up to about 1.3 um, and places 30 clusters along the
+strip and 3 in the east region. The top has 33 clusters of 15 cells, 495
+cells, 3.1% of its placed cells. The 32 revision ties are dont-touch in the
+layout as well, so no repair removes the unloaded one of a pair. Each flop hangs on the clock leaf of the
+nearest register, on the core clock and, in the east region, on the control
+clock. The port-band buffers and channel repeaters are buffers, not registers
+or gates, and fall outside the rule. ``make report-spares-slice`` and
+``make report-spares-engine`` count the spares by cell, clock gate and fence,
+list their positions, check the rule from every placed register and gate, and
+fail on a copy of the layout with lost spares.
 
 Threshold voltage
 -----------------
@@ -813,29 +946,121 @@ is low.
 
 The RTL and bench changes are patches in eco/, which make applies to copies
 under build/, so that the base revision still builds from rtl/ and tb/. The
-reference model takes the ECO rule behind a switch. The ECO is a script on
-the routed base slice database. It adds the patch's cells beside their
-logic, puts each new flop on the clock leaf of its neighbouring priority
-register and splices it into the scan chain that passes nearest, and then
-routes incrementally, fills and writes the GDS and views. Its limits are
-those of the base revision. The sign-off's frozen comparison of the ECO
-layout with the routed base database counts the cells added and moved,
-which must total at most 150 in the slice (hold and repair cells included)
-and 0 at the engine. The engine's ECO revision is the routed base engine
-with the ECO slice's views, its flat timing and clock skew are measured with
-the ECO slice's netlist and parasitics, and its equivalence is proved
-against the patched RTL.
+reference model takes the ECO rule behind a switch. The ECO revision also
+reads 0x0002 in the revision field of ``INFO`` (doc/interface.rst), so that
+software can tell the revisions apart. Its limits are those of the base
+revision.
 
-The ECO's reference netlist is the base revision's synthesized netlist with
-the same patch applied, so the layout's edits stay within the cones that the
-patch changes. The patch is found by comparing the base netlist with a
-synthesis of the patched RTL, and the reference is proved equal to the
-patched RTL and, register by register, to that synthesis. Sign-off's own
-checks compare the reference with the patched RTL and the ECO layout with
-the reference, and the project's proofs repeat both, the second register by
-register. A patch made from a decode that also permits FFFFEF, and ECO
-netlists whose zone deny ignores the flag or whose decode ORs in place of
-ANDing, must each end in a definite difference.
+The storage OEM is still qualifying the change, so the fab must be able to
+start every wafer as one design, hold it before the first metal and finish it
+as either revision. The ECO revision is therefore a change of metal and via
+layers alone, made on spare cells that the base revision already carries
+(`Spare cells`_). No cell is added, moved or removed at either level, fill
+included.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Each bit of ``INFO`` [31:16] comes from the wrapper ``revision_ties``, which
+holds one tie-high and one tie-low cell for the bit, with the bit's net on the
+one that gives its value and the other left without a load. Synthesis keeps
+all 32 cells and the nets they drive, so the read logic takes the bits as
+signals and never folds the value into its gates. The placement puts each
+pair side by side in one row beside the read logic. The ECO moves the nets of
+bits 16 and 17 (0x0001 to 0x0002) to their other tie cell, which changes two
+short nets and no cell. Software of release 1.2 could not tell the revisions
+apart, because that field was a constant of the read logic.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The patch is found as before, by comparing the base slice's final netlist
+with a synthesis of the patched RTL, and it is then remapped onto the spare
+functions. Each of its combinational outputs is collapsed into an AND/OR
+expression of base nets and new register outputs, and the expression is mapped
+level by level onto NAND4 and NOR4 gates of alternating polarity, with AO22 for
+two-input ANDs and ORs and an inverter only where a polarity must be fixed.
+Unused inputs go to the cluster's tie-high (NAND) or tie-low (NOR). The
+mapper proves each remapped output equal to the patch's own over every value
+of its inputs (all 2^20 for the decode), and fails otherwise.
+
+.. list-table:: The known patch on spare functions
+   :header-rows: 1
+
+   * - Part
+     - Patch cells
+     - Spare cells
+     - Depth
+   * - D_ID decode (20 inputs)
+     - OR4, two OR5, INV, four AND2, AND5
+     - three NAND4, four NOR4
+     - 3
+   * - flag copies 3, 5 and 7
+     - three INV
+     - three INVx2
+     - 1
+   * - zone deny at the outcome register
+     - OA211
+     - two AO22
+     - 2
+   * - flag registers
+     - four scan flops
+     - four spare flops, one on each priority copy's gate
+     -
+
+The ECO script reads the filled base slice. It puts each new register on the
+free spare flop nearest its priority register that hangs on the same clock
+gate, so that no clock cell changes, and the patch's loads join that flop's
+output, which is also its scan link. Each gate then takes the free spare of
+its kind nearest the place estimated from the pins it joins, the gates with
+the best match first. Cells that the patch drops stay placed with their
+outputs unloaded. The script connects pins and creates nets only. It then
+maps the patch a second time onto the spares that are left, without wiring
+it, to show that the clusters hold it twice.
+
+Only the nets whose pins change are routed. Every other routed net is held as
+special wiring while the router works, so that it cannot move, and the
+changed nets get their new wires on M2 to M4. A net that only gains pins keeps
+its wire and gets a branch, and a net that loses a pin (the tie nets of the
+used clusters, the old input of the outcome register) is routed anew. Where
+the router cannot reach a spare's pins among the held wires, the script maps
+the patch again without that spare. The routes are then put back into the
+patched layout, which is checked for routing violations and wiring faults and
+timed on extracted wires. A metal change can neither resize nor buffer, so a
+setup or hold miss through the used spares, or any slew or load over Liberty's
+limit in the slice (the nets that the change taps included), stops the ECO.
+Such a miss has no automatic remedy: the mix, the clusters or the mapping must
+be changed. The clock tree, the chains' order, the supply
+layers and the fill are not touched. Because the change joins nets that run
+on M5 and M6 and reroutes whole tie nets, every routing layer of the slice can
+change. At the engine, only the two revision nets change, on M2 to M4, and the
+top's M5 to M7 stay frozen.
+
+The engine ECO starts from the filled base engine, moves the two revision
+bits and takes the ECO slice's views, whose abstract is the base one. It has
+its own reference netlist, the base top's synthesized netlist with the same
+revision edit, which is proved equal to the patched RTL. Sign-off's frozen
+comparison starts from the filled base layouts and holds, at both levels, the
+same cells in the same places (fill included), the placement, the clock tree,
+the pins and the outline, with a goal of 0 cells added, moved and removed. The
+engine's comparison also holds the top's M5 to M7 and V4 to V6. The hand-off
+compares the two engine GDS files layer by layer and lists the layers that
+differ (doc/integration.rst). It must name no front-end layer.
+
+The layout keeps the spare names, so that the frozen comparison counts no
+cell as removed and added. The ECO script writes which reference register each
+used spare flop stands for, and the project's register-by-register proofs
+apply that map to a copy of the ECO netlist, with the unused spare flops taken
+out of the copy and the scan links that pass through them closed. This is
+sound because their outputs reach only scan inputs, which the proofs hold
+unselected. The spare flop has only an inverted output, like every scan flop
+of the library, and keeps the reference's polarity because the patch's own
+inverters sit between the flag registers. The reference is proved equal to the
+patched RTL and, register by register, to the patched synthesis, and the named
+copy of the ECO netlist to the patched RTL and, register by register, to the
+reference. A reference made from a decode that also permits FFFFEF, a named
+copy whose zone deny ignores the flag, and one whose decode's last gate has
+NAND and NOR swapped must each end in a definite difference.
 
 Verification
 ------------
