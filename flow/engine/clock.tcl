@@ -215,6 +215,69 @@ foreach net $tap_nets centre $tap_centres {
   puts [format "Registers under %s: %d at %.1f ps after %d delay buffers" [$net getName] $registers $arrival $count]
 }
 set_dont_touch $delay_cells
+
+# Return the leaf nets below the taps: clock nets whose loads are registers and clock gates only
+proc tap_leaves {} {
+  set leaves {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match *clock_tap* [$net getName]]} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# bring the early leaves up to the others
+# The tree builder keeps a tap's leaves within its 40 ps skew bound of each other, not of the
+# other taps' registers. With the spare flops among its sinks, the east region's tree left eight
+# leaves 40 to 50 ps before the mean of the top's registers, and the port register of ctrl_rst_n
+# 51 ps before it at sign-off, over the 50 ps window. A leaf more than half the bound before the
+# mean gets delay buffers ahead of its loads until it is within half the bound.
+set leaf_cell BUFx4_ASAP7_75t_L
+set leaf_window 20.0
+set sum 0.0
+set count 0
+foreach net $tap_nets {
+  lassign [tree_arrival $net] arrival registers
+  set sum [expr {$sum + $registers * $arrival}]
+  incr count $registers
+}
+set mean [expr {$sum / $count}]
+puts [format "Top registers below the taps: %d at %.1f ps" $count $mean]
+set leaf_cells {}
+foreach net [tap_leaves] {
+  lassign [tree_arrival $net] arrival registers
+  set early [expr {$mean - $arrival}]
+  set location {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set location [lmap value [[$iterm getInst] getLocation] {$block dbuToMicrons $value}]
+    }
+  }
+  for {set step 0} {$step < 4 && $early > $leaf_window} {incr step} {
+    lappend leaf_cells [insert_buffer -buffer_cell $leaf_cell -net [get_nets [$net getName]] \
+      -buffer_name [$net getName]_delay -net_name [$net getName]_delayed -location $location]
+    estimate_parasitics -placement
+    set early [expr {$mean - [lindex [tree_arrival $net] 0]}]
+  }
+  if {$step > 0} {
+    puts [format "Leaf %s: %d registers %.1f ps before the mean, %.1f ps after %d delay buffers" \
+      [$net getName] $registers [expr {$mean - $arrival}] $early $step]
+  }
+}
+if {[llength $leaf_cells] > 0} {
+  set_dont_touch $leaf_cells
+}
+puts "Early leaves took [llength $leaf_cells] delay buffers"
 report_clock_skew
 
 # time both modes against the built tree
