@@ -216,32 +216,80 @@ foreach net $tap_nets centre $tap_centres {
 }
 set_dont_touch $delay_cells
 
-# Return the leaf nets below the taps: clock nets whose loads are registers and clock gates only
-proc tap_leaves {} {
+# Return the registers that a net reaches through logic alone, or that reach it, by name
+proc logic_registers {net direction {depth 0}} {
+  set found {}
+  if {$depth > 16 || [$net getSigType] in {CLOCK POWER GROUND}} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      lappend found [$inst getName]
+      continue
+    }
+    foreach other [$inst getITerms] {
+      set next [$other getNet]
+      if {$next ne "NULL" && ($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal])} {
+        lappend found {*}[logic_registers $next $direction [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+# Return the leaf nets below the taps that clock a port register
+# A leaf is a clock net whose loads are registers and clock gates only. A port register takes
+# data from a functional input port or gives it to an output port, through logic alone.
+proc port_leaves {} {
+  set port_registers [dict create]
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [string match scan_* [$bterm getName]]} {
+      continue
+    }
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
+    foreach name [logic_registers $net $direction] {
+      dict set port_registers $name 1
+    }
+  }
+  puts "Port registers of the top: [dict size $port_registers]"
   set leaves {}
   foreach net [$::block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![string match *clock_tap* [$net getName]]} {
       continue
     }
     set leaf 1
+    set ports 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
-        set leaf 0
+      if {[$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+        set leaf [expr {$leaf && [[$inst getMaster] isSequential]}]
+        incr ports [dict exists $port_registers [$inst getName]]
       }
     }
-    if {$leaf} {
+    if {$leaf && $ports > 0} {
       lappend leaves $net
     }
   }
   return $leaves
 }
 
-# bring the early leaves up to the others
+# bring the early port registers up to the others
 # The tree builder keeps a tap's leaves within its 40 ps skew bound of each other, not of the
 # other taps' registers. With the spare flops among its sinks, the east region's tree left eight
-# leaves 40 to 50 ps before the mean of the top's registers, and the port register of ctrl_rst_n
-# 51 ps before it at sign-off, over the 50 ps window. A leaf more than half the bound before the
-# mean gets delay buffers ahead of its loads until it is within half the bound.
+# leaves 40 to 50 ps before the mean of the top's registers, and sign-off read the port register
+# of ctrl_rst_n 51 ps before the mean, over the 50 ps window that port registers must keep. A leaf
+# of port registers more than half the bound before the mean gets delay buffers ahead of its
+# loads until it is within half the bound. Other leaves stay, since lifting them all moved the
+# mean and with it every port budget by 12 ps.
 set leaf_cell BUFx4_ASAP7_75t_L
 set leaf_window 20.0
 set sum 0.0
@@ -254,7 +302,7 @@ foreach net $tap_nets {
 set mean [expr {$sum / $count}]
 puts [format "Top registers below the taps: %d at %.1f ps" $count $mean]
 set leaf_cells {}
-foreach net [tap_leaves] {
+foreach net [port_leaves] {
   lassign [tree_arrival $net] arrival registers
   set early [expr {$mean - $arrival}]
   set location {}
@@ -277,7 +325,7 @@ foreach net [tap_leaves] {
 if {[llength $leaf_cells] > 0} {
   set_dont_touch $leaf_cells
 }
-puts "Early leaves took [llength $leaf_cells] delay buffers"
+puts "Early leaves of port registers took [llength $leaf_cells] delay buffers"
 report_clock_skew
 
 # time both modes against the built tree
