@@ -288,8 +288,8 @@ proc port_leaves {} {
 # leaves 40 to 50 ps before the mean of the top's registers, and sign-off read the port register
 # of ctrl_rst_n 51 ps before the mean, over the 50 ps window that port registers must keep. A leaf
 # of port registers more than half the bound before the mean gets delay buffers ahead of its
-# loads until it is within half the bound. Other leaves stay, since lifting them all moved the
-# mean and with it every port budget by 12 ps.
+# loads until it is within half the bound. Other leaves stay, since lifting them would raise the
+# mean, from which every port budget counts.
 set leaf_cell BUFx4_ASAP7_75t_L
 set leaf_window 20.0
 set sum 0.0
