@@ -467,8 +467,9 @@ own checks by their make target.
        would miss hold once two copies' gates differ by about 28 ps at FF.
      - medium
      - A miss through the used spares stops the ECO, and the specification
-       says that it has no automatic remedy. The trial left 405.9 ps of
-       setup and 18.5 ps of hold through the spares. No slack is reserved.
+       says that it has no automatic remedy. The release build left 404.2 ps
+       of setup and 16.5 ps of hold through the spares. No slack is
+       reserved.
      - slice ECO stage (setup and hold through the spares);
        runs/metal-eco.rst
    * - V5
@@ -499,8 +500,8 @@ own checks by their make target.
      - At 20 um, 28 clusters cover the 921.6 um strip with 2.9% to spare,
        while legalization moves clusters.
      - low
-     - The top plans for 19 um and places 30 clusters along the strip.
-     - ``make report-spares-engine`` (farthest 18.4 um)
+     - The top plans for 19 um and places 29 clusters along the strip and 4 in the east region.
+     - ``make report-spares-engine``
    * - V9
      - Each cluster's tie-low drives 33 or 34 inputs, about 33 fF, and as
        dont-touch it cannot be repaired, and a change routes the whole net

@@ -134,7 +134,7 @@ Test
 ----
 
 Scan is full, with 45 chains of at most 600 flops. Each slice has five
-chains of 572 or 573 flops and the top five of 548 or 549 flops, spare flops
+chains of 572 or 573 flops and the top five of 547 to 549 flops, spare flops
 included. The spare flops shift like any other flop and hold their data input
 tied low in functional mode. Each chain
 lies inside one slice or the top, and runs from one ``scan_in`` bit to the
@@ -283,8 +283,8 @@ revision connects some of them by metal alone. You can start every wafer as
 the base design, hold it before the first metal, and finish it as either
 revision with the metal and via masks of that revision. The masks that differ
 are found by comparing the two engine GDS files layer by layer
-(``make mask-changes``, which fails when a front-end layer differs). The run of
-``make signoff`` for release 1.3 gave the following list.
+(``make mask-changes``, which fails when a front-end layer differs). The
+``make signoff`` of release 1.3 (commit ee2ae56) gave the following list.
 
 .. list-table:: GDS layers whose shapes differ between the base and ECO engine
    :header-rows: 1

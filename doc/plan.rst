@@ -774,7 +774,7 @@ at most 590 flops, under the specification's 600. The first synthesis gave
 2,836 flops a slice and 2,708 at the top (runs/synthesis-1.rst), so a slice has
 ceil(2,836 / 590) = 5 chains and the top 5. ``lookup_slice`` has
 SCAN_CHAINS = 5, and the engine has 8 x 5 + 5 = 45 scan ports. With the spare
-flops the stitched chains hold 572 or 573 flops in a slice and 548 or 549 at
+flops the stitched chains hold 572 or 573 flops in a slice and 547 to 549 at
 the top (``make check-scan``).
 
 A slice's chain i runs from ``scan_in[i]`` on its south edge to
@@ -894,9 +894,9 @@ any flop.
 
 The slice then has 21 clusters, 9 for the known ECO and 12 for the cover, with
 319 cells (25 of them flops, at least two on each priority copy's gate),
-2.9% of the 10,890 cells that the routed slice places (taps and fill not
+3.0% of the 10,811 cells that the routed slice places (taps and fill not
 counted). They take 42.5 um2, or 1.25 points of the
-area outside the SRAMs, which the routed slice meets at 57.4%, within the
+area outside the SRAMs, which the routed slice meets at 57.3%, within the
 specification's 56% and its 2 points. The cover needs more than the 2% that
 was planned, because a 20 um circle covers at most 39 um of the 9.9 um south
 strip and less of the narrower columns.
@@ -908,9 +908,9 @@ gate there is within 20 um of one. A cluster inside a strip fence joins that
 fence's group, or legalization pushes it out of the strip. The strip is
 921.6 um long and 21.3 um tall, so a cluster covers at most 33.9 um of it, and
 the strip alone needs 28 clusters. The script plans for 19 um, as legalization
-moves a cluster's cells up to about 1.3 um, and places 30 clusters along the
-strip and 3 in the east region. The top has 33 clusters of 15 cells, 495
-cells, 3.1% of its placed cells. The 32 revision ties are dont-touch in the
+moves a cluster's cells up to about 1.3 um, and places 29 clusters along the
+strip and 4 in the east region. The top has 33 clusters of 15 cells, 495
+cells, 3.0% of its 16,278 placed cells. The 32 revision ties are dont-touch in the
 layout as well, so no repair removes the unloaded one of a pair. Each flop hangs on the clock leaf of the
 nearest register, on the core clock and, in the east region, on the control
 clock. The port-band buffers and channel repeaters are buffers, not registers

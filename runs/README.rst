@@ -220,7 +220,7 @@ figure that the run did not produce.
      - 0
      - 0
      - 940.6 x 131.2
-   * - `signoff-release <signoff-release.rst>`_, clean make signoff of bd01939 (release 1.2)
+   * - release 1.2, clean make signoff of bd01939 (runs/signoff-release.rst as of commit f4348ea)
      - all four whole sign-offs SIGNOFF PASS, every own check passing
      - +94.8 (sign-off, engine)
      - 0
@@ -228,3 +228,43 @@ figure that the run did not produce.
      - 0
      - 0
      - 105.2 x 104.22 and 940.6 x 131.2
+   * - `metal-eco <metal-eco.rst>`_, trial mapping on the first spare-cell base
+     - slice ECO, routed and timed
+     - +399.5 through the spares
+     - 0
+     - +14.9 through the spares
+     - 0
+     - 0
+     - 105.2 x 104.22
+   * - `metal-eco <metal-eco.rst>`_, first whole sign-off of the spare-cell base
+     - four whole sign-offs; goals (eco_cells 1 and 2) and levels FAIL
+     - +105.6 (sign-off, engine)
+     - 0
+     - +1.7 (sign-off, engine)
+     - 0
+     - 0
+     - 105.2 x 104.22 and 940.6 x 131.2
+   * - `signoff-release <signoff-release.rst>`_, clean make signoff of c54a6ec
+     - engine and engine ECO clocks FAIL (port skew 51.2 ps), all else passing
+     - +68.8 (flow, engine)
+     - 0
+     - +5.3 (flow, engine)
+     - 0
+     - 0
+     - 105.2 x 104.22 and 940.6 x 131.2
+   * - `signoff-release <signoff-release.rst>`_, clean make signoff of ee2ae56 (release 1.3)
+     - all four whole sign-offs SIGNOFF PASS, every own check passing
+     - +67.5 (sign-off, engine)
+     - 0
+     - +1.8 (sign-off, engine)
+     - 0
+     - 0
+     - 105.2 x 104.22 and 940.6 x 131.2
+   * - `flat-annotation <flat-annotation.rst>`_
+     - flat timing on release 1.2's build
+     - +106.3
+     - 0
+     - +3.9
+     - -
+     - -
+     - -

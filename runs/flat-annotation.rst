@@ -62,6 +62,9 @@ fails on exactly that driver:
    flat timing: func_SS:   u_table_port.rbk_data[0]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L, net _00001_, 2 loads)
    flat timing: FAIL
 
-Release 1.3's spare cells add their open gate outputs and unused tie-high
-outputs to the open-output class. The counts of release 1.3 are in
-runs/metal-eco.rst.
+Release 1.3's spare cells add their open gate outputs to the open-output class,
+and their tie-high nets and the unused revision ties to the class of nets
+without loads. In the clean ``make signoff`` of release 1.3 (commit ee2ae56)
+every session listed 4,621 unannotated drivers, 2,452 open outputs and 2,169
+nets without loads, and the check passed; with the ECO slice, 4,525 (2,356 and
+2,169).

@@ -11,24 +11,25 @@ The engine carries 4 G headers/s. Two revisions are delivered: the base revision
 revision, which permits frames to the well-known fabric addresses (D_ID FFFFF0 to FFFFFF)
 whatever the zoning table holds (`doc/interface.rst`, ECO revision).
 
-![The routed engine of release 1.2 by cell class: the whole die above its east half, slices in blue, top logic in grey, port buffers in green, hold cells in purple, update repeaters in orange at the channel tops, clock tree cells in red, and the clock trunk in magenta from the root at the die's north centre through the half and pair buffers, with a tap beside each pair buffer, down to the eight slice clock pins](runs/engine_layout.png)
+![The routed engine of release 1.3 by cell class: the whole die above its east half, slices in blue, top logic in grey, port buffers in green, hold cells in purple, update repeaters in orange at the channel tops, clock tree cells in red, spare cells in teal along the north strip and in the east region, revision ties in yellow, and the clock trunk in magenta from the root at the die's north centre through the half and pair buffers, with a tap beside each pair buffer, down to the eight slice clock pins](runs/engine_layout.png)
 
-**Status: signed off, release 1.2.** One `make signoff` from a clean checkout of commit
-bd01939 ended SIGNOFF PASS for all four configurations (`slice`, `engine`, `slice_eco`,
+**Status: signed off, release 1.3.** One `make signoff` from a clean checkout of commit
+ee2ae56 ended SIGNOFF PASS for all four configurations (`slice`, `engine`, `slice_eco`,
 `engine_eco`) and every own check passed; each configuration then passed with `--release`
 on that build (`runs/signoff-release.rst`). `signoff/pending` is empty. The commits after
-bd01939 add only run records and documents.
+ee2ae56 add only run records and documents.
 
 | release | commit | date | what changed | signed off by |
 |---|---|---|---|---|
 | 1.0 | 5df5339 | 2026-12-25 | base and ECO revisions to GDS and hand-off views | clean `make signoff`, `runs/signoff-release.rst` as of commit 442a864 |
 | 1.1 | b93edf2 | 2026-12-25 | engine bench run `counter_carry` (last mutant caught), ECO reference netlist from the base netlist, engine cell picture | clean `make signoff`, `runs/signoff-release.rst` as of commit ca395a3 |
-| 1.2 | bd01939 | 2026-12-25 | designed engine clock distribution (`runs/engine-clock.rst`); the header hold margin dropped | clean `make signoff`, `runs/signoff-release.rst` |
+| 1.2 | bd01939 | 2026-12-25 | designed engine clock distribution (`runs/engine-clock.rst`); the header hold margin dropped | clean `make signoff`, `runs/signoff-release.rst` as of commit f4348ea |
+| 1.3 | ee2ae56 | 2026-12-25 | spare cells in the base; the ECO revision as a metal-only change on them; `INFO` reads the revision (`runs/metal-eco.rst`) | clean `make signoff`, `runs/signoff-release.rst` |
 
 ## Targets and results
 
-Every figure below comes from that run on commit bd01939, and release 1.1's figure (the
-clean `make signoff` of b93edf2) follows in brackets where the two differ. "Sign-off" is
+Every figure below comes from that run on commit ee2ae56, and release 1.2's figure (the
+clean `make signoff` of bd01939) follows in brackets where the two differ. "Sign-off" is
 `signoff run signoff/CONFIG.toml`, whole; the own checks are make targets. Slack is setup at
 SS and hold at FF, the worst over the functional and scan shift modes.
 
@@ -37,27 +38,28 @@ SS and hold at FF, the worst over the functional and scan shift modes.
 | verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | sign-off |
 | throughput | 500 headers / kcycle a slice | 500 | 4000 (8 slices) | 500 | 4000 | sign-off bench |
 | latency | at most 12 cycles | 11 | 11 | 11 | 11 | sign-off bench |
-| setup at SS, 1.0 GHz, 5% OCV | slack >= 0 | +89.1 ps | +94.8 ps (+67.9) | +88.3 ps | +97.2 ps (+67.3) | sign-off slack |
-| hold at FF | slack >= 0 | +5.5 ps | +2.8 ps (+2.2) | +5.6 ps | +2.9 ps (+2.2) | sign-off slack |
-| flat timing across the levels | slack >= 0 | | +106.3 ps setup SS (+80.4), +3.9 ps hold FF (+4.2) | | +106.8 ps (+82.0), +3.9 ps (+4.2) | `make check-flat-timing`, `check-flat-timing-eco` |
-| clock skew over every level | within 50 ps of the mean | | 55.4 ps SS (61.0), 39.0 ps FF (52.7) spread, pass | | 56.1 ps (61.0), 38.5 ps (53.0), pass | `make check-clock-skew`, `check-clock-skew-eco` |
-| slice clock pins | within 5 ps of each other | | 3.1 ps SS (29.1), 4.0 ps FF (26.1) | | 3.1 ps, 3.9 ps | `make check-clock-pins`, `check-clock-pins-eco` |
-| top's clock insertion (mean) | | | 391.1 ps SS (442.7), 244.2 ps FF (269.8) | | 390.8 ps, 244.1 ps | `make check-clock-skew` |
-| hold cells at the top | | | 293 (856) | | as base | `make report-engine-clock` |
-| static IR drop (estimate) | slice 0.5%, engine 2.5% a rail | 0.31% VDD, 0.33% VSS | 1.46% VDD, 2.02% VSS | 0.31%, 0.33% | 1.46%, 2.02% | sign-off ir |
+| setup at SS, 1.0 GHz, 5% OCV | slack >= 0 | +76.3 ps (+89.1) | +67.5 ps (+94.8) | +73.9 ps (+88.3) | +67.4 ps (+97.2) | sign-off slack |
+| hold at FF | slack >= 0 | +5.1 ps (+5.5) | +1.8 ps (+2.8) | +5.1 ps (+5.6) | +1.8 ps (+2.9) | sign-off slack |
+| flat timing across the levels | slack >= 0 | | +80.8 ps setup SS (+106.3), +4.4 ps hold FF (+3.9), +5.7 ps shift hold (+9.3) | | +80.8 ps (+106.8), +4.5 ps (+3.9) | `make check-flat-timing`, `check-flat-timing-eco` |
+| clock skew over every level | within 50 ps of the mean | | 69.3 ps SS (55.4), 48.0 ps FF (39.0) spread, pass | | 69.3 ps, 48.0 ps, pass | `make check-clock-skew`, `check-clock-skew-eco` |
+| slice clock pins | within 5 ps of each other | | 1.2 ps SS (3.1), 1.1 ps FF (4.0) | | 1.2 ps, 1.1 ps | `make check-clock-pins`, `check-clock-pins-eco` |
+| top's clock insertion (mean) | | | 381.6 ps SS (391.1), 240.4 ps FF (244.2) | | the same | `make check-clock-skew` |
+| static IR drop (estimate) | slice 0.5%, engine 2.5% a rail | 0.29% VDD, 0.27% VSS (0.31%, 0.33%) | 1.46% VDD, 2.02% VSS | 0.29%, 0.27% | 1.46%, 2.02% | sign-off ir |
 | DRC | no class beyond a stock block's | pass (36 windows) | pass (266 windows, every slice's trunk SRAM) | pass | pass | sign-off drc |
 | routing | no overflow, no router violation | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off routing |
 | LVS | pass | pass | pass | pass | pass | sign-off lvs |
-| slice utilization, specification's measure | 56% +- 2 | 56.4% (sign-off's figure with SRAMs: 85.9%) | | 56.5% | | `make check-floorplan-slice`, `check-floorplan-slice-eco` |
+| slice utilization, specification's measure | 56% +- 2 | 57.3% (56.4%), spares included (sign-off's figure with SRAMs: 86.2%) | | 57.3% | | `make check-floorplan-slice`, `check-floorplan-slice-eco` |
 | die area | slice at most 10,964 um2, engine at most 123,429 um2 | 10,963.9 um2 (105.200 x 104.220 um) | 123,428.9 um2 (940.626 x 131.220 um) | same | same | sign-off goals |
 | channels between slices | at most 10 um | | 10.000 um | | | `make check-engine-floorplan` |
-| scan chains | at most 600 flops | 5 x 567-568 | 40 slice chains, 5 top chains of 540-542 | 567-570 | as base | `make check-scan`, `check-scan-slice-eco` |
-| SLVT share | at most 25% of cells | 0.9% | 2.2% (2.0%) | 0.9% | as base | `make check-slvt`, `check-slvt-eco` |
-| ECO cells | at most 150 added or moved a slice, 0 at the engine | | | 20 added, 0 moved, 3 removed | 0 | sign-off frozen and goals |
+| scan chains | at most 600 flops | 5 x 572-573 (567-568) | 40 slice chains, 5 top chains of 547-549 (540-542) | as base | as base | `make check-scan`, `check-scan-slice-eco` |
+| SLVT share | at most 25% of cells | 0.6% (0.9%) | 1.7% (2.2%) | 0.6% | as base | `make check-slvt`, `check-slvt-eco` |
+| spare cells | every register and gate within 20 um of a cluster | 319 in 21 clusters, 18.7 um farthest | 495 in 33 clusters, east region and north strip | | | `make report-spares-slice`, `report-spares-engine` |
+| ECO cells | at most 150 added or moved a slice, 0 at the engine | | | 0 added, 0 moved, 0 removed (20, 0, 3); 50 nets rerouted | 0; 2 nets rerouted | sign-off frozen and goals |
+| ECO masks | metal and via layers only | | | | M2 to M6, V1 to V5 differ; no front-end layer | `make mask-changes` |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
-| placed cells | | 10,711 | 15,526 (16,024) | 10,728 | as base | sign-off placement |
-| power at TT (estimate) | | 51.5 mW | 414.5 mW (414.6), of which the top's clock 0.92 mW (0.97) | 51.5 mW | 414.5 mW | sign-off power |
-| cells at synthesis | about 212,000 in all | 7,772 first, 7,747 now | 9,524 first, 9,753 now; 71,673 in all | 7,763 (reference netlist) | | `runs/synthesis-1.rst`, sign-off size |
+| placed cells | | 10,811 (10,711) | 16,278 (15,526) | 10,811 (10,728) | as base | sign-off placement |
+| power at TT (estimate) | | 51.5 mW | 414.4 mW (414.5), of which the top's clock 0.99 mW (0.92) | 51.5 mW | 414.4 mW | sign-off power |
+| cells at synthesis | about 212,000 in all | 7,772 first, 7,747 now | 9,524 first, 9,813 now; 71,789 in all | 7,763 (reference netlist) | | `runs/synthesis-1.rst`, sign-off size |
 
 The slice came out at about 7,700 cells against the planned 25,000, so the design is about
 72,000 cells, not 212,000. The sizing rule (SLICES from 6 to 8, nearest 212,000) gives 8, and
@@ -69,18 +71,27 @@ FF, whose views are typical only.
 
 Nothing in `signoff/pending`. These are known and left:
 
-- Flat hold at FF reads +3.9 ps, 0.3 ps under release 1.1. Its worst path runs inside the top,
-  from read-back link 0 to the broadcaster under tap 3, which the dropped header margin never
-  reached; the header and scan inputs read +6.4 ps and more without it
-  (`runs/engine-clock.rst`).
+- Setup fell by 12.8 ps in the slice and 27.3 ps at the engine, and flat setup by 25.5 ps, on
+  header inputs whose hold padding the new placement changed (a 64 ps hold cell on
+  `hdr_data[159]`). Two builds that differ only in the spare tie-high nets read 87.8 and
+  76.3 ps in the slice, so this figure moves by about 10 ps from build to build.
+- The skew over every level rose by 14 ps at SS and 9 ps at FF, and flat shift hold fell to
+  +5.7 ps (+9.3). The east region's tree leaves leaves 40 to 50 ps before the mean. Only the
+  leaves of port registers are lifted, since lifting all of them raises the mean from which
+  every port budget counts (`runs/metal-eco.rst`).
+- The spares are 3.0% of the placed cells at each level, over the planned 2%, because the
+  20 um cover needs them in strips and narrow channels.
+- The slice ECO changes M5 and M6 where its branches join nets that run there and where it
+  routes a used cluster's tie net again, so no routing layer of the slice stays frozen; the
+  engine ECO keeps the top's M5 to M7.
+- A timing, slew or load miss stops the metal-only ECO; no step remaps the patch or adds a
+  delay cell on its own.
 - The tree builder adds no delay ahead of a shallow tree, so the taps over the north strip
-  carry 4 or 5 delay buffers each to reach the slices' register arrival.
-- Slices 0 and 1 are clocked about 2.5 ps after the other six at FF, within the 5 ps that the
-  clock pin check allows, because their pair net is routed lower in the strip.
+  carry 4 delay buffers each to reach the slices' register arrival.
 - Crosstalk on the clock trunk is not timed. The tracks beside it are kept free by spacing,
   not shielded.
-- Each slice carries 307 hold cells on its header inputs. A minimum input delay of 41 ps at
-  the slice pins would free them at no setup cost in the slice, but the engine would then
+- Each slice carries about 300 hold cells on its header inputs. A minimum input delay of 41 ps
+  at the slice pins would free them at no setup cost in the slice, but the engine would then
   have to hold the headers that long (`runs/engine-clock.rst`).
 - Sign-off's rtl check passes in both slice revisions but rests 38 compare points, the next
   states of trunk and zone hash registers, on random cycles rather than a proof. The
@@ -88,7 +99,6 @@ Nothing in `signoff/pending`. These are known and left:
   `make equiv-slice-eco`). No pending row is written, since nothing fails under them.
 - The engine bench's `counter_carry` run, which catches the last mutant, is the longest bench
   run (132,794 cycles, about 10 s a start on the final netlist; `runs/counter-carry.rst`).
-- Software cannot read which revision it runs on, because the ECO adds no cell at the top.
 
 ## Outlines
 
@@ -101,20 +111,25 @@ The outlines are fixed at RTL freeze (commit 4eac092).
 
 ## RTL freeze and the ECO revision
 
-The RTL is frozen from commit 4eac092. The ECO revision's RTL and testbench changes are
-patches in `eco/`, which make applies to copies under `build/eco`, so `rtl/` and `tb/` keep
-building the base revision. The ECO layout is a script on the routed base slice
-(`flow/slice/eco.tcl`, `flow/eco_patch.py`), rerun on every new base database. It added 20 cells
-(4 scan flops on the clock leaves of their priority registers, 13 flag and zone deny gates and
-3 hold cells), moved none and removed 3; the new flops joined chains 1 and 2 (568 and 570
-flops), and 77 nets were routed again. The ECO's reference netlist is the base synthesized
-netlist with the same patch applied (`flow/slice/eco_reference.tcl`). The equivalence tool
-proves the reference and the ECO netlist equal to the patched RTL, and, register by register,
-the reference equal to a synthesis of the patched RTL and the ECO netlist equal to the
-reference (`make equiv-slice-eco`); it refutes three bad ECOs with a definite difference
-(`make equiv-bad-slice-eco`). Sign-off's rtl check compares the reference with the patched RTL,
-and its equiv check the ECO layout with the reference (`runs/eco-reference.rst`). The ECO
-engine is the routed base engine with the ECO slice's views, no top cell added or moved.
+The RTL is frozen from commit 4eac092; release 1.3 added the wrapper of the revision field
+(`rtl/revision_ties.sv`), whose tie cells let a later revision change `INFO[31:16]` by metal
+alone. The ECO revision's RTL and testbench changes are patches in `eco/`, which make applies
+to copies under `build/eco`, so `rtl/` and `tb/` keep building the base revision.
+
+The base slice and the engine's top carry spare cell clusters (`flow/spares.tcl`,
+`flow/slice/spares.tcl`, `flow/engine/spares.tcl`). The ECO is a metal-only change on them: a
+patch found from the base netlist and a synthesis of the patched RTL (`flow/eco_patch.py`) is
+remapped onto the spare functions and proved equal to itself (`flow/eco_spare_map.py`), mapped
+onto free spares of the routed and filled base (`flow/slice/eco.tcl`), and only its changed
+nets are routed, with every other net held (`flow/eco_rounds.py`). It adds, moves and removes
+no cell at either level; the engine ECO moves the two revision bits to their other tie cells
+(`flow/engine/eco.tcl`). Both levels have a reference netlist made by the same edits on the
+base synthesized netlist. The equivalence tool proves the references and the ECO netlist,
+under the reference's register names (`flow/eco_name_map.py`), equal to the patched RTL and
+register by register to each other (`make equiv-slice-eco`, `make equiv-engine-eco`), and
+refutes three bad ECOs (`make equiv-bad-slice-eco`). `make mask-changes` lists the GDS layers
+that differ between the two engine files and fails on a front-end layer
+(`doc/integration.rst`, `runs/metal-eco.rst`).
 
 ## Building and testing
 
@@ -126,17 +141,19 @@ It runs lint, the model's self-test, the sign-off command's lock, design, bench,
 mutants checks of both levels and both revisions, synthesis and equivalence of both levels,
 the slice flow through routing with the placed-design and floorplan checks (each also shown
 failing on a broken copy), equivalence of the placed slice, and the early sign-off of both
-levels. A clean checkout took 8 minutes on this machine's 15 cores.
+levels. A clean checkout took 7 minutes on this machine's 15 cores.
 
 `make signoff` rebuilds both levels and both revisions from a clean checkout to GDS and
 hand-off views, runs the sign-off command on `slice`, `engine`, `slice_eco` and `engine_eco`
 and then every own check (scan shift, four-state reset, SLVT share, flat timing, clock skew,
-slice clock pins, engine channels and pin sides, slice floorplan, ECO equivalence), each also shown failing on a
-bad input, and fails at the end if any of them failed. It took 41 minutes. `make
+slice clock pins, engine channels and pin sides, slice floorplan, spare reports, spare map,
+mask change list, ECO equivalence), each also shown failing on a bad input, and fails at the
+end if any of them failed. It took 44 minutes. `make
 handoff` builds the views that `doc/integration.rst` lists. Other targets: `make synth`,
 `make gds-slice`, `make gds-engine`, `make eco-slice`, `make gds-engine-eco`,
 `make picture-engine-cells`, `make bench`, `make early`, and on demand `make
-report-engine-clock`, `make report-slice-header-hold` and `make doc/clock_budget.rst`.
+report-engine-clock`, `make report-slice-header-hold`, `make report-spare-drive` and `make
+doc/clock_budget.rst`.
 
 The build needs the installed tools: the `signoff` command (the project's sign-off), the team's
 synthesis, layout, simulation and equivalence tools, OpenROAD and its `sta`, KLayout,
@@ -155,8 +172,8 @@ folder.
 | `model/` | the bit-exact reference model (both revisions), the case generator and the table-load Monte Carlo |
 | `tests/` | the model's self-test, generated case files and the flow checks' bad inputs |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the layout scripts of both levels, the ECO scripts, the hand-off views and the flow's own checks |
-| `scripts/` | the own checks: scan shift, four-state reset, SLVT share, flat timing, clock skew, slice clock pins, engine channels; the clock reports and the trunk's derivation |
+| `flow/` | the layout scripts of both levels, the spare cells, the metal-only ECO scripts, the hand-off views and the flow's own checks |
+| `scripts/` | the own checks: scan shift, four-state reset, SLVT share, flat timing, clock skew, slice clock pins, engine channels, spare reports, mask change list; the clock and spare drive reports and the trunk's derivation |
 | `signoff/` | sign-off configurations of both levels and revisions, the locked limits, feed points and the pending list |
 | `tools/` | everything specific to the team's tools |
 | `doc/` | the specification (`plan.rst`, with `clock_budget.rst`), `interface.rst`, `integration.rst`, `table_load.rst`, `design_review.rst` |
