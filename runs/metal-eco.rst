@@ -175,6 +175,19 @@ mean. The leaves of its port registers are lifted (the first release build faile
 port skew by 1.2 ps at ``u_reset_pipeline.ctrl_stage[0]``), and the other leaves are left,
 since lifting them raises the mean from which every port budget counts.
 
+The engine's clock report (``make report-engine-clock`` on the release build) reads:
+
+.. code-block:: text
+
+   engine clock: 362 clock network cells, 11 of them on the trunk, 364 hold cells
+   engine clock: clock power at TT 2.624 mW
+   engine clock: 31 congestion markers in the north strip, overflow 39
+
+Its last step, the DRC windows over the trunk, did not run, because the ``--release`` runs
+had emptied the engine's sign-off folder by then. The layout pictures runs/slice_layout.png
+and runs/engine_layout.png mark the spare cells (yellow in the slice, teal in the engine) and
+the revision ties.
+
 ECO revision
 ------------
 
