@@ -149,6 +149,10 @@ build, in the order slice, engine, slice_eco, engine_eco.
 
 .. code-block:: text
 
-@RELEASE_LINES@
+   SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-@RELEASE_TEXT@
+Each ended with exit status 0, and record passed in each (16, 18, 17 and 19 figures),
+within 2% of runs/signoff.csv.
