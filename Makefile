@@ -7,7 +7,7 @@ SHELL = /bin/bash
 .PHONY: model-test
 .PHONY: FORCE all eco-sources lint bench bench-slice bench-engine synth synth-slice synth-engine \
 	equivalence equiv-slice equiv-engine equiv-placed equiv-slice-placed equiv-engine-placed \
-	early early-slice early-engine ci signoff clean
+	early early-slice early-engine early-slice-1100 early-engine-1100 ci signoff clean
 
 all: synth
 
@@ -42,12 +42,18 @@ SLICE_PLACED_NETLIST ?= build/slice/place/lookup_slice.v
 ENGINE_PLACED_DEF ?= build/engine/place/forwarding_engine.def
 ENGINE_PLACED_NETLIST ?= build/engine/place/forwarding_engine.v
 
+# speed grade of the layout
+# The flow closes at the faster grade's core period, and sign-off times the one layout at both
+# grades. The constraints read the period from the environment.
+FLOW_PERIOD_PS = 909
+export CORE_PERIOD_PS = $(FLOW_PERIOD_PS)
+
 # content stamps
-# A stage depends on a stamp of its inputs' content and its tool's version. The stamp is
-# rewritten only when that changes, so a fresh checkout with new file dates reruns nothing.
+# A stage depends on a stamp of its inputs' content, the core period and its tool's version. The
+# stamp is rewritten only when that changes, so a fresh checkout with new file dates reruns nothing.
 define stamp_content
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); $(1); } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "CORE_PERIOD_PS=$(CORE_PERIOD_PS)"; $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 endef
 
@@ -140,24 +146,31 @@ equiv-engine-placed: $(ENGINE_PLACED_NETLIST) $(ENGINE_SYNTH)/forwarding_engine.
 
 # early sign-off of constraints
 # It reads the placed DEF where the flow has written one, else the synthesized netlist.
-early: early-slice early-engine
+# Each level is checked at both speed grades.
+early: early-slice early-engine early-slice-1100 early-engine-1100
 
-early-slice: $(if $(wildcard $(SLICE_PLACED_DEF)),,$(SLICE_SYNTH)/lookup_slice.v)
-	signoff run signoff/slice.toml --early $(or $(wildcard $(SLICE_PLACED_DEF)),$(SLICE_SYNTH)/lookup_slice.v)
+early-slice early-slice-1100: early-slice%: $(if $(wildcard $(SLICE_PLACED_DEF)),,$(SLICE_SYNTH)/lookup_slice.v)
+	signoff run signoff/slice$(subst -,_,$*).toml --early $(or $(wildcard $(SLICE_PLACED_DEF)),$(SLICE_SYNTH)/lookup_slice.v)
 
-early-engine: $(if $(wildcard $(ENGINE_PLACED_DEF)),,$(ENGINE_SYNTH)/forwarding_engine.v)
-	signoff run signoff/engine.toml --early $(or $(wildcard $(ENGINE_PLACED_DEF)),$(ENGINE_SYNTH)/forwarding_engine.v)
+early-engine early-engine-1100: early-engine%: $(if $(wildcard $(ENGINE_PLACED_DEF)),,$(ENGINE_SYNTH)/forwarding_engine.v)
+	signoff run signoff/engine$(subst -,_,$*).toml --early $(or $(wildcard $(ENGINE_PLACED_DEF)),$(ENGINE_SYNTH)/forwarding_engine.v)
 
 # continuous integration
 # The flow's include names its placement targets in CI_PLACE, and the last netlist of
-# those is proved equal to the RTL.
+# those is proved equal to the RTL. The 1.1 GHz configurations share the RTL and bench, so
+# they run without coverage and mutants.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_GRADE_CHECKS ?= lock,design,bench
 
 ci: lint model-test eco-sources
 	signoff run signoff/slice.toml --only $(CI_CHECKS)
 	signoff run signoff/engine.toml --only $(CI_CHECKS)
 	signoff run signoff/slice_eco.toml --only $(CI_CHECKS)
 	signoff run signoff/engine_eco.toml --only $(CI_CHECKS)
+	signoff run signoff/slice_1100.toml --only $(CI_GRADE_CHECKS)
+	signoff run signoff/engine_1100.toml --only $(CI_GRADE_CHECKS)
+	signoff run signoff/slice_eco_1100.toml --only $(CI_GRADE_CHECKS)
+	signoff run signoff/engine_eco_1100.toml --only $(CI_GRADE_CHECKS)
 	$(MAKE) synth equivalence
 	$(if $(CI_PLACE),$(MAKE) $(CI_PLACE) equiv-slice-placed)
 	$(MAKE) early
@@ -168,9 +181,9 @@ model-test:
 
 # full sign-off
 # The flow's include names the layouts, ECOs and own checks in SIGNOFF_BUILD and SIGNOFF_CHECKS.
-# Every configuration and check runs, and the target fails at the end if any of them failed. The
-# ECO slice runs ahead of the ECO engine, whose levels check reads its report.
-SIGNOFF_CONFIGS = slice engine slice_eco engine_eco
+# Every configuration and check runs, and the target fails at the end if any of them failed. Each
+# slice runs ahead of the engine of its revision and grade, whose levels check reads its report.
+SIGNOFF_CONFIGS = slice engine slice_eco engine_eco slice_1100 engine_1100 slice_eco_1100 engine_eco_1100
 
 signoff: $(SIGNOFF_BUILD)
 	status=0; \

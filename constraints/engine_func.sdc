@@ -3,13 +3,19 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
-create_clock -name core_clk -period 1000 [get_ports clk]
+# The period is the speed grade's, in ps: 1000 at 1.0 GHz, 909 at 1.1 GHz. Each sign-off
+# configuration sets CORE_PERIOD_PS as a mode variable, and the build sets it for the flow.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set: give the core clock period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name core_clk -period $core_period [get_ports clk]
 
 # control clock
 set control_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" u_control_clock*]
 set control_clock_pin [get_pins -of_objects $control_gate -filter "direction == output"]
 # The control clock gate opens for one high phase of clk in two, so its output rises at the first and
-# fifth edges of core_clk and falls at the second: the divide-by-2 control clock, high for 500 ps.
+# fifth edges of core_clk and falls at the second: the divide-by-2 control clock, high for half a core period.
 create_generated_clock -name ctrl_clk -source [get_ports clk] -master_clock core_clk -edges {1 2 5} $control_clock_pin
 
 # uncertainty

@@ -3,7 +3,13 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
-create_clock -name core_clk -period 1000 [get_ports clk]
+# The period is the speed grade's, in ps: 1000 at 1.0 GHz, 909 at 1.1 GHz. Each sign-off
+# configuration sets CORE_PERIOD_PS as a mode variable, and the build sets it for the flow.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set: give the core clock period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 

@@ -123,21 +123,27 @@ FLAT_JOBS ?= 4
 FLAT_COMMON = --kit-lib $(PLATFORM_DIR)/lib/NLDM --macro fakeram_256x128 --macro fakeram7_64x28 \
 	--script scripts/flat_timing.tcl --sta "$(STA)" --jobs $(FLAT_JOBS) --corner SS --corner FF
 
-check-flat-timing:
-	python3 scripts/flat_timing.py --top forwarding_engine --netlist $(FLAT_ENGINE_NETLIST) \
-		--netlist $(FLAT_SLICE_NETLIST) --top-spef '$(FLAT_ENGINE_SPEF)' --block 'lookup_slice=$(FLAT_SLICE_SPEF)' \
+# Each speed grade is timed on the one layout, with the core period of its configurations.
+GRADES = 1000 1100
+GRADE_PERIOD_1000 = 1000
+GRADE_PERIOD_1100 = 909
+
+check-flat-timing: $(foreach grade,$(GRADES),check-flat-timing-$(grade))
+
+$(addprefix check-flat-timing-,$(GRADES)): check-flat-timing-%:
+	CORE_PERIOD_PS=$(GRADE_PERIOD_$*) python3 scripts/flat_timing.py --top forwarding_engine \
+		--netlist $(FLAT_ENGINE_NETLIST) --netlist $(FLAT_SLICE_NETLIST) --top-spef '$(FLAT_ENGINE_SPEF)' \
+		--block 'lookup_slice=$(FLAT_SLICE_SPEF)' \
 		--mode func=constraints/engine_func.sdc,constraints/port_drivers.sdc \
 		--mode shift=constraints/engine_shift.sdc,constraints/port_drivers.sdc \
-		$(FLAT_COMMON) --out $(CHECKS)/flat/engine
+		$(FLAT_COMMON) --out $(CHECKS)/flat/engine_$*
 
-# The final slice alone, with its clock 300 ps short
+# The final slice alone, with its clock at 700 ps
 check-bad-flat-timing:
 	mkdir -p $(CHECKS)/bad
-	sed 's/-period 1000 /-period 700 /' constraints/slice_func.sdc > $(CHECKS)/bad/slice_func_tight.sdc
-	! cmp -s constraints/slice_func.sdc $(CHECKS)/bad/slice_func_tight.sdc
-	$(call expect_failure,flat timing,python3 scripts/flat_timing.py --top lookup_slice \
+	$(call expect_failure,flat timing,CORE_PERIOD_PS=700 python3 scripts/flat_timing.py --top lookup_slice \
 		--netlist $(FLAT_SLICE_NETLIST) --top-spef '$(FLAT_SLICE_SPEF)' \
-		--mode func=$(CHECKS)/bad/slice_func_tight.sdc$(comma)constraints/port_drivers.sdc \
+		--mode func=constraints/slice_func.sdc$(comma)constraints/port_drivers.sdc \
 		$(FLAT_COMMON) --out $(CHECKS)/bad/flat,$(CHECKS)/bad/flat_timing.log)
 
 # The copy of the slice's parasitics lacks the first net that joins two cells, so its driver
@@ -162,7 +168,8 @@ check-bad-annotation:
 		{ echo "flat timing: the bad input failed for another reason"; exit 1; }
 
 # clock skew across the levels, from the flat timing sessions
-# Every register of every level must be clocked within 5% of the period (50 ps) of the mean
+# Every register of every level must be clocked within 5% of the period (50 ps at 1.0 GHz,
+# 45.45 ps at 1.1 GHz) of the mean
 # arrival over all of them, at SS and at FF. The port budgets of the engine (headers 400 ps,
 # results 500 ps, AXI 1 ns) and of the slice (500 ps at the update, read-back and event pins)
 # count from the mean clock arrival of their own level, and headers and results pass between
@@ -172,9 +179,11 @@ check-bad-annotation:
 # clocked early on purpose inside the slice, so they are reported and not bound.
 SKEW_WINDOW_PCT = 5
 
-check-clock-skew:
-	python3 scripts/clock_skew.py --period-ps 1000 --window-pct $(SKEW_WINDOW_PCT) \
-		SS=$(CHECKS)/flat/engine/func_SS/arrivals.tsv FF=$(CHECKS)/flat/engine/func_FF/arrivals.tsv
+check-clock-skew: $(foreach grade,$(GRADES),check-clock-skew-$(grade))
+
+$(addprefix check-clock-skew-,$(GRADES)): check-clock-skew-%:
+	python3 scripts/clock_skew.py --period-ps $(GRADE_PERIOD_$*) --window-pct $(SKEW_WINDOW_PCT) \
+		SS=$(CHECKS)/flat/engine_$*/func_SS/arrivals.tsv FF=$(CHECKS)/flat/engine_$*/func_FF/arrivals.tsv
 
 # The bad session's arrivals, with ten registers clocked 80 ps late
 check-bad-clock-skew: check-bad-flat-timing
@@ -267,16 +276,21 @@ check-slvt-eco: $(SLICE_ECO_FINAL)/lookup_slice.v
 
 ENGINE_ECO_LAYOUT ?= build/engine_eco/6_1_fill
 
-check-flat-timing-eco: $(SLICE_ECO_FINAL)/lookup_slice.v
-	python3 scripts/flat_timing.py --top forwarding_engine --netlist $(ENGINE_ECO_LAYOUT).v \
-		--netlist $< --top-spef '$(ENGINE_ECO_LAYOUT).spef' --block 'lookup_slice=$(SLICE_ECO_FINAL)/lookup_slice_{corner}.spef' \
+check-flat-timing-eco: $(foreach grade,$(GRADES),check-flat-timing-eco-$(grade))
+
+$(addprefix check-flat-timing-eco-,$(GRADES)): check-flat-timing-eco-%: $(SLICE_ECO_FINAL)/lookup_slice.v
+	CORE_PERIOD_PS=$(GRADE_PERIOD_$*) python3 scripts/flat_timing.py --top forwarding_engine \
+		--netlist $(ENGINE_ECO_LAYOUT).v --netlist $< --top-spef '$(ENGINE_ECO_LAYOUT).spef' \
+		--block 'lookup_slice=$(SLICE_ECO_FINAL)/lookup_slice_{corner}.spef' \
 		--mode func=constraints/engine_func.sdc,constraints/port_drivers.sdc \
 		--mode shift=constraints/engine_shift.sdc,constraints/port_drivers.sdc \
-		$(FLAT_COMMON) --out $(CHECKS)/flat/engine_eco
+		$(FLAT_COMMON) --out $(CHECKS)/flat/engine_eco_$*
 
-check-clock-skew-eco: check-flat-timing-eco
-	python3 scripts/clock_skew.py --period-ps 1000 --window-pct $(SKEW_WINDOW_PCT) \
-		SS=$(CHECKS)/flat/engine_eco/func_SS/arrivals.tsv FF=$(CHECKS)/flat/engine_eco/func_FF/arrivals.tsv
+check-clock-skew-eco: $(foreach grade,$(GRADES),check-clock-skew-eco-$(grade))
+
+$(addprefix check-clock-skew-eco-,$(GRADES)): check-clock-skew-eco-%: check-flat-timing-eco-%
+	python3 scripts/clock_skew.py --period-ps $(GRADE_PERIOD_$*) --window-pct $(SKEW_WINDOW_PCT) \
+		SS=$(CHECKS)/flat/engine_eco_$*/func_SS/arrivals.tsv FF=$(CHECKS)/flat/engine_eco_$*/func_FF/arrivals.tsv
 
 check-floorplan-slice-eco: $(SLICE_ECO_FINAL)/lookup_slice.def flow/check_floorplan.tcl
 	mkdir -p $(CHECKS)/floorplan
@@ -303,8 +317,10 @@ header_hold = python3 scripts/header_hold.py --top lookup_slice --netlist $(HEAD
 	--kit-lib $(PLATFORM_DIR)/lib/NLDM --macro fakeram_256x128 --macro fakeram7_64x28 \
 	--script scripts/header_hold.tcl --sta "$(STA)" --corner FF --corner SS $(addprefix --sdc ,$(1)) --out $(2)
 
-report-slice-header-hold:
-	$(call header_hold,constraints/slice_func.sdc constraints/port_drivers.sdc,$(CHECKS)/header_hold)
+report-slice-header-hold: $(addprefix report-slice-header-hold-,$(GRADES))
+
+$(addprefix report-slice-header-hold-,$(GRADES)): report-slice-header-hold-%:
+	CORE_PERIOD_PS=$(GRADE_PERIOD_$*) $(call header_hold,constraints/slice_func.sdc constraints/port_drivers.sdc,$(CHECKS)/header_hold_$*)
 
 # The copy asks for 40 ps of hold uncertainty instead of 10, which the padded header paths miss at FF.
 report-slice-header-hold-bad:

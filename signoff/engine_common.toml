@@ -25,6 +25,7 @@ reason = "registers are 32-bit words and the slave decodes word addresses only"
 [[mode]]
 name = "func"
 sdc = ["constraints/engine_func.sdc", "constraints/port_drivers.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "shift"

@@ -1,14 +1,10 @@
-# Forwarding engine, ECO revision
+# Forwarding engine, ECO revision, 1.0 GHz grade
 # A metal-only change on the filled base engine, with the ECO slice's views and no top cell added, moved
 # or removed.
-include = ["signoff/engine.limits.toml", "signoff/engine_feed.toml", "signoff/engine_common.toml"]
-design = "designs/engine_eco.json"
+include = ["signoff/engine.limits.toml", "signoff/engine_feed.toml", "signoff/engine_common.toml", "signoff/engine_eco_base.toml"]
 
-# The reference netlist is the base top's synthesized netlist with the ECO revision's field.
-[files]
-synth = "build/engine_eco/reference/forwarding_engine.v"
-def = "build/engine_eco/6_1_fill.def"
-gds = "build/engine_eco/forwarding_engine.gds"
+[vars]
+core_period_ps = "1000"
 
 # ECO slice, placed SLICES times
 [[macro]]
@@ -17,16 +13,3 @@ lef = "build/slice_eco/final/lookup_slice.lef"
 gds = "build/slice_eco/final/lookup_slice.gds"
 lib = { slow = "build/slice_eco/final/lookup_slice_SS.lib", typical = "build/slice_eco/final/lookup_slice_TT.lib", fast = "build/slice_eco/final/lookup_slice_FF.lib" }
 report = "build/signoff/slice_eco/report.json"
-
-# frozen start
-# The revision bits move to their other tie cells on M2 to M4, and nothing else at the top changes.
-[frozen]
-start = "build/engine/pnr/6_1_fill.def"
-keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
-layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
-
-# ECO cell budget at the top
-[[goal]]
-figure = "eco_cells"
-value = "cells_added + cells_moved + cells_removed"
-max = 0

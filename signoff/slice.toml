@@ -1,10 +1,6 @@
-# Lookup slice
+# Lookup slice, 1.0 GHz grade
 # The supply feed points come from flow/feed_points.py.
-include = ["signoff/slice.limits.toml", "signoff/slice_feed.toml", "signoff/slice_common.toml"]
-design = "designs/slice.json"
+include = ["signoff/slice.limits.toml", "signoff/slice_feed.toml", "signoff/slice_common.toml", "signoff/slice_base.toml"]
 
-[files]
-synth = "build/slice/synth/lookup_slice.v"
-def = "build/slice/final/lookup_slice.def"
-gds = "build/slice/final/lookup_slice.gds"
-
+[vars]
+core_period_ps = "1000"

@@ -21,6 +21,7 @@ reason = "bytes of the header that hold no field used by a lookup, in every tag 
 [[mode]]
 name = "func"
 sdc = ["constraints/slice_func.sdc", "constraints/port_drivers.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "shift"
