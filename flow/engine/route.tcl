@@ -79,7 +79,38 @@ foreach inst [$block getInsts] {
 # and sign-off has read their slew 10% above the flow's extraction, so the repair keeps 15%.
 global_route -start_incremental
 repair_design -slew_margin 15
+
+# widen the hold margin behind the clock gates
+# Sign-off's extraction has read the clock behind a top clock gate up to 6 ps later than this
+# one (the read-back chain's link 3), which left scan links into it 2 ps short at FF. For this
+# repair the registers behind a gate take that much more hold uncertainty in both modes.
+set gated_clock_pins {}
+foreach clock_pin [all_registers -clock_pins] {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  while {[llength $driver] == 1} {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      lappend gated_clock_pins $clock_pin
+      break
+    }
+    if {![string match BUF* $master]} {
+      break
+    }
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  }
+}
+puts "Holding [llength $gated_clock_pins] registers behind clock gates to $gated_hold_extra ps more"
+foreach mode {shift func} {
+  set_mode $mode
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $gated_hold_extra}] $gated_clock_pins
+}
 repair_hold $routed_hold_margin
+foreach mode {shift func} {
+  set_mode $mode
+  unset_clock_uncertainty -hold $gated_clock_pins
+}
 detailed_placement
 check_placement -verbose
 

@@ -64,6 +64,8 @@ set clock_layers M4-M7
 # under the flow's extraction.
 set hold_margin 5
 set routed_hold_margin 5
+set hold_uncertainty 10
+set gated_hold_extra 6
 
 # north strip
 # A band of rows along the north edge stays outside the group fences for the result port
