@@ -4,6 +4,7 @@ import argparse
 import concurrent.futures
 import math
 import pathlib
+import re
 import statistics
 import sys
 import time
@@ -51,7 +52,8 @@ def run_session(args, mode, sdc_files, corner, pins):
     arrivals.unlink(missing_ok=True)
 
     # check every input
-    libraries = liberty_files(args.kit_lib, corner, []) + [f"{args.slice_views}/{args.block}_{corner}.lib"]
+    libraries = liberty_files(args.kit_lib, corner, [], folder / "liberty")
+    libraries += [f"{args.slice_views}/{args.block}_{corner}.lib"]
     inputs = [args.netlist, args.spef] + sdc_files + libraries
     missing = [path for path in inputs if not pathlib.Path(path).is_file()]
     if missing:
@@ -80,6 +82,11 @@ def run_session(args, mode, sdc_files, corner, pins):
     if mismatches:
         problems.append(f"{len(mismatches)} netlist or parasitics mismatches, such as: {mismatches[0]}")
     problems += [line for line in log.splitlines() if line.startswith("CLOCK_PINS no pin")]
+    count = re.search(r"^CLOCK_PINS (unconstrained \d+ of \d+ endpoints, \d+ register pins)$", log, re.MULTILINE)
+    if count:
+        print(f"clock pins: {name}: {count.group(1)}")
+    else:
+        problems.append(f"no count of unconstrained endpoints in {folder / 'session.log'}")
     if code != 0 or "CLOCK_PINS done" not in log:
         problems.append(f"session ended with {code}, see {folder / 'session.log'}")
         return name, {}, problems

@@ -16,6 +16,25 @@ foreach file $sdc_files {
 }
 set_propagated_clock [all_clocks]
 
+# count the endpoints without a setup or a hold check
+foreach pin [all_registers -data_pins] {
+  set register_pin([get_full_name $pin]) 1
+}
+set endpoints [sta::endpoints]
+set untimed 0
+set untimed_registers 0
+foreach pin $endpoints {
+  foreach property {slack_max slack_min} {
+    set slack [get_property $pin $property]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      incr untimed
+      incr untimed_registers [info exists register_pin([get_full_name $pin])]
+      break
+    }
+  }
+}
+puts "CLOCK_PINS unconstrained $untimed of [llength $endpoints] endpoints, $untimed_registers register pins"
+
 # write the rise arrival at the clock pin of every copy of the block
 set copies [get_cells -filter "ref_name == $block"]
 if {[llength $copies] == 0} {

@@ -25,16 +25,43 @@ JUSTIFIED = (
 )
 UNJUSTIFIED_SHOWN = 20
 DRIVER_COLUMNS = ["kind", "pin", "cell", "net", "loads", "function", "missing_loads"]
+UNCONSTRAINED_COLUMNS = ["pin", "cell", "kind", "missing"]
+
+# The clock gates' falling CLK to GCLK arc while the gate is open
+GATE_OPEN_ARC = re.compile(r'(timing_type : combinational_fall;\n)[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";\n')
+CLOCK_GATE = re.compile(r"^\s*cell \(ICG\w+\)", re.MULTILINE)
 
 
-def liberty_files(kit, corner, macros):
-    """Return the kit's LVT and SLVT cells, the RVT port drivers and the SRAMs of a corner."""
+def liberty_files(kit, corner, macros, folder=None):
+    """Return the kit's LVT and SLVT cells, the RVT port drivers and the SRAMs of a corner.
+
+    With a folder, the SEQ files are copies written there, without the condition on the clock gates' falling arc.
+    """
     patterns = [f"{kit}/asap7sc7p5t_{group}_{vt}_{corner}_nldm_2*.lib.gz"
                 for vt in ("LVT", "SLVT") for group in ("AO", "INVBUF", "OA", "SIMPLE")]
     patterns += [f"{kit}/asap7sc7p5t_SEQ_{vt}_{corner}_nldm_2*.lib" for vt in ("LVT", "SLVT")]
     patterns += [f"{kit}/asap7sc7p5t_INVBUF_RVT_{corner}_nldm_2*.lib.gz"]
     patterns += [f"{kit}/{macro}.lib" for macro in macros]
-    return [path for pattern in patterns for path in sorted(glob.glob(pattern)) or [pattern]]
+    paths = [path for pattern in patterns for path in sorted(glob.glob(pattern)) or [pattern]]
+    if folder is None:
+        return paths
+    return [open_gate_copy(path, folder) if "_SEQ_" in path and pathlib.Path(path).is_file() else path
+            for path in paths]
+
+
+def open_gate_copy(path, folder):
+    """Write a copy of a SEQ Liberty file without the condition on its clock gates' falling arc; return its path."""
+    # Remove the condition because it is true while scan_en holds SE at 1, and the timer then disables the
+    # gate's unconditional arc, the only one that passes a rising edge, so the registers behind it go untimed.
+    text = pathlib.Path(path).read_text()
+    copy, removed = GATE_OPEN_ARC.subn(r"\1", text)
+    gates = len(CLOCK_GATE.findall(text))
+    if removed != gates:
+        raise ValueError(f"{path} has {gates} clock gates, and {removed} of their arcs have the open-gate condition")
+    target = pathlib.Path(folder) / pathlib.Path(path).name
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text(copy)
+    return str(target)
 
 
 def tcl_list(items):
@@ -68,6 +95,27 @@ def classify_drivers(path, found):
     return counts, unjustified
 
 
+def read_unconstrained(path, found):
+    """Return the count of each kind of unconstrained endpoint and the register pins among them, or raise ValueError."""
+    lines = pathlib.Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != UNCONSTRAINED_COLUMNS:
+        raise ValueError(f"{path} has no header line")
+    kinds = {"register": 0, "port": 0, "other": 0}
+    registers = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(UNCONSTRAINED_COLUMNS) or fields[2] not in kinds \
+                or fields[3] not in ("setup", "hold", "setup+hold"):
+            raise ValueError(f"{path} line {number} is not understood: {line}")
+        endpoint = dict(zip(UNCONSTRAINED_COLUMNS, fields))
+        kinds[endpoint["kind"]] += 1
+        if endpoint["kind"] == "register":
+            registers.append(f"{endpoint['pin']} ({endpoint['cell']}, no {endpoint['missing']} check)")
+    if len(lines) - 1 != found:
+        raise ValueError(f"{path} lists {len(lines) - 1} endpoints, the session counted {found}")
+    return kinds, sorted(registers)
+
+
 def run_session(args, mode, sdc_files, corner):
     """Write and run one session; return its name, figures and problems."""
     name = f"{mode}_{corner}"
@@ -79,7 +127,8 @@ def run_session(args, mode, sdc_files, corner):
     report = folder / "paths.rpt"
     arrivals = folder / "arrivals.tsv"
     unannotated = folder / "unannotated.tsv"
-    for output in (report, arrivals, unannotated):
+    unconstrained = folder / "unconstrained.tsv"
+    for output in (report, arrivals, unannotated, unconstrained):
         output.unlink(missing_ok=True)
 
     # check every input
@@ -88,7 +137,9 @@ def run_session(args, mode, sdc_files, corner):
     for entry in args.block:
         block, pattern = entry.split("=", 1)
         blocks += [block, pattern.format(corner=corner)]
-    libraries = liberty_files(args.kit_lib, corner, args.macro)
+    # The port budget calls this with its own options, which have no --kit-seq.
+    copies = None if getattr(args, "kit_seq", False) else folder / "liberty"
+    libraries = liberty_files(args.kit_lib, corner, args.macro, copies)
     inputs = args.netlist + sdc_files + [top_spef] + blocks[1::2] + libraries
     missing = [path for path in inputs if not pathlib.Path(path).is_file()]
     if missing:
@@ -106,6 +157,7 @@ def run_session(args, mode, sdc_files, corner):
         f"set report {{{report}}}\n"
         f"set arrivals {{{arrivals}}}\n"
         f"set unannotated {{{unannotated}}}\n"
+        f"set unconstrained {{{unconstrained}}}\n"
         f"source {args.script}\n")
     code, log = runner.run(f"{args.sta} {session}", folder / "session.log", args.timeout)
 
@@ -121,6 +173,9 @@ def run_session(args, mode, sdc_files, corner):
         match = re.match(r"Found (\d+) (unannotated|partially unannotated) drivers\.$", line)
         if match:
             figures[match.group(2).replace(" ", "_")] = int(match.group(1))
+        match = re.match(r"FLAT unconstrained (\d+) of (\d+) endpoints$", line)
+        if match:
+            figures["unconstrained"], figures["endpoints"] = int(match.group(1)), int(match.group(2))
     if code != 0 or "FLAT done" not in log:
         problems.append(f"session ended with {code}, see {folder / 'session.log'}")
 
@@ -143,6 +198,25 @@ def run_session(args, mode, sdc_files, corner):
                 if len(unjustified) > UNJUSTIFIED_SHOWN:
                     problems.append(f"  and {len(unjustified) - UNJUSTIFIED_SHOWN} more")
 
+    # Every register data and scan pin must have a setup and a hold check. Ports and other pins are only
+    # counted, since the other pins seen are ones that no path leaves (a buffer without loads, a gate input
+    # that a constant blocks, the control clock gate's CLK under its generated clock).
+    if "unconstrained" not in figures:
+        problems.append(f"no count of unconstrained endpoints in {folder / 'session.log'}")
+    elif not unconstrained.is_file():
+        problems.append(f"no list of unconstrained endpoints, see {folder / 'session.log'}")
+    else:
+        try:
+            figures["untimed"], registers = read_unconstrained(unconstrained, figures["unconstrained"])
+        except ValueError as error:
+            problems.append(str(error))
+        else:
+            if registers:
+                problems.append(f"register pins without a setup or hold check: {len(registers)}, see {unconstrained}")
+                problems += [f"  {pin}" for pin in registers[:UNJUSTIFIED_SHOWN]]
+                if len(registers) > UNJUSTIFIED_SHOWN:
+                    problems.append(f"  and {len(registers) - UNJUSTIFIED_SHOWN} more")
+
     for check in ("setup", "hold"):
         if check not in figures:
             problems.append(f"no {check} slack in {folder / 'session.log'}")
@@ -163,6 +237,8 @@ def main():
     parser.add_argument("--corner", action="append", required=True)
     parser.add_argument("--kit-lib", required=True)
     parser.add_argument("--macro", action="append", default=[])
+    parser.add_argument("--kit-seq", action="store_true",
+                        help="read the kit's SEQ files as they are, to show the registers behind held gates untimed")
     parser.add_argument("--script", required=True)
     parser.add_argument("--sta", required=True)
     parser.add_argument("--out", required=True)
@@ -179,6 +255,8 @@ def main():
     print(f"flat timing: {args.top}, {len(sessions)} sessions, {args.jobs} at a time")
     for label, reason, _ in JUSTIFIED:
         print(f"flat timing: drivers without parasitics accepted as {label}: {reason}")
+    if args.kit_seq:
+        print("flat timing: the kit's SEQ files are read as they are, with the clock gates' open-gate condition")
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         results = list(pool.map(lambda session: run_session(args, *session), sessions))
 
@@ -191,6 +269,10 @@ def main():
         classes = ", ".join(f"{count} {label}" for label, count in figures.get("classes", {}).items() if count)
         print(f"flat timing: {name:10s} setup {setup} ps  hold {hold} ps  unannotated drivers {unannotated}"
               + (f" ({classes})" if classes else ""))
+        if "untimed" in figures:
+            kinds = ", ".join(f"{count} {kind}" for kind, count in figures["untimed"].items())
+            print(f"flat timing: {name:10s} unconstrained endpoints {figures['unconstrained']} of "
+                  f"{figures['endpoints']} ({kinds})")
         for problem in problems:
             print(f"flat timing: {name}: {problem}")
         failed += bool(problems)

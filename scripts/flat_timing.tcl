@@ -102,6 +102,39 @@ foreach {check delay} {setup max hold min} {
   report_checks -path_delay $delay -group_path_count 100 -digits 1 -format end >> $report
 }
 
+# list every endpoint that lacks a setup or a hold check
+foreach pin [all_registers -data_pins] {
+  set register_pin([get_full_name $pin]) 1
+}
+set endpoints [sta::endpoints]
+set untimed 0
+set untimed_file [open $unconstrained w]
+puts $untimed_file "pin\tcell\tkind\tmissing"
+foreach pin $endpoints {
+  set lacking {}
+  foreach {check property} {setup slack_max hold slack_min} {
+    set slack [get_property $pin $property]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      lappend lacking $check
+    }
+  }
+  if {$lacking eq ""} {
+    continue
+  }
+  set name [get_full_name $pin]
+  if {[get_property $pin is_port]} {
+    set cell -
+    set kind port
+  } else {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set kind [expr {[info exists register_pin($name)] ? "register" : "other"}]
+  }
+  puts $untimed_file [join [list $name $cell $kind [join $lacking +]] "\t"]
+  incr untimed
+}
+close $untimed_file
+puts "FLAT unconstrained $untimed of [llength $endpoints] endpoints"
+
 # write the clock arrival at every register
 set arrivals_file [open $arrivals w]
 puts $arrivals_file "pin\tcell\tclocks\tearly_ps\tlate_ps"

@@ -15,6 +15,7 @@ SECTIONS = ["Clock reference", "Capture registers by clock branch", "Clock path 
             "Header endpoints short of the 7 ps margin"]
 REFERENCE = re.compile(r"set_input_delay .* -min .*-reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{hdr_")
 SUMMARY = re.compile(r"header hold: (\w+): worst (hold|setup) slack (-?[0-9.]+) ps on (\d+) endpoints$")
+UNCONSTRAINED = re.compile(r"header hold: (\w+): (unconstrained \d+ of \d+ endpoints, \d+ register pins)$")
 
 
 def run_session(args, corner):
@@ -29,7 +30,7 @@ def run_session(args, corner):
 
     # check every input
     spef = args.spef.format(corner=corner)
-    libraries = liberty_files(args.kit_lib, corner, args.macro)
+    libraries = liberty_files(args.kit_lib, corner, args.macro, folder / "liberty")
     inputs = [args.netlist, spef, args.def_file, args.script] + args.sdc + libraries
     inputs += [args.written_sdc] if args.written_sdc else []
     missing = [path for path in inputs if not pathlib.Path(path).is_file()]
@@ -72,10 +73,15 @@ def run_session(args, corner):
             problems.append(line.split(": ", 2)[2])
         elif line.startswith("Error"):
             problems.append(f"session error: {line}")
+        match = UNCONSTRAINED.match(line)
+        if match and match.group(1) == corner:
+            figures["unconstrained"] = match.group(2)
     if code != 0 or f"header hold: {corner}: done" not in log:
         problems.append(f"session ended with {code}, see {log_path}")
     text = report.read_text() if report.is_file() else ""
     problems += [f"no table '{section}' in {report}" for section in SECTIONS if section not in text]
+    if "unconstrained" not in figures:
+        problems.append(f"no count of unconstrained endpoints in {log_path}")
     for check in ("hold", "setup"):
         if check not in figures:
             problems.append(f"no worst {check} slack in {log_path}")
@@ -116,6 +122,8 @@ def main():
             if check in figures:
                 slack, endpoints = figures[check]
                 print(f"header hold: {corner}: worst {check} slack {slack:.1f} ps on {endpoints} endpoints")
+        if "unconstrained" in figures:
+            print(f"header hold: {corner}: {figures['unconstrained']}")
         for problem in problems:
             print(f"header hold: {corner}: {problem}")
         if not problems:

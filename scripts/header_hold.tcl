@@ -29,6 +29,25 @@ foreach file $sdc_files {
 set_propagated_clock [all_clocks]
 set clock core_clk
 
+# count the endpoints without a setup or a hold check
+foreach pin [all_registers -data_pins] {
+  set register_pin([get_full_name $pin]) 1
+}
+set all_endpoints [sta::endpoints]
+set untimed 0
+set untimed_registers 0
+foreach pin $all_endpoints {
+  foreach property {slack_max slack_min} {
+    set slack [get_property $pin $property]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      incr untimed
+      incr untimed_registers [info exists register_pin([get_full_name $pin])]
+      break
+    }
+  }
+}
+puts "header hold: $corner: unconstrained $untimed of [llength $all_endpoints] endpoints, $untimed_registers register pins"
+
 # Return the mean of a list, 0 for none
 proc mean {values} {
   if {![llength $values]} {
