@@ -17,6 +17,9 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
+-include scripts/port_budget.mk
+-include scripts/grade_timing.mk
+-include scripts/shift_timing.mk
 
 # build folder
 # build/ is never committed. A developer may make it a link to a cache folder by hand; a clean

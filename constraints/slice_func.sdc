@@ -34,16 +34,18 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set core [at_mean_arrival core_clk]
 
 # header from the ingress parser
-# Header and result budgets are 50 ps tighter here than at the engine's pins, because the engine
-# counts them from its own mean clock arrival, which may differ from the slice's by up to 5% of
-# the period.
+# The header and result budgets are the engine's plus the top's buffers, the offset of the top's
+# mean clock arrival from the slice's and, for headers, the derate spread of the top's tree above
+# the slice's clock pin, none of which the slice sees alone. They are in ps at both speed grades
+# and checked on the layout (make check-port-budgets). The header's minimum lies below 0 by more
+# than that spread at FF, so the slice pads its own short header paths and the top pads none.
 set header [get_ports {hdr_valid hdr_start hdr_port* hdr_data*}]
-set_input_delay {*}$core -max 450 $header
-set_input_delay {*}$core -min 0 $header
+set_input_delay {*}$core -max 480 $header
+set_input_delay {*}$core -min -20 $header
 
 # result to the queue manager
 set result [get_ports {res_valid res_desc*}]
-set_output_delay {*}$core -max 550 $result
+set_output_delay {*}$core -max 580 $result
 set_output_delay {*}$core -min 0 $result
 
 # table updates from the broadcaster
@@ -57,8 +59,11 @@ set_output_delay {*}$core -max 500 $reply
 set_output_delay {*}$core -min 0 $reply
 
 # reset and scan pins
+# The scan inputs, like the headers, reach the slice from the engine's ports through buffers
+# alone, so they take the headers' minimum for the same reason.
 set control [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$core -max 500 $control
-set_input_delay {*}$core -min 0 $control
+set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en}]
+set_input_delay {*}$core -min -20 [get_ports scan_in*]
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

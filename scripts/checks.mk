@@ -30,10 +30,11 @@ define expect_failure
 	@echo "$(1): failed the bad input, as it must"
 endef
 
-checks: check-scan check-reset check-slvt check-flat-timing check-clock-skew check-engine-floorplan check-clock-pins
+checks: check-scan check-reset check-slvt check-flat-timing check-clock-skew check-engine-floorplan check-clock-pins \
+	check-port-budgets
 
 checks-bad: check-bad-scan check-bad-reset check-bad-slvt check-bad-flat-timing check-bad-annotation check-bad-clock-skew \
-	check-bad-engine-floorplan check-bad-clock-pins
+	check-bad-engine-floorplan check-bad-clock-pins check-bad-gated-shift check-port-budgets-bad report-grade-timing-bad
 
 # scan shift through every chain
 # The engine's slices are simulated as the slice netlist that its layout was built with.
