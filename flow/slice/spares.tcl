@@ -191,8 +191,43 @@ foreach point $free {
   }
 }
 
-# note the uncovered cells each site reaches
+# add a site at each cell that no free site reaches
+# A cell at an SRAM's edge, inside its halo, can lie further than the planned reach from every
+# free cell. Its own place is then a candidate, and legalization moves the cluster off the halo.
+set free_bins [dict create]
+foreach point $sites {
+  lassign $point x y
+  dict lappend free_bins [expr {int($x / $pitch)}],[expr {int($y / $pitch)}] $point
+}
 set span [expr {int(ceil($planned_reach / $pitch))}]
+set index 0
+foreach point $logic {
+  if {[lindex $distances $index] > $planned_reach} {
+    lassign $point x y
+    set column [expr {int($x / $pitch)}]
+    set row [expr {int($y / $pitch)}]
+    set reachable 0
+    for {set i [expr {$column - $span}]} {$i <= $column + $span && !$reachable} {incr i} {
+      for {set j [expr {$row - $span}]} {$j <= $row + $span && !$reachable} {incr j} {
+        if {[dict exists $free_bins $i,$j]} {
+          foreach site [dict get $free_bins $i,$j] {
+            if {hypot([lindex $site 0] - $x, [lindex $site 1] - $y) <= $planned_reach} {
+              set reachable 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {!$reachable} {
+      puts [format "Site added at a cell beyond the reach of every free cell, at (%.1f, %.1f)" $x $y]
+      lappend sites $point
+    }
+  }
+  incr index
+}
+
+# note the uncovered cells each site reaches
 set site 0
 foreach point $sites {
   lassign $point x y
@@ -234,7 +269,13 @@ while {$open_cells > 0} {
     }
   }
   if {$gain($best) == 0} {
-    error "$open_cells logic cells lie beyond the reach of every site"
+    set stranded {}
+    for {set cell 0} {$cell < [llength $logic]} {incr cell} {
+      if {[lindex $distances $cell] > $planned_reach && (![info exists count($cell)] || $count($cell) == 0)} {
+        lappend stranded [format "(%.1f, %.1f)" {*}[lindex $logic $cell]]
+      }
+    }
+    error "$open_cells logic cells lie beyond the reach of every site, at [join $stranded {, }]"
   }
   lappend chosen $best
   foreach cell $reached($best) {
