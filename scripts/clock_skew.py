@@ -70,7 +70,7 @@ def main():
             print(f"clock skew: {corner}: insertion delay at the top {statistics.mean(top):.1f} ps mean, "
                   f"{min(top):.1f} to {max(top):.1f} ps")
         if outside:
-            print(f"clock skew: {corner}: {len(outside)} registers more than {window:.0f} ps from the mean")
+            print(f"clock skew: {corner}: {len(outside)} registers more than {window:.2f} ps from the mean")
             failures += 1
 
     print(f"clock skew: {'FAIL' if failures else 'PASS'}")
