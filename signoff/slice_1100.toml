@@ -4,3 +4,9 @@ include = ["signoff/slice_1100.limits.toml", "signoff/slice_feed.toml", "signoff
 
 [vars]
 core_period_ps = "909"
+
+# power workload
+# The bench takes the clock period from its first +period_ns, so the workload's own comes ahead
+# of the 1.0 GHz one that the design file gives.
+[power]
+workload = "test=workload +period_ns=0.909"
