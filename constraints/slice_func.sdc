@@ -35,10 +35,10 @@ set core [at_mean_arrival core_clk]
 
 # header from the ingress parser
 # The header and result budgets are the engine's plus the top's buffers, the offset of the top's
-# mean clock arrival from the slice's and, for headers, the derate spread of the top's tree above
+# mean clock arrival from the slice's and the derate spread of the top's tree above
 # the slice's clock pin, none of which the slice sees alone. They are in ps at both speed grades
-# and checked on the layout (make check-port-budgets). The header's minimum lies below 0 by more
-# than that spread at FF, so the slice pads its own short header paths and the top pads none.
+# and checked on the layout (make check-port-budgets). The minimums lie below 0 by more than that
+# spread at FF, so the slice pads its own short header paths and the top pads none.
 set header [get_ports {hdr_valid hdr_start hdr_port* hdr_data*}]
 set_input_delay {*}$core -max 480 $header
 set_input_delay {*}$core -min -20 $header
@@ -46,7 +46,7 @@ set_input_delay {*}$core -min -20 $header
 # result to the queue manager
 set result [get_ports {res_valid res_desc*}]
 set_output_delay {*}$core -max 580 $result
-set_output_delay {*}$core -min 0 $result
+set_output_delay {*}$core -min -20 $result
 
 # table updates from the broadcaster
 set update [get_ports {upd_valid upd_op* upd_table* upd_row* upd_data*}]

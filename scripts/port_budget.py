@@ -24,15 +24,15 @@ TABLES = (
       ("worst pin", "header_pin", "s"), ("tree spread", "spread_SS", ".1f"),
       ("with spread", "header_with_spread", ".1f"))),
     ("result at SS, ps", "result_needed", max,
-     (("top", "result_top", ".1f"), ("offset", "offset_SS", "+.1f"), ("needed", "result_needed", ".1f"),
-      ("worst pin", "result_pin", "s"))),
+     (("top", "result_top", ".1f"), ("offset", "offset_SS", "+.1f"), ("tree spread", "spread_SS", ".1f"),
+      ("needed", "result_needed", ".1f"), ("worst pin", "result_pin", "s"))),
     ("header minimum at FF, the largest min input delay the slice may assume, ps", "header_min_allowed", min,
      (("top", "header_early_top", ".1f"), ("offset", "offset_FF", "+.1f"), ("allowed", "header_min_allowed", ".1f"),
       ("worst pin", "header_early_pin", "s"), ("tree spread", "spread_FF", ".1f"),
       ("with spread", "header_min_with_spread", ".1f"))),
     ("result minimum at FF, the largest min output delay the slice may assume, ps", "result_min_allowed", min,
-     (("top", "result_early_top", ".1f"), ("offset", "offset_FF", "+.1f"), ("allowed", "result_min_allowed", ".1f"),
-      ("worst pin", "result_early_pin", "s"))),
+     (("top", "result_early_top", ".1f"), ("offset", "offset_FF", "+.1f"), ("tree spread", "spread_FF", ".1f"),
+      ("allowed", "result_min_allowed", ".1f"), ("worst pin", "result_early_pin", "s"))),
 )
 
 
@@ -202,7 +202,8 @@ def main():
     # Each level counts its port delays from its own mean clock arrival, so a slice's budget is the
     # engine's, plus the top's part of the path, plus the offset of the engine's mean from the slice's.
     # The slice's own sign-off sees none of the derate spread of the engine's tree above its clock pin,
-    # which the engine's header paths capture early, so the header budget must cover that spread too.
+    # through which the engine's header paths capture and its result paths launch, so both budgets
+    # cover that spread too.
     figures = {}
     for copy in copies:
         offset = {corner: means[corner]["top"]["mean_ps"] - means[corner][copy]["mean_ps"] for corner in CORNERS}
@@ -222,12 +223,12 @@ def main():
             "header_needed": engine["header", "max"] + header_top + offset["SS"],
             "header_with_spread": engine["header", "max"] + header_top + offset["SS"] + spread["SS"],
             "result_top": result_top, "result_pin": result_pin,
-            "result_needed": engine["result", "max"] + result_top - offset["SS"],
+            "result_needed": engine["result", "max"] + result_top - offset["SS"] + spread["SS"],
             "header_early_top": header_early, "header_early_pin": header_early_pin,
             "header_min_allowed": engine["header", "min"] + header_early + offset["FF"],
             "header_min_with_spread": engine["header", "min"] + header_early + offset["FF"] - spread["FF"],
             "result_early_top": result_early, "result_early_pin": result_early_pin,
-            "result_min_allowed": engine["result", "min"] + result_early - offset["FF"],
+            "result_min_allowed": engine["result", "min"] + result_early - offset["FF"] - spread["FF"],
         }
 
     # tables by copy, then the worst copy
@@ -238,8 +239,9 @@ def main():
         for copy, row in rows + [("overall", pick(figures.values(), key=lambda item: item[key]))]:
             cells.append([copy] + [format(row[field], spec) for _, field, spec in columns])
         widths = [max(len(line[index]) for line in cells) for index in range(len(cells[0]))]
+        names = [index for index, name in enumerate(cells[0]) if name in ("copy", "worst pin")]
         for line in cells:
-            print("port budgets:   " + "  ".join(text.ljust(width) if index in (0, 4) else text.rjust(width)
+            print("port budgets:   " + "  ".join(text.ljust(width) if index in names else text.rjust(width)
                                                  for index, (text, width) in enumerate(zip(line, widths))).rstrip())
 
     # judge the slice's maximum budgets, and report its minimum delays

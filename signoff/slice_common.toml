@@ -34,18 +34,31 @@ stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and the chains are stitched by place after global placement"
 
 # Port budgets
-# Headers and results pass between the engine's pins and the slice's through buffers only, so
-# the slice takes the engine's budgets, 50 ps tighter for the clock offset between the levels.
+# Headers and results pass between the engine's pins and the slice's through buffers only. The
+# slice's budgets are the engine's plus the top's buffers, the offset of the levels' mean clock
+# arrivals and the derate spread of the top's tree above the slice, derived in ps on the layout
+# (make check-port-budgets), the same at both grades. The scan inputs come from the engine's
+# ports through buffers as the headers do, and take the headers' minimum.
 [[timing.port]]
 name = ["hdr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [-0.02, 0.48]
 
 [[timing.port]]
 name = ["res_*"]
 modes = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [-0.02, 0.58]
 load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.02, 0.5]
+
+[[timing.port]]
+name = ["hdr_*", "scan_in*"]
+modes = ["shift"]
+input_ns = [-0.02, 4.0]
 
 # updates, read-back, events, reset and scan pins on the core clock
 [[timing.port]]
