@@ -115,11 +115,13 @@ check-bad-slvt:
 	$(call expect_failure,SLVT share,python3 scripts/vt_share.py --limit 25 lookup_slice=$(CHECKS)/bad/slvt.v,$(CHECKS)/bad/slvt.log)
 
 # flat timing across the levels
-# Each slice copy takes the final slice netlist and that corner's parasitics under its instance.
-FLAT_ENGINE_NETLIST ?= build/engine/pnr/6_1_fill.v
-FLAT_ENGINE_SPEF ?= build/engine/pnr/5_2_route.spef
-FLAT_SLICE_NETLIST ?= build/slice/final/lookup_slice.v
-FLAT_SLICE_SPEF ?= build/slice/final/lookup_slice_{corner}.spef
+# Each level takes the netlist and the parasitics of each corner that sign-off extracted from its
+# layout, so these checks run after the 1.0 GHz configurations; each slice copy takes the slice's
+# under its instance. Both grades read the same layouts.
+FLAT_ENGINE_NETLIST ?= build/signoff/engine/layout/final.v
+FLAT_ENGINE_SPEF ?= build/signoff/engine/parasitics/{corner}.spef
+FLAT_SLICE_NETLIST ?= build/signoff/slice/layout/final.v
+FLAT_SLICE_SPEF ?= build/signoff/slice/parasitics/{corner}.spef
 FLAT_JOBS ?= 4
 FLAT_COMMON = --kit-lib $(PLATFORM_DIR)/lib/NLDM --macro fakeram_256x128 --macro fakeram7_64x28 \
 	--script scripts/flat_timing.tcl --sta "$(STA)" --jobs $(FLAT_JOBS) --corner SS --corner FF
@@ -276,13 +278,16 @@ check-slvt-eco: $(SLICE_ECO_FINAL)/lookup_slice.v
 	python3 scripts/vt_share.py --limit 25 lookup_slice=$<
 
 ENGINE_ECO_LAYOUT ?= build/engine_eco/6_1_fill
+FLAT_ENGINE_ECO ?= build/signoff/engine_eco
+FLAT_SLICE_ECO ?= build/signoff/slice_eco
 
 check-flat-timing-eco: $(foreach grade,$(GRADES),check-flat-timing-eco-$(grade))
 
-$(addprefix check-flat-timing-eco-,$(GRADES)): check-flat-timing-eco-%: $(SLICE_ECO_FINAL)/lookup_slice.v
+$(addprefix check-flat-timing-eco-,$(GRADES)): check-flat-timing-eco-%:
 	CORE_PERIOD_PS=$(GRADE_PERIOD_$*) python3 scripts/flat_timing.py --top forwarding_engine \
-		--netlist $(ENGINE_ECO_LAYOUT).v --netlist $< --top-spef '$(ENGINE_ECO_LAYOUT).spef' \
-		--block 'lookup_slice=$(SLICE_ECO_FINAL)/lookup_slice_{corner}.spef' \
+		--netlist $(FLAT_ENGINE_ECO)/layout/final.v --netlist $(FLAT_SLICE_ECO)/layout/final.v \
+		--top-spef '$(FLAT_ENGINE_ECO)/parasitics/{corner}.spef' \
+		--block 'lookup_slice=$(FLAT_SLICE_ECO)/parasitics/{corner}.spef' \
 		--mode func=constraints/engine_func.sdc,constraints/port_drivers.sdc \
 		--mode shift=constraints/engine_shift.sdc,constraints/port_drivers.sdc \
 		$(FLAT_COMMON) --out $(CHECKS)/flat/engine_eco_$*

@@ -51,9 +51,23 @@ foreach line [split $annotation "\n"] {
 }
 foreach driver $drivers {
   lassign $driver kind name
-  set pin [get_pins $name]
-  if {[llength $pin] != 1} {
+  set pin [get_pins -quiet $name]
+
+  # An input port of the top drives its net as a pin does, and its cell is written as port.
+  set cell {}
+  if {[llength $pin] == 0} {
+    foreach port [get_ports -quiet *] {
+      if {[get_full_name $port] eq $name} {
+        set pin [sta::find_pin $name]
+        set cell port
+      }
+    }
+  }
+  if {[llength $pin] != 1 || $pin eq "NULL"} {
     error "driver $name names [llength $pin] pins"
+  }
+  if {$cell eq ""} {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
   }
   set net [$pin net]
   set net_name -
@@ -68,13 +82,15 @@ foreach driver $drivers {
     }
     $connected finish
   }
-  set port [$pin liberty_port]
-  set function [expr {$port eq "NULL" ? "-" : [$port function]}]
-  if {$function eq ""} {
-    set function -
+  set function -
+  if {$cell ne "port"} {
+    set port [$pin liberty_port]
+    set function [expr {$port eq "NULL" ? "-" : [$port function]}]
+    if {$function eq ""} {
+      set function -
+    }
   }
-  puts $drivers_file [join [list $kind [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name] \
-    $net_name $loads $function $missing($name)] "\t"]
+  puts $drivers_file [join [list $kind [get_full_name $pin] $cell $net_name $loads $function $missing($name)] "\t"]
 }
 close $drivers_file
 puts "FLAT unannotated [llength $drivers] $unannotated"

@@ -2,10 +2,10 @@
 
 .PHONY: check-port-budgets check-port-budgets-bad
 
-FLAT_ENGINE_NETLIST ?= build/engine/pnr/6_1_fill.v
-FLAT_ENGINE_SPEF ?= build/engine/pnr/5_2_route.spef
-FLAT_SLICE_NETLIST ?= build/slice/final/lookup_slice.v
-FLAT_SLICE_SPEF ?= build/slice/final/lookup_slice_{corner}.spef
+FLAT_ENGINE_NETLIST ?= build/signoff/engine/layout/final.v
+FLAT_ENGINE_SPEF ?= build/signoff/engine/parasitics/{corner}.spef
+FLAT_SLICE_NETLIST ?= build/signoff/slice/layout/final.v
+FLAT_SLICE_SPEF ?= build/signoff/slice/parasitics/{corner}.spef
 BUDGET_SLICE_SDC ?= constraints/slice_func.sdc
 BUDGET_OUT ?= build/checks/budget
 
