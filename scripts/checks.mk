@@ -149,12 +149,14 @@ check-bad-flat-timing:
 		--mode func=constraints/slice_func.sdc$(comma)constraints/port_drivers.sdc \
 		$(FLAT_COMMON) --out $(CHECKS)/bad/flat,$(CHECKS)/bad/flat_timing.log)
 
-# The copy of the slice's parasitics lacks the first net that joins two cells, so its driver
-# has no parasitics and falls in none of the classes that the flat timing accepts.
+# The copy of the slice's parasitics lacks the first net that joins two cells and no port, so
+# its driver has no parasitics and falls in none of the classes that the flat timing accepts.
+# A port's net is left, since sign-off's extraction lists the scan enable first, whose driver
+# is the port and whose loads are held constant.
 BAD_SPEF_NET = '/^\*NAME_MAP/ { map = 1 } /^\*(PORTS|D_NET)/ { map = 0 } map && NF == 2 { names[$$1] = $$2 } \
-	/^\*D_NET/ { held = ""; holding = !done; cells = 0; net = $$2 } \
-	holding { held = held $$0 "\n"; cells += /^\*I /; if (/^\*END/) { holding = 0; \
-		if (cells >= 2) { done = 1; print "flat timing: removed the parasitics of net " names[net] > "/dev/stderr" } \
+	/^\*D_NET/ { held = ""; holding = !done; cells = 0; ports = 0; net = $$2 } \
+	holding { held = held $$0 "\n"; cells += /^\*I /; ports += /^\*P /; if (/^\*END/) { holding = 0; \
+		if (cells >= 2 && ports == 0) { done = 1; print "flat timing: removed the parasitics of net " names[net] > "/dev/stderr" } \
 		else printf "%s", held }; next } { print }'
 
 check-bad-annotation:
