@@ -26,6 +26,18 @@ puts "Detached [llength $srams] SRAM clock pins"
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable
 
+# keep the spare flops as they are
+# The tree builder stops on a spare flop that is dont-touch, so they are marked only now. A repair
+# had sized one up, which the spare report refuses.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "Kept $spare_flops spare flops"
+
 # Return the net that feeds a cell's input pin
 proc input_net {inst} {
   foreach iterm [$inst getITerms] {
