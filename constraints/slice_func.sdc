@@ -41,7 +41,7 @@ set core [at_mean_arrival core_clk]
 # spread at FF, so the slice pads its own short header paths and the top pads none.
 set header [get_ports {hdr_valid hdr_start hdr_port* hdr_data*}]
 set_input_delay {*}$core -max 480 $header
-set_input_delay {*}$core -min -20 $header
+set_input_delay {*}$core -min -12 $header
 
 # result to the queue manager
 set result [get_ports {res_valid res_desc*}]
@@ -60,7 +60,7 @@ set_output_delay {*}$core -min 0 $reply
 
 # reset and scan pins
 # The scan inputs, like the headers, reach the slice from the engine's ports through buffers
-# alone, so they take the headers' minimum for the same reason.
+# alone, so they take a minimum below 0 for the same reason.
 set control [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$core -max 500 $control
 set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en}]

@@ -30,7 +30,8 @@ set_input_delay {*}$scan -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$scan -min 0 [all_inputs -no_clocks]
 
 # The headers and scan inputs reach the slice from the engine's ports through buffers alone, so
-# they take the same minimum as in the functional mode.
-set_input_delay {*}$scan -min -20 [get_ports {hdr_valid hdr_start hdr_port* hdr_data* scan_in*}]
+# they take the same minimums as in the functional mode.
+set_input_delay {*}$scan -min -12 [get_ports {hdr_valid hdr_start hdr_port* hdr_data*}]
+set_input_delay {*}$scan -min -20 [get_ports scan_in*]
 set_output_delay {*}$scan -max 4000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]

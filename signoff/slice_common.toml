@@ -38,11 +38,11 @@ reason = "flops are swapped to scan flops after the floorplan and the chains are
 # slice's budgets are the engine's plus the top's buffers, the offset of the levels' mean clock
 # arrivals and the derate spread of the top's tree above the slice, derived in ps on the layout
 # (make check-port-budgets), the same at both grades. The scan inputs come from the engine's
-# ports through buffers as the headers do, and take the headers' minimum.
+# ports through buffers as the headers do, and take a minimum below 0 as well.
 [[timing.port]]
 name = ["hdr_*"]
 modes = ["func"]
-input_ns = [-0.02, 0.48]
+input_ns = [-0.012, 0.48]
 
 [[timing.port]]
 name = ["res_*"]
@@ -56,7 +56,12 @@ modes = ["func"]
 input_ns = [-0.02, 0.5]
 
 [[timing.port]]
-name = ["hdr_*", "scan_in*"]
+name = ["hdr_*"]
+modes = ["shift"]
+input_ns = [-0.012, 4.0]
+
+[[timing.port]]
+name = ["scan_in*"]
 modes = ["shift"]
 input_ns = [-0.02, 4.0]
 

@@ -25,8 +25,12 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 read_constraints
 
-# repair setup and hold
+# repair setup, give area back, and repair hold
+# At 909 ps the repairs size up cells on paths that end with slack to spare, and the slice rose
+# to 58.4% of the area outside the SRAMs against a floorplan bound of 58%. A third of the paths
+# with the most slack give theirs back to area before hold is padded.
 repair_timing -setup
+repair_timing -recover_power 30
 repair_hold 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_global_route.congestion.rpt
