@@ -13,7 +13,11 @@ distribution, and rows T1 to T10 from a review of its specification
 against the requirements and that section alone. Rows M1 to M5 come from
 the review of the plan for the metal-only ECO revision on spare cells, and
 rows V1 to V11 from a review of its specification (doc/plan.rst, Scan, Spare
-cells and ECO revision) against the requirements and those sections alone. Each fault below was shown with a
+cells and ECO revision) against the requirements and those sections alone.
+Rows G1 to G4 come from the review of the plan for the 1.1 GHz speed grade,
+and rows W1 to W9 from a review of its specification (doc/plan.rst, Speed
+grades, Timing across the levels and Port budgets, doc/integration.rst and the
+constraints) against the requirements and those sections alone. Each fault below was shown with a
 concrete case, and the specification and the design carry every fix. The
 last column names the test or run that shows the fix holds. Bench runs are
 named by their plusargs, runs by their record in runs/, and the project's
@@ -526,3 +530,145 @@ own checks by their make target.
      - The shares are now of the placed cells of the routed layouts, and the
        text names three inverters.
      - doc/plan.rst, Spare cells
+   * - G1
+     - The slice's header budget, the engine's 400 ps plus 5% of the period
+       (445 ps at 909 ps), does not cover the top's part of the header path,
+       a delay in ps of at least 58.8 ps on release 1.3 (engine +67.5 ps
+       against slice +76.3 ps at 1.0 GHz). On release 1.3 at 909 ps the
+       engine read -23.5 ps, the slice -14.7 ps and flat timing -10.2 ps.
+     - high
+     - The slice's budgets are derived in ps from the layout: the engine's,
+       plus the top's buffers, the offset of the top's mean clock arrival
+       from the slice's and, for headers, the derate spread of the top's tree
+       below the point where the slice's clock leaves the engine's reference
+       register. On release 1.3 that gave 460.7 ps for headers. The slice
+       takes 480 ps for headers and 580 ps for results at both grades, and
+       the check fails a layout whose needs they do not cover.
+     - ``make check-port-budgets`` and ``check-port-budgets-bad``;
+       runs/speed-grade.rst, release 1.3 at 909 ps; slice_1100 and
+       engine_1100 sign-off slack; ``make check-flat-timing-1100``
+   * - G2
+     - Two of the plan's three header hold levers cannot deliver. Moving the
+       slice's hold need to the top puts about twice as much SS delay on an
+       engine path already at -23.5 ps, and freeing the padding by clock needs
+       36 ps of advance at FF against a 45 ps port-register window.
+     - high
+     - Synthesis and the layout run at 909 ps, so hold repair keeps its cells
+       off branches with little setup slack, and no long header path carries a
+       hold cell. The slice's header minimum of -12 ps puts the padding inside
+       the slice beside the capture registers, on branches that only short
+       paths use, and the top pads no header path. No hold budget moved to the
+       top, the engine keeps the specification's minimum of 0, and no clock
+       advance or SLVT on the aligner was needed.
+     - ``make report-slice-header-hold`` (both grades); slice_1100 sign-off
+       setup and hold; runs/speed-grade.rst, attempts 1 and 3
+   * - G3
+     - Release 1.3's first release build failed the 50 ps port-register window
+       by 1.2 ps, at 45 ps it would miss by 5.8 ps, and lifting the other east
+       leaves raises the top's mean, which each header path pays for.
+     - medium
+     - The port registers' leaves are lifted within the window as before, and
+       on the release layout no other leaf needed lifting, so the top's mean
+       did not move against the header inputs. Release 1.3 at 909 ps failed the
+       window by 3.8 ps at ``u_readback_chain.link[0].valid``; the release
+       layout passes it.
+     - engine_1100 sign-off clocks; ``make check-clock-skew-1100``;
+       runs/speed-grade.rst, Port registers and the top's mean
+   * - G4
+     - In a fallback the 1.0 GHz configurations could sign off release 1.3's
+       layouts while the 1.1 GHz ones stayed pending on new ones, but a clean
+       build makes one base per level, so the figures would describe silicon
+       that is not shipped.
+     - low
+     - No fallback was taken. Both grades are timed on the one layout of each
+       revision, and the release runs all eight configurations on one build.
+     - the release run's eight configurations (runs/signoff-release.rst)
+   * - W1
+     - The result budgets left out the derate spread of the top's tree above
+       the slice's clock pin, through which the slice's result registers
+       launch. On one closure layout that spread was 18.2 ps at SS on
+       ``slice[0]``, so the result maximum needed 557.7 ps, not 539.5 ps, and
+       a build that needed 564.6 ps without it would have needed about
+       583 ps against 580.
+     - high
+     - The check now counts the spread in the result's maximum and minimum as
+       it does for headers, and the slice takes a result minimum of -20 ps.
+       On the last closure layout the result needed 562.9 ps and allowed at
+       most 3.0 ps at FF.
+     - ``make check-port-budgets``; engine_1100 sign-off output slack
+   * - W2
+     - The 1.1 GHz configurations ran the power workload at the design
+       files' 1.0 ns clock, while sign-off's power check wants the workload's
+       clock at the mode's 0.909 ns, so power would fail in all four and the
+       engine's IR would take the slices' power from failed runs.
+     - high
+     - Each 1.1 GHz configuration names the workload run with its own
+       ``+period_ns=0.909``, which the bench reads ahead of the design file's.
+       slice_1100 then passed power at 56.6 mW at TT, with the workload's
+       clock at 0.91 ns.
+     - slice_1100, engine_1100, slice_eco_1100 and engine_eco_1100 sign-off
+       power and ir
+   * - W3
+     - Sign-off's port entries for the slice still held release 1.3's 450
+       and 550 ps budgets, so a slice SDC back at 450 ps would pass the sdc
+       check at both grades.
+     - medium
+     - The entries now ask for the derived budgets: headers at least 480 ps
+       and at most -12 ps, results 580 ps and -20 ps, scan inputs at most
+       -20 ps in both modes.
+     - slice and slice_1100 sign-off sdc
+   * - W4
+     - The plan said that the slice's figures leave the 25 ps by which the
+       needs moved, but the header maximum kept 14.9 ps and the header
+       minimum 17.8 ps on the last layout.
+     - medium
+     - The text now gives the movement of each need (16.5, 25.1 and 11.4 ps)
+       and says that the check judges each build, which is what stands
+       behind the figures.
+     - doc/plan.rst, Port budgets; ``make check-port-budgets`` in every
+       ``make signoff``
+   * - W5
+     - The plan said that release 1.3 failed at 909 ps on header inputs
+       alone, while engine_1100 also failed the port-register window, and its
+       release 1.3 budget figures stood in no record.
+     - medium
+     - The plan names both failures, and the release 1.3 figures come from a
+       run of the check on release 1.3's layout that runs/speed-grade.rst
+       gives.
+     - runs/speed-grade.rst, Release 1.3 at 909 ps and Attempt 3
+   * - W6
+     - The budget check and flat timing read the flow's extraction, which
+       sign-off reads differently on the same paths (the engine's header
+       inputs 5.6 ps worse at 909 ps, the gated branches 5.6 ps later).
+     - medium
+     - Both now read each level's netlist and parasitics of each corner as
+       sign-off extracted them, from the 1.0 GHz configurations' runs, which
+       ``make signoff`` runs first.
+     - ``make check-flat-timing``, ``check-port-budgets``
+   * - W7
+     - The scan inputs' minimum was set by analogy and never checked by the
+       budget check, and ``scan_out`` keeps 0 although it leaves the slice
+       through the top's buffers.
+     - medium
+     - No change to the check. The scan paths across the levels are judged by
+       flat timing in both modes, which now times every register behind a
+       clock gate in shift mode, and by the engine's sign-off hold in both
+       modes. The text says so.
+     - ``make check-flat-timing``; engine and engine_1100 sign-off hold
+   * - W8
+     - The integration notes said that the views serve either grade, with
+       no pointer to where each grade's verdict stands.
+     - medium
+     - The notes now say that a grade is served only where its configurations
+       signed off, and point to the README's status, ``signoff/pending`` and
+       each level's slack at each grade in the release record.
+     - doc/integration.rst; runs/signoff-release.rst
+   * - W9
+     - A placeholder named no make target or sign-off figure, and the plan
+       gave no place for setup and hold slack at each period, the SLVT share,
+       the hold cells or flat timing at each grade.
+     - low
+     - The release figures at both grades are tabled in the run record and
+       the README's target table, each with the target or check that made
+       it.
+     - runs/speed-grade.rst, Release 1.4 against release 1.3; README

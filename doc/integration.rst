@@ -16,47 +16,90 @@ from the base revision in metal and via layers only, so wafers can be started
 as one design and finished as either (`Revisions`_). You choose one by the
 views you take.
 
+The engine is sold in two speed grades of the same silicon, with a core clock
+of 1.0 GHz or 1.1 GHz. Each revision has one layout, closed at the faster
+grade's 909 ps, and sign-off times that layout at both grades. The views you
+take serve a grade only where its configurations below signed off. The
+README's status gives the verdict of each, with the release that ran them,
+and ``signoff/pending`` lists any configuration that did not pass with its
+best figure. The setup and hold slack of each level at each grade are in
+runs/signoff-release.rst.
+
+.. list-table:: Sign-off configurations by grade
+   :header-rows: 1
+
+   * - Grade
+     - ``CORE_PERIOD_PS``
+     - Slice
+     - Engine
+   * - 1.0 GHz
+     - 1000
+     - ``slice``, ``slice_eco``
+     - ``engine``, ``engine_eco``
+   * - 1.1 GHz
+     - 909
+     - ``slice_1100``, ``slice_eco_1100``
+     - ``engine_1100``, ``engine_eco_1100``
+
 Clocks
 ------
 
 ``clk`` enters at the centre of the north edge. In functional mode it carries
-the 1.0 GHz core clock. The engine makes its 500 MHz control clock itself with
-a clock gate on ``clk``, so you provide no second clock. The AXI4-Lite ports
-and ``irq`` are timed on that control clock, whose rising edges are every
-other rising edge of ``clk``. The output ``ctrl_phase`` is high in each cycle
-of ``clk`` that ends at a control-clock edge. Your AXI master must change its
-outputs just after those edges and sample the engine's outputs at them. It can do that with a
-500 MHz clock kept in phase with ``ctrl_phase``, or on ``clk`` with
-``ctrl_phase`` as its enable.
+the core clock of the grade, 1,000 ps (1.0 GHz) or 909 ps (1.1 GHz). The
+engine makes its control clock itself at half that rate, 2,000 ps (500 MHz)
+or 1,818 ps (550 MHz), with a clock gate on ``clk``, so you provide no second
+clock. The AXI4-Lite ports and ``irq`` are timed on that control clock, whose
+rising edges are every other rising edge of ``clk``. The output
+``ctrl_phase`` is high in each cycle of ``clk`` that ends at a control-clock
+edge. Your AXI master must change its outputs just after those edges and
+sample the engine's outputs at them. It can do that with a clock of half the core rate (550 MHz at 1.1 GHz) kept in
+phase with ``ctrl_phase``, or on ``clk`` with ``ctrl_phase`` as its enable.
 
-In scan shift mode ``clk`` carries the 100 MHz shift clock, and ``scan_en``
-high opens all clock gates, the control clock gate too, and all flops shift
-on each edge.
+In scan shift mode ``clk`` carries the 100 MHz shift clock at both grades,
+and ``scan_en`` high opens all clock gates, the control clock gate too, and
+all flops shift on each edge.
+
+The port budgets below are absolute times and the same at both grades. They
+count from the engine's mean clock arrival, the mean arrival of the clock at
+the top's registers, and not from the ``clk`` pin. At 1.1 GHz the ingress
+parser must therefore still deliver each header within 400 ps of that
+arrival, which leaves the engine 509 ps of the 909 ps period. The queue
+manager's path from the result pins, setup included, must still fit in
+500 ps, and the AXI master keeps its 1.0 ns on the 550 MHz control clock. On
+the hold side every minimum delay is 0 at both grades: your inputs must hold
+their value until the engine's mean clock arrival, and the engine's outputs
+hold theirs until that arrival, which must cover your receivers' hold.
 
 .. list-table:: Port timing budgets
    :header-rows: 1
-   :widths: 35 20 45
+   :widths: 30 12 34 24
 
    * - Ports
      - Clock
-     - Budget outside the engine
+     - Budget outside the engine, minimum 0
+     - Left to the engine at 1.0 / 1.1 GHz
    * - ``hdr_*``
      - core
      - input delay 400 ps (the ingress parser is adjacent)
+     - 600 / 509 ps
    * - ``res_*``
      - core
      - output delay 500 ps, 10 fF load (the queue manager is across the
        pipeline)
+     - 500 / 409 ps
    * - ``axi_*``, ``irq``
      - control
      - input and output delay 1.0 ns
+     - 1,000 / 818 ps
    * - ``ctrl_phase``, ``rst_n``, ``ctrl_rst_n``, ``scan_en``, ``scan_in``,
        ``scan_out``
      - core
      - input and output delay 500 ps
+     - 500 / 409 ps
    * - all ports in shift mode
      - shift
      - input and output delay 4.0 ns
+     - 6.0 / 6.0 ns
 
 Each input is modelled as driven by ``BUFx4_ASAP7_75t_R`` and each output
 other than the results as loaded with 5 fF. The corners, derates and clock
@@ -96,14 +139,16 @@ pads at (50 + 50 i, 40 + 50 j) um, for every pad that lies inside the die
 under each column of pads of their net, and its IR analysis feeds each pad at
 20 points on those straps. Of the 3% static drop allowed on each rail below
 the feed points, 2.5% is taken by the engine's own grid (M7 to M9) down to the
-slices' pins and 0.5% by the slices. Drop above the feed points belongs to
-the chip.
+slices' pins and 0.5% by the slices, at both grades. Drop above the feed
+points belongs to the chip.
 
 The engine uses M8 and M9 for power only and routes signals on M1 to M7, so
-no chip signal can cross it on those layers. Each slice draws 51.5 mW at TT
-by its sign-off power check on the workload activity, which is 4.7 W/mm2
-over the slice, and the eight slices draw 412 mW before the top's own logic.
-These figures rest on the abstract SRAM power and are estimates.
+no chip signal can cross it on those layers. At TT on the workload activity,
+the release build's sign-off power check (runs/signoff-release.rst) gives
+each slice 51.5 mW at 1.0 GHz and
+56.5 mW at 1.1 GHz, and the whole engine
+414.5 mW and 455.1 mW. These figures
+rest on the abstract SRAM power and are estimates.
 
 Pins
 ----
@@ -256,7 +301,10 @@ abstract (940.626 um by 131.220 um for the engine).
 
 The constraints are the files that sign-off reads, joined in its order. They
 source the sign-off helper ``/opt/signoff/sdc.tcl``, which sets the port
-budgets against the mean clock arrival of the block's registers.
+budgets against the mean clock arrival of the block's registers. The
+functional constraints read the core period in ps from the environment
+variable ``CORE_PERIOD_PS`` and stop when it is not set, so set it to 1000 or
+909 for the grade that you time.
 
 The platform has one set of extraction rules, so the three parasitics files
 of a level hold the same values to rounding, and the corners differ in the
@@ -307,8 +355,8 @@ What is estimated
 
 The SRAMs are abstract models, so some figures are estimates:
 
-* SRAM power is modelled at 6 mW for each 256x128 SRAM and 1.5 mW for the
-  64x28, accessed in each cycle, so the engine's power and all IR figures are
-  estimates.
+* SRAM power is modelled at 6.0 mW for each 256x128 SRAM and 1.5 mW for the
+  64x28 at 1.0 GHz, and 6.6 mW and 1.65 mW at 1.1 GHz, accessed in each
+  cycle, so the engine's power and all IR figures are estimates.
 * The SRAMs have a typical timing view only. Timing through them at the SS and
   FF corners uses the typical view with twice the cells' OCV derate.

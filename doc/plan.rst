@@ -9,15 +9,16 @@ queue, or why not. The engine (module ``forwarding_engine``) contains SLICES
 identical lookup slices (module ``lookup_slice``), hardened once and placed
 SLICES times in one row, and shared top logic that holds the AXI4-Lite
 control port, the table-write broadcaster and the event counters. It is built
-in ASAP7 for a 1.0 GHz core clock. SLICES is 8, the value that the first
-synthesis gave by the rule in `Number of slices`_.
+in ASAP7 and sold in two speed grades of the same silicon, with a core clock
+of 1.0 GHz or 1.1 GHz (`Speed grades`_). SLICES is 8, the value that the
+first synthesis gave by the rule in `Number of slices`_.
 
 Each slice accepts one header in two cycles and does not stall. The
-engine therefore carries 0.5 x SLICES headers a cycle, which is
-4 G headers/s with eight slices. Each slice keeps a copy of all the tables. Software writes
-the tables through the AXI4-Lite port, and the broadcaster applies each
-command to all copies in the SRAM cycles that lookups leave idle, so updates
-do not slow lookups.
+engine therefore carries 0.5 x SLICES headers a cycle, which with eight
+slices is 4.0 G headers/s at 1.0 GHz and 4.4 G headers/s at 1.1 GHz. Each
+slice keeps a copy of all the tables. Software writes the tables through the
+AXI4-Lite port, and the broadcaster applies each command to all copies in the
+SRAM cycles that lookups leave idle, so updates do not slow lookups.
 
 You will find the ports, registers, table formats and outcomes in
 doc/interface.rst. This document explains the design and derives its sizes
@@ -199,14 +200,14 @@ The first synthesis gave 7,772 cells a slice and 9,524 at the top
 slice. The totals are 56,156, 63,928 and 71,700 cells for six, seven and
 eight slices, so the rule gives 8. The engine is about 72,000 cells, not the
 212,000 that the specification expected. Nothing was added to make up the
-difference. Each slice carries 0.5 header a cycle, and the engine 4 G
-headers/s.
+difference. Each slice carries 0.5 header a cycle at both speed grades.
 
 Forwarding engine
 -----------------
 
-The top logic has two clock domains. On the control clock (500 MHz) it holds
-the AXI4-Lite slave, its registers and the interrupt. On the core clock it
+The top logic has two clock domains. On the control clock (half the core
+clock, 500 MHz or 550 MHz by grade) it holds the AXI4-Lite slave, its
+registers and the interrupt. On the core clock it
 holds the broadcaster, the read-back chain, the event pipelines with the
 hit, miss, zone-deny and parse-error counters of each slice (32 bits each),
 and the reset pipelines. Commands cross from the control domain to the core
@@ -226,12 +227,88 @@ logic through pipelines of one depth, and all parts leave reset in the same
 cycle. The depth, each reset's effect and its minimum length are specified in
 doc/interface.rst.
 
+Speed grades
+------------
+
+The part is binned into two speed grades, 1.0 GHz and 1.1 GHz, which are the
+same silicon. Each revision (base and ECO) therefore has one RTL, one netlist
+and one layout for both grades, and the RTL stays frozen. The flow closes the
+layout at the faster grade's core period of 909 ps, for which the build sets
+``CORE_PERIOD_PS`` to 909 in synthesis, placement, clock tree, routing and the
+ECO. Sign-off then times that one layout at both grades.
+
+.. list-table:: Figures that depend on the grade
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - ``CORE_PERIOD_PS``, the core clock period in ps
+     - 1000
+     - 909
+   * - sign-off configurations
+     - ``slice``, ``engine``, ``slice_eco``, ``engine_eco``
+     - ``slice_1100``, ``engine_1100``, ``slice_eco_1100``,
+       ``engine_eco_1100``
+   * - limits
+     - signoff/slice.limits.toml, signoff/engine.limits.toml
+     - signoff/slice_1100.limits.toml, signoff/engine_1100.limits.toml
+   * - engine throughput
+     - 4.0 G headers/s
+     - 4.4 G headers/s
+   * - skew and port register window, 5% of the period
+     - 50 ps
+     - 45.45 ps
+   * - SRAM power, 256x128 and 64x28
+     - 6.0 mW and 1.5 mW
+     - 6.6 mW and 1.65 mW
+
+The clock periods are given in `Clocking`_. Every other target is the same at
+both grades, so the faster grade must meet it as well: the corners, derates
+and uncertainties, the SLVT share, the outlines and utilization, the routing
+layers, the static IR shares of the slice (0.5%) and the engine (2.5%), and
+throughput and latency in cycles. The port budgets are absolute times and
+are also the same at both grades (`Port budgets`_).
+
+Each mode has one SDC for both grades. The functional SDCs read the core
+period in ps from the environment variable ``CORE_PERIOD_PS`` and stop with
+an error when it is not set. Each sign-off configuration sets it as a mode
+variable, and each engine configuration reads the slice report of its own
+revision and grade. The project's own timing checks run once at each grade.
+``make report-grade-timing`` sorts the failing endpoints of the slice, the
+engine and the flat engine by class at ``GRADE_PERIOD_PS`` (909 by default).
+
+Closing at 909 ps
+~~~~~~~~~~~~~~~~~
+
+Release 1.3's layout, closed at 1,000 ps, failed at 909 ps in two ways
+(runs/speed-grade.rst). Its only failing class of endpoints was the header
+inputs, in setup at SS: sign-off read -14.7 ps in the slice and -23.5 ps at
+the engine, and flat timing -10.2 ps (``make report-grade-timing``). Hold
+repair at 1,000 ps had put hold cells on long header paths, such as a 64 ps
+HB3 on ``hdr_data[159]``, and these took the setup slack that the shorter
+period needs. Sign-off's port-register window also failed at the engine, with
+``u_readback_chain.link[0].valid`` 49.3 ps before the top's mean against
+45.45 ps. The faster grade is closed by these changes:
+
+- With synthesis, placement and repair at 909 ps, hold repair keeps to the
+  branches that have setup slack, so the long header paths carry no hold
+  cells.
+- The slice's header minimum is below zero (`Port budgets`_), so the padding
+  of the short header paths is placed inside the slice, next to the capture
+  registers, and the top pads none of them.
+- The top's routed hold repair gives the registers behind the top's clock
+  gates 6 ps more hold margin, because sign-off's extraction reads their
+  gated clocks later than the flow's does.
+- The new layout's port registers lie within the window without lifting
+  more leaves (`Timing across the levels`_).
+
 Clocking
 --------
 
-The core clock ``core_clk`` (1.0 GHz) enters on port ``clk``. The control
-clock ``ctrl_clk`` is the output of one clock gate (``clock_gate`` wrapper)
-on ``clk`` whose enable toggles in each core cycle. It runs at half the core
+The core clock ``core_clk`` enters on port ``clk`` at the grade's rate. The
+control clock ``ctrl_clk`` is the output of one clock gate (``clock_gate``
+wrapper) on ``clk`` whose enable toggles in each core cycle. It runs at half the core
 rate on the same tree, and the paths between the domains are timed as
 synchronous paths. The gate's test enable is ``scan_en``, which lets all
 registers see the shift clock in shift mode. The output ``ctrl_phase`` is a
@@ -245,25 +322,29 @@ doc/interface.rst.
 
    * - Clock
      - Source
-     - Period
+     - Period at 1.0 GHz
+     - Period at 1.1 GHz
      - Mode
    * - ``core_clk``
      - port ``clk``
-     - 1.000 ns
+     - 1,000 ps
+     - 909 ps
      - func
    * - ``ctrl_clk``
      - divide-by-2 generated clock at the control clock gate's output
        (engine only)
-     - 2.000 ns
+     - 2,000 ps (500 MHz)
+     - 1,818 ps (550 MHz)
      - func
    * - ``scan_clk``
      - port ``clk``
-     - 10.0 ns
+     - 10 ns (100 MHz)
+     - 10 ns (100 MHz)
      - shift
 
-Timing is closed for setup at SS (0.63 V, 100 C) and for hold at SS and FF,
-with 5% OCV derates and an uncertainty of 30 ps for setup and 10 ps for hold,
-in both modes.
+At both grades, timing is closed for setup at SS (0.63 V, 100 C) and for hold
+at SS and FF, with 5% OCV derates and an uncertainty of 30 ps for setup and
+10 ps for hold, in both modes.
 
 Each level has one clock tree. The slice's clock pin is at the centre of its
 north edge, and its tree is built in the slice. The SRAM clock pins are hung
@@ -355,25 +436,103 @@ wires over the substrate, so it reads the pins 13 to 16 ps later than the
 flow's extraction of the built layout does (182.3 ps at SS, 126.6 ps at FF,
 ``make check-clock-pins``), and it expects the pins to match within 0.7 ps
 from the buffers' places. The routes' own jogs and via counts come on top.
-The clock pin check allows 5 ps between the slices, a tenth of the 50 ps
-window that the skew check gives every register about the common mean. The
-SDC sets no slew limit on clock paths, so the trunk's pins are held to the
-cells' own 320 ps, and sign-off holds the registers' clock pins to 60 ps at
-TT.
+The clock pin check allows 5 ps between the slices, about a tenth of the
+window that the skew check gives every register about the common mean
+(`Timing across the levels`_). The SDC sets no slew limit on clock paths, so
+the trunk's pins are held to the cells' own 320 ps, and sign-off holds the
+registers' clock pins to 60 ps at TT.
 
 .. include:: clock_budget.rst
 
-The clock-skew and flat-timing scripts time every path through the slices'
-own cells and hold the registers of every slice within 50 ps of the common
-mean arrival.
+Timing across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine's port budgets are counted from the mean clock arrival of the
-top's registers, and a slice's from its own. With the engine's budgets at the
-slice pins, the flat timing run found two header paths 8 ps short, because a
-slice's registers arrive up to 25 ps from the engine's mean
-(runs/flat-timing.rst). The skew script allows 50 ps, 5% of the period, so
-each slice takes its header and result budgets 50 ps tighter than the
-engine's. Every other slice pin takes 500 ps.
+Flat timing (``make check-flat-timing``) times the whole engine with each
+slice copy on its own netlist and parasitics, at both grades, in both modes,
+at SS and FF. The kit's clock gate puts a condition on its clock arc that the
+timer treats as never met while ``scan_en`` is held at 1, which left every
+register behind a clock gate untimed in shift mode. The flat timing therefore
+reads run-time copies of the kit's SEQ Liberty files with that condition
+removed, and fails on any register pin that has no setup or hold check.
+
+The skew target holds every register of every level within 5% of the period
+of the mean arrival over all of them, at SS and at FF (``make
+check-clock-skew``, at each grade). A register clocked a time d from the
+common mean takes d from the port budgets of its paths, because each level
+counts its budgets from its own mean. The SRAMs are clocked early on purpose
+inside the slice, so they are reported and not bound. The layout is the same
+at both grades, so its arrivals are too, and the 45.45 ps window of the faster
+grade is the one that binds.
+
+Sign-off also holds each port register within 5% of the period of its own
+level's mean clock arrival. The engine's clock flow lifts each leaf of port
+registers that arrives more than 20 ps before the top's mean, with up to four
+delay buffers ahead of its loads. An earlier build of release 1.3 had the
+port register of ``ctrl_rst_n`` 51.2 ps before the mean without this lift
+(runs/signoff-release.rst). In this release the lift took two delay buffers,
+on leaves 37.5 and 26.6 ps early, against four in release 1.3. No other leaf
+is lifted, because that would raise the top's mean, from which every port
+budget of the engine counts, and the release layout needed none.
+
+.. list-table:: Clock arrivals of the release layout (runs/signoff-release.rst)
+   :header-rows: 1
+
+   * - Figure
+     - Window at 1.0 / 1.1 GHz
+     - Measured
+   * - farthest register from the common mean at SS, and the spread
+       (``make check-clock-skew``)
+     - 50 / 45.45 ps
+     - 34.2 ps, spread 56.4 ps
+   * - farthest register from the common mean at FF, and the spread
+     - 50 / 45.45 ps
+     - 26.4 ps, spread 49.7 ps
+   * - farthest port register of the slice from the slice's mean
+       (sign-off)
+     - 50 / 45.45 ps
+     - 11.4 ps (``u_result_builder.res_desc[1]``, SS)
+   * - farthest port register of the engine from the top's mean (sign-off)
+     - 50 / 45.45 ps
+     - 16.1 ps (``u_slice_counters.counter[5].low[11]``, SS)
+   * - delay buffers on early leaves of port registers
+     -
+     - 2, on leaves 37.5 and 26.6 ps before the mean
+
+Port budgets
+~~~~~~~~~~~~
+
+Each level counts its port budgets from the mean clock arrival of its own
+registers, and headers and results pass between the engine's pins and the
+slice's through the top's buffers only. The engine's budgets are set by its
+neighbours in absolute time (doc/integration.rst). The slice is signed off
+alone, so its header and result budgets must also cover what the top adds
+between the two sets of pins. They are derived in ps, and are the same at
+both grades.
+
+- The header's maximum is the engine's 400 ps, plus the top's buffer delay
+  from the engine pin to the slice pin, plus the offset of the top's mean
+  clock arrival from the slice's, plus the derate spread of the top's clock
+  tree. The spread is the late less the early delay, at 5% OCV, of the part
+  of the tree between the point where the slice's clock path leaves that of
+  the engine's reference register and the slice's clock pin. The slice's own
+  timing starts at its clock pin and never sees that part.
+- The result's maximum is the engine's 500 ps, plus the top's buffer delay
+  from the slice pin to the engine pin, less the same offset, plus the same
+  spread, since the slice's result registers launch through that part of the
+  tree.
+- The header's minimum is the engine's 0, plus the top's earliest delay, plus
+  the offset at FF, less the spread at FF. The result's minimum is the
+  engine's 0, plus the top's earliest delay, less the offset and the spread
+  at FF.
+
+Both minimums can come out below zero. The slice therefore takes negative
+minimum delays and pads its own short paths, and the top pads none of them.
+Release 1.3 took the engine's budgets plus 5% of the period (450 and 550 ps),
+which left out the top's share, and on its layout the header's maximum fell
+short once the spread was counted (runs/speed-grade.rst). The scan inputs
+reach the slice from the engine's ports through buffers alone, as the headers
+do, so they take a minimum below zero in both modes. The budget check does not
+derive theirs, and flat timing and the engine's sign-off judge those paths.
 
 .. list-table:: Port budgets at the two levels
    :header-rows: 1
@@ -381,15 +540,64 @@ engine's. Every other slice pin takes 500 ps.
    * - Ports
      - Engine pins
      - Slice pins
-   * - headers, input delay
+   * - headers, maximum input delay
      - 400 ps
-     - 450 ps
-   * - results, output delay
+     - 480 ps
+   * - headers, minimum input delay
+     - 0
+     - -12 ps
+   * - results, maximum output delay
      - 500 ps
-     - 550 ps
+     - 580 ps
+   * - results, minimum output delay
+     - 0
+     - -20 ps
+   * - scan inputs, minimum input delay
+     - 0
+     - -20 ps
    * - all other core-clock ports
-     - 500 ps
-     - 500 ps
+     - 500 ps, minimum 0
+     - 500 ps, minimum 0
+
+``make check-port-budgets`` derives what each slice copy needs on the flat
+layout, from both levels' constraints, and fails if the slice's functional
+SDC does not cover it. ``make check-port-budgets-bad`` shows it failing on a
+copy with the header's maximum at 400 ps. Over the four layouts built while
+the budgets were set, the needs without the result's spread moved by 16.5 ps
+(header maximum), 25.1 ps (result maximum) and 11.4 ps (header minimum),
+because the slice's own tree and the top's repairs change with each build and
+move the offset between the means (runs/speed-grade.rst). The slice's figures
+were set to leave about that much in hand, and the check judges each build.
+The table gives the check's figures on release 1.3's layout and on the
+release build (runs/speed-grade.rst).
+
+.. list-table:: Slice budgets needed on the layout (make check-port-budgets)
+   :header-rows: 1
+
+   * - Budget
+     - Release 1.3
+     - This release
+     - Slice SDC
+   * - header maximum, with the spread at SS
+     - 455.8 ps
+     - 460.8 ps
+     - 480 ps
+   * - header maximum, without the spread
+     - 437.8 ps
+     - 442.5 ps
+     -
+   * - result maximum, with the spread at SS
+     - 565.7 ps
+     - 568.8 ps
+     - 580 ps
+   * - header minimum, with the spread at FF (at most)
+     - 1.1 ps
+     - -1.7 ps
+     - -12 ps
+   * - result minimum, with the spread at FF (at most)
+     - 1.4 ps
+     - 1.6 ps
+     - -20 ps
 
 Floorplan
 ---------
@@ -485,7 +693,10 @@ synthesized netlist, in three steps.
 Utilization is the standard-cell area (logic, buffers, clock tree and tap
 cells, without fill or decap cells) over the core area outside the SRAMs.
 The specification asks for 56%, and the floorplan check accepts 54% to 58%.
-The first cut assumed the planned 25,000 cells and a 140 x 105 um core. The
+At the faster grade the repairs size up cells and pad the short header paths
+inside the slice, so the slice's global-route repair gives the third of the
+paths with the most slack back to area before hold is padded. The release
+layout uses 57.7% (runs/speed-grade.rst). The first cut assumed the planned 25,000 cells and a 140 x 105 um core. The
 first synthesis gave 7,772 cells a slice, so that outline would have been
 about a quarter full, and the frozen outline was derived from the netlist
 instead.
@@ -678,19 +889,42 @@ the south strip in a straight line.
 Power
 -----
 
-The specification models each 256x128 SRAM at 6 mW and the 64x28 at 1.5 mW,
-accessed every cycle. The slice's sign-off power check reads 51.5 mW at TT on
+The specification models each 256x128 SRAM at 6.0 mW and the 64x28 at
+1.5 mW at 1.0 GHz, accessed every cycle. The power scales with the access
+rate, to 6.6 mW and 1.65 mW at 1.1 GHz, and each grade's sign-off
+configurations give power and IR drop at that grade's SRAM power. Release
+1.3's slice read 51.5 mW at TT and 1.0 GHz in its sign-off power check, on
 the activity of the workload run, almost all of it in the SRAMs. Over the
-frozen slice outline (105.2 x 104.22 um) this is 4.7 W/mm2, and the eight
-slices draw 412 mW. The first cut planned 60 mW a slice, which is 5.5 W/mm2
-over the frozen outline (its 4.1 W/mm2 came from the first-cut outline), and
-0.5 W for the engine, which is 4.05 W/mm2 over the frozen die. All these
+frozen slice outline (105.2 x 104.22 um) this is 4.7 W/mm2, and 10% more at
+1.1 GHz would be about 5.2 W/mm2. The first cut planned 60 mW a slice, which
+is 5.5 W/mm2 over the frozen outline (its 4.1 W/mm2 came from the first-cut
+outline), and 0.5 W for the engine, which is 4.05 W/mm2 over the frozen die. All these
 figures rest on the abstract SRAM power and are estimates.
 
 The specification allows 3% static drop per rail, and the drops of the two
 levels add. The slice takes 0.5%, measured from the points where the engine's
 M7 straps cross its M6 pins down to the cells, and the engine takes 2.5%,
-from the chip's feed points down to the slice pins.
+from the chip's feed points down to the slice pins. The shares are the same
+at both grades.
+
+.. list-table:: Power at TT and static IR drop of the release layout (runs/signoff-release.rst)
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - slice power
+     - 51.5 mW
+     - 56.5 mW
+   * - engine power
+     - 414.5 mW
+     - 455.1 mW
+   * - slice IR drop, worse rail (0.5% allowed)
+     - 0.29% (VDD)
+     - 0.32% (VDD)
+   * - engine IR drop, worse rail (2.5% allowed)
+     - 2.02% (VSS)
+     - 2.22% (VSS)
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -751,7 +985,7 @@ the M6 resistance that the flow uses (about 0.38 ohm a square) has about
 1.3 ohm/um. The first grid fed it every 19.2 um, which gives 2.2 mV (0.3%)
 along M6 alone, and the flow's estimate of the whole slice read about 0.8%
 (runs/slice-hold.rst). At the 2.88 um M7 pitch the M6 drop is under 0.1 mV, also
-at the planned 5.5 W/mm2 (42 uA/um, 57 uV),
+at the planned 5.5 W/mm2 (42 uA/um, 57 uV), which covers the 1.1 GHz grade,
 and the slice's share goes to the M5 straps, the rails, the vias and the SRAM
 straps. These are estimates from the layer resistance, and the slice's IR
 check gives the measured figure.
@@ -1071,6 +1305,6 @@ self-checking testbench written from the specification by someone other than
 the RTL's author, with one sustained run at full rate on all slices that
 measures throughput and latency and gives the activity for power. The
 project's own scripts cover scan shift through each chain, a four-state reset
-simulation, flat timing and clock skew across the levels, the SLVT share,
-utilization, the engine's channel widths and the slice's pin sides, macros,
-layers and chains.
+simulation, flat timing and clock skew across the levels at both grades, the
+slice's port budgets on the flat layout, the SLVT share, utilization, the
+engine's channel widths and the slice's pin sides, macros, layers and chains.
