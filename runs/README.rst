@@ -268,3 +268,59 @@ figure that the run did not produce.
      - -
      - -
      - -
+   * - `speed-grade <speed-grade.rst>`_, release 1.3 timed at 909 ps
+     - sign-off timing of both levels; header inputs and the engine's port registers FAIL
+     - -23.5 (sign-off, engine_1100)
+     - -1,057 (64 endpoints)
+     - +1.8 (sign-off, engine_1100)
+     - -
+     - -
+     - 105.2 x 104.22 and 940.6 x 131.2
+   * - `speed-grade <speed-grade.rst>`_, attempt 1, synthesis and layout at 909 ps
+     - both levels to GDS; engine hold FAIL on three scan links
+     - +9.7 (sign-off, slice_1100)
+     - 0
+     - -2.2 (sign-off, engine_1100)
+     - 0
+     - -
+     - 105.2 x 104.22 and 940.6 x 131.2
+   * - `speed-grade <speed-grade.rst>`_, attempt 2, hold margin behind the top's gates
+     - engine to GDS
+     - +26.4 (sign-off, engine_1100)
+     - 0
+     - +2.8 (sign-off, engine_1100)
+     - 0
+     - -
+     - 940.6 x 131.2
+   * - `speed-grade <speed-grade.rst>`_, attempt 3, the slice's budgets in ps
+     - four layouts; the last passes the budget check
+     - +15.3 (sign-off, slice_1100)
+     - 0
+     - +3.1 (sign-off, slice_1100)
+     - 0
+     - -
+     - 105.2 x 104.22 and 940.6 x 131.2
+   * - `speed-grade <speed-grade.rst>`_, attempt 4, the review's fixes
+     - both levels to GDS, budget check passing
+     - +29.6 (sign-off, slice_1100)
+     - 0
+     - +4.7 (sign-off, engine_1100)
+     - 0
+     - -
+     - 105.2 x 104.22 and 940.6 x 131.2
+   * - `speed-grade <speed-grade.rst>`_, attempt 5, clean make signoff of 159f0d2
+     - all eight whole sign-offs SIGNOFF PASS; clock pins, slice utilization, spare report and the annotation check's bad input FAIL
+     - +29.6 (sign-off, slice_1100)
+     - 0
+     - +4.7 (sign-off, engine_1100)
+     - 0
+     - 0
+     - 105.2 x 104.22 and 940.6 x 131.2
+   * - `signoff-release <signoff-release.rst>`_, clean make signoff of 82f8980 (release 1.4)
+     - all eight whole sign-offs SIGNOFF PASS at both grades, every own check passing
+     - +20.7 (sign-off, slice_1100)
+     - 0
+     - +4.7 (sign-off, slice_1100)
+     - 0
+     - 0
+     - 105.2 x 104.22 and 940.6 x 131.2
