@@ -202,5 +202,18 @@ Release runs
 
 After the recorded run, each configuration was run whole with ``--release`` on the same
 build, in the order slice, engine, slice_eco, engine_eco, slice_1100, engine_1100,
-slice_eco_1100, engine_eco_1100. They were started once this record was written, and their
-verdicts are added here as they end.
+slice_eco_1100, engine_eco_1100, on 2026-12-26.
+
+.. code-block:: text
+
+   SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS slice_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS engine_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS slice_eco_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS engine_eco_1100: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each ended with exit status 0, and record passed in each (16, 18, 17, 19, 16, 18, 17 and 19
+figures), within 2% of runs/signoff.csv.

@@ -19,7 +19,8 @@ commit 82f8980 gave SIGNOFF PASS for all eight configurations: `slice`, `engine`
 and `engine_eco` at 1.0 GHz, and `slice_1100`, `engine_1100`, `slice_eco_1100` and
 `engine_eco_1100` at 1.1 GHz, on one layout of each revision (`runs/signoff-release.rst`). Every
 own check passed at both grades and failed its bad input, and the run ended with exit status 0.
-`signoff/pending` is empty. The commits after 82f8980 add only run records and documents.
+Each configuration then passed with `--release` on that build. `signoff/pending` is empty. The
+commits after 82f8980 add only run records and documents.
 
 | release | commit | date | what changed | signed off by |
 |---|---|---|---|---|
@@ -27,7 +28,7 @@ own check passed at both grades and failed its bad input, and the run ended with
 | 1.1 | b93edf2 | 2026-12-25 | engine bench run `counter_carry` (last mutant caught), ECO reference netlist from the base netlist, engine cell picture | clean `make signoff`, `runs/signoff-release.rst` as of commit ca395a3 |
 | 1.2 | bd01939 | 2026-12-25 | designed engine clock distribution (`runs/engine-clock.rst`); the header hold margin dropped | clean `make signoff`, `runs/signoff-release.rst` as of commit f4348ea |
 | 1.3 | ee2ae56 | 2026-12-25 | spare cells in the base; the ECO revision as a metal-only change on them; `INFO` reads the revision (`runs/metal-eco.rst`) | clean `make signoff`, `runs/signoff-release.rst` as of commit 8976ccc |
-| 1.4 | 82f8980 | 2026-12-26 | the 1.1 GHz speed grade: the layout closed at 909 ps and signed off at both grades; the slice's port budgets derived in ps on the layout (`runs/speed-grade.rst`) | clean `make signoff`, `runs/signoff-release.rst` |
+| 1.4 | 82f8980 | 2026-12-26 | the 1.1 GHz speed grade: the layout closed at 909 ps and signed off at both grades; the slice's port budgets derived in ps on the layout (`runs/speed-grade.rst`) | clean `make signoff`, then `--release` on all eight, `runs/signoff-release.rst` |
 
 ## Targets and results
 
@@ -156,7 +157,8 @@ It runs lint, the model's self-test, the sign-off command's lock, design, bench,
 mutants checks of both levels and both revisions, the lock, design and bench checks of the four
 1.1 GHz configurations, synthesis and equivalence of both levels, the slice flow through
 routing with the placed-design and floorplan checks (each also shown failing on a broken copy),
-equivalence of the placed slice, and the early sign-off of both levels at both grades.
+equivalence of the placed slice, and the early sign-off of both levels at both grades. A clean
+checkout took 13 minutes on this machine's 15 cores.
 
 `make signoff` rebuilds both levels and both revisions from a clean checkout to GDS and
 hand-off views, with the flow at the 1.1 GHz period, runs the sign-off command on the eight
