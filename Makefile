@@ -20,6 +20,10 @@ include tools/tools.mk
 -include scripts/port_budget.mk
 -include scripts/grade_timing.mk
 -include scripts/shift_timing.mk
+-include scripts/recovery.mk
+-include scripts/correlation.mk
+-include scripts/clock_power.mk
+-include scripts/flat_block_hold.mk
 
 # build folder
 # build/ is never committed. A developer may make it a link to a cache folder by hand; a clean
@@ -37,6 +41,12 @@ SLICE_FUNC_SDC = constraints/slice_func.sdc constraints/port_drivers.sdc
 SLICE_SHIFT_SDC = constraints/slice_shift.sdc constraints/port_drivers.sdc
 ENGINE_FUNC_SDC = constraints/engine_func.sdc constraints/port_drivers.sdc
 ENGINE_SHIFT_SDC = constraints/engine_shift.sdc constraints/port_drivers.sdc
+
+# slice port budgets
+# Both slice SDCs source the reader from their own folder, and the reader takes the budget file
+# beside itself, so every copy of a slice SDC gets both files beside it. They stay out of the
+# lists above, whose files are also read one by one and joined.
+SLICE_BUDGETS = constraints/slice_budgets.toml constraints/slice_budgets.tcl
 
 # layouts from the flow
 # The flow's include may name its placed DEF and netlist of each level.
@@ -74,7 +84,7 @@ bench-slice bench-engine: bench-%:
 # slice synthesis
 SLICE_SYNTH = build/slice/synth
 
-$(SLICE_SYNTH)/inputs.sha256: $(SLICE_RTL) tools/synth.tcl $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) FORCE | build
+$(SLICE_SYNTH)/inputs.sha256: $(SLICE_RTL) tools/synth.tcl $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) $(SLICE_BUDGETS) FORCE | build
 	$(call stamp_content,$(SYNTH_VERSION))
 
 $(SLICE_SYNTH)/lookup_slice.v: $(SLICE_SYNTH)/inputs.sha256
@@ -83,6 +93,7 @@ $(SLICE_SYNTH)/lookup_slice.v: $(SLICE_SYNTH)/inputs.sha256
 	cat $(SLICE_FUNC_SDC) > $(@D)/lookup_slice.sdc
 	cat $(SLICE_SHIFT_SDC) > $(@D)/lookup_slice_shift.sdc
 	cp constraints/slice_func.sdc $(@D)/lookup_slice_views.sdc
+	cp $(SLICE_BUDGETS) $(@D)/
 	cp $(@D)/summary.txt $(@D)/excerpt.txt
 	grep -h -e 'FLOW-04[0-2]' $(@D)/synth.log >> $(@D)/excerpt.txt
 

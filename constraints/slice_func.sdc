@@ -30,40 +30,7 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
 
-# budgets count from the mean clock arrival
-set core [at_mean_arrival core_clk]
-
-# header from the ingress parser
-# The header and result budgets are the engine's plus the top's buffers, the offset of the top's
-# mean clock arrival from the slice's and the derate spread of the top's tree above
-# the slice's clock pin, none of which the slice sees alone. They are in ps at both speed grades
-# and checked on the layout (make check-port-budgets). The minimums lie below 0 by more than that
-# spread at FF, so the slice pads its own short header paths and the top pads none.
-set header [get_ports {hdr_valid hdr_start hdr_port* hdr_data*}]
-set_input_delay {*}$core -max 480 $header
-set_input_delay {*}$core -min -12 $header
-
-# result to the queue manager
-set result [get_ports {res_valid res_desc*}]
-set_output_delay {*}$core -max 580 $result
-set_output_delay {*}$core -min -20 $result
-
-# table updates from the broadcaster
-set update [get_ports {upd_valid upd_op* upd_table* upd_row* upd_data*}]
-set_input_delay {*}$core -max 500 $update
-set_input_delay {*}$core -min 0 $update
-
-# read-back and events to the engine's north strip
-set reply [get_ports {rbk_valid rbk_data* evt_*}]
-set_output_delay {*}$core -max 500 $reply
-set_output_delay {*}$core -min 0 $reply
-
-# reset and scan pins
-# The scan inputs, like the headers, reach the slice from the engine's ports through buffers
-# alone, so they take a minimum below 0 for the same reason.
-set control [get_ports {rst_n scan_en scan_in*}]
-set_input_delay {*}$core -max 500 $control
-set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en}]
-set_input_delay {*}$core -min -20 [get_ports scan_in*]
-set_output_delay {*}$core -max 500 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# port budgets
+# The budgets of both modes stand in slice_budgets.toml, which sign-off also reads as its port limits.
+source [file join [file dirname [info script]] slice_budgets.tcl]
+slice_budgets::apply func core_clk

@@ -24,14 +24,7 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
 
-# tester ports at the scan rate
-set scan [at_mean_arrival scan_clk]
-set_input_delay {*}$scan -max 4000 [all_inputs -no_clocks]
-set_input_delay {*}$scan -min 0 [all_inputs -no_clocks]
-
-# The headers and scan inputs reach the slice from the engine's ports through buffers alone, so
-# they take the same minimums as in the functional mode.
-set_input_delay {*}$scan -min -12 [get_ports {hdr_valid hdr_start hdr_port* hdr_data*}]
-set_input_delay {*}$scan -min -20 [get_ports scan_in*]
-set_output_delay {*}$scan -max 4000 [all_outputs]
-set_output_delay {*}$scan -min 0 [all_outputs]
+# port budgets
+# The budgets of both modes stand in slice_budgets.toml, which sign-off also reads as its port limits.
+source [file join [file dirname [info script]] slice_budgets.tcl]
+slice_budgets::apply shift scan_clk

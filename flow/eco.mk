@@ -8,7 +8,7 @@
 # It runs the base slice's script, settings and constraints on the patched sources.
 SLICE_ECO_SYNTH = build/slice_eco/synth
 
-$(SLICE_ECO_SYNTH)/inputs.sha256: $$(SLICE_ECO_RTL) tools/synth.tcl $$(SLICE_FUNC_SDC) $$(SLICE_SHIFT_SDC) FORCE | build
+$(SLICE_ECO_SYNTH)/inputs.sha256: $$(SLICE_ECO_RTL) tools/synth.tcl $$(SLICE_FUNC_SDC) $$(SLICE_SHIFT_SDC) $$(SLICE_BUDGETS) FORCE | build
 	$(call stamp_content,$(SYNTH_VERSION))
 
 $(SLICE_ECO_SYNTH)/lookup_slice.v: $(SLICE_ECO_SYNTH)/inputs.sha256
@@ -56,7 +56,7 @@ $(1)/patch.sha256: flow/eco_patch.py $(SLICE_BASE_NETLIST) $(2) $$(ECO_PATCH_LIB
 $(1)/patch.tcl: $(1)/patch.sha256
 	$$(call eco_patch,$(SLICE_BASE_NETLIST),$(2),plain,$$@)
 
-$(1)/lookup_slice.sha256: flow/slice/eco_reference.tcl flow/eco_edit.tcl flow/lib.tcl flow/slice/setup.tcl \
+$(1)/lookup_slice.sha256: flow/slice/eco_reference.tcl flow/eco_edit.tcl flow/lib.tcl flow/extract.tcl flow/slice/setup.tcl \
 		$(1)/patch.tcl FORCE | build
 	$$(call stamp_content,$$(PNR_VERSION))
 
@@ -117,8 +117,8 @@ endef
 # The patch goes onto the base's spare cells, and only the nets whose pins change are routed
 # again. The stage writes the database under the name that the final and view scripts read.
 $(SLICE_ECO_PNR)/6_1_fill.sha256: flow/slice/eco.tcl flow/slice/eco_finish.tcl flow/eco_spares.tcl flow/spares.tcl \
-		flow/eco_route.tcl flow/eco_rounds.py flow/eco_hold_wires.py flow/eco_splice.py flow/lib.tcl flow/slice/setup.tcl \
-		$(SLICE_ECO_BASE).odb $(SLICE_ECO_PNR)/spare_map.tcl $$(SLICE_FUNC_SDC) $$(PNR_HOOK) FORCE | build
+		flow/eco_route.tcl flow/eco_rounds.py flow/eco_hold_wires.py flow/eco_splice.py flow/lib.tcl flow/extract.tcl flow/slice/setup.tcl \
+		$(SLICE_ECO_BASE).odb $(SLICE_ECO_PNR)/spare_map.tcl $$(SLICE_FUNC_SDC) $$(SLICE_BUDGETS) $$(PNR_HOOK) FORCE | build
 	$(call stamp_content,$(PNR_VERSION))
 
 SLICE_ECO_ENV = FLOW_SDC="$(SLICE_FUNC_SDC)" FLOW_HOOK=$(PNR_HOOK)
@@ -134,8 +134,8 @@ $(SLICE_ECO_PNR)/eco_names.txt: $(SLICE_ECO_PNR)/6_1_fill.odb
 ECO_FINAL_ENV = FLOW_RESULTS=$(SLICE_ECO_PNR) FLOW_FINAL=$(SLICE_ECO_FINAL) FLOW_SETUP=flow/slice/setup.tcl \
 	FLOW_SDC="$(SLICE_VIEWS_SDC)" PLATFORM_DIR=$(PLATFORM_DIR)
 
-$(SLICE_ECO_FINAL)/lookup_slice.sha256: flow/slice/final.tcl flow/lib.tcl flow/slice/setup.tcl \
-		$(SLICE_ECO_PNR)/6_1_fill.odb $(SLICE_VIEWS_SDC) FORCE | build
+$(SLICE_ECO_FINAL)/lookup_slice.sha256: flow/slice/final.tcl flow/lib.tcl flow/extract.tcl flow/slice/setup.tcl \
+		$(SLICE_ECO_PNR)/6_1_fill.odb $(SLICE_VIEWS_SDC) $$(SLICE_BUDGETS) FORCE | build
 	$(call stamp_content,$(PNR_VERSION))
 
 $(SLICE_ECO_FINAL)/lookup_slice.odb: $(SLICE_ECO_FINAL)/lookup_slice.sha256
@@ -144,14 +144,14 @@ $(SLICE_ECO_FINAL)/lookup_slice.odb: $(SLICE_ECO_FINAL)/lookup_slice.sha256
 $(addprefix $(SLICE_ECO_FINAL)/lookup_slice.,def v lef sdc): $(SLICE_ECO_FINAL)/lookup_slice.odb
 
 define slice_eco_view
-$(SLICE_ECO_FINAL)/lookup_slice_$(1).sha256: flow/slice/views.tcl flow/lib.tcl flow/slice/setup.tcl \
-		$(SLICE_ECO_FINAL)/lookup_slice.odb $(SLICE_VIEWS_SDC) FORCE | build
+$(SLICE_ECO_FINAL)/lookup_slice_$(1).sha256: flow/slice/views.tcl flow/lib.tcl flow/extract.tcl flow/slice/setup.tcl \
+		$(SLICE_ECO_FINAL)/lookup_slice.odb $(SLICE_VIEWS_SDC) $$$$(SLICE_BUDGETS) FORCE | build
 	$$(call stamp_content,$$(PNR_VERSION))
 
 $(SLICE_ECO_FINAL)/lookup_slice_$(1).lib: $(SLICE_ECO_FINAL)/lookup_slice_$(1).sha256
 	FLOW_CORNERS=$(1) $$(ECO_FINAL_ENV) $$(PNR) -threads $$(PNR_THREADS) -exit flow/slice/views.tcl 2>&1 | tee $$(@D)/views_$(1).log
 
-$(SLICE_ECO_FINAL)/lookup_slice_$(1).spef: $(SLICE_ECO_FINAL)/lookup_slice_$(1).lib
+$(SLICE_ECO_FINAL)/lookup_slice_$(1).spef $(SLICE_ECO_FINAL)/lookup_slice_$(1).mean: $(SLICE_ECO_FINAL)/lookup_slice_$(1).lib
 endef
 $(foreach corner,$(SLICE_CORNERS),$(eval $(call slice_eco_view,$(corner))))
 
@@ -251,7 +251,7 @@ ENGINE_ECO_REVISION = revision=$$(sed -n "s/^ *\.VALUE (16'h\([0-9A-Fa-f]*\)).*/
 	test -n "$$revision" || { echo "no revision value in the ECO's RTL"; exit 1; };
 
 $(ENGINE_ECO_REFERENCE)/forwarding_engine.sha256: flow/engine/eco_reference.tcl flow/engine/revision.tcl \
-		flow/eco_spares.tcl flow/lib.tcl flow/engine/setup.tcl $$(ENGINE_SYNTH)/forwarding_engine.v \
+		flow/eco_spares.tcl flow/lib.tcl flow/extract.tcl flow/engine/setup.tcl $$(ENGINE_SYNTH)/forwarding_engine.v \
 		$$(ECO_SOURCES)/applied $(SLICE_VIEW_FILES) FORCE | build
 	$(call stamp_content,$(PNR_VERSION))
 
@@ -271,7 +271,7 @@ ENGINE_ECO_ENV = FLOW_SDC="$(ENGINE_FUNC_SDC)" FLOW_SHIFT_SDC="$(ENGINE_SHIFT_SD
 
 $(ENGINE_ECO)/6_1_fill.sha256: flow/engine/eco.tcl flow/engine/eco_finish.tcl flow/engine/revision.tcl \
 		flow/eco_spares.tcl flow/spares.tcl flow/eco_route.tcl flow/eco_rounds.py flow/eco_hold_wires.py flow/eco_splice.py \
-		flow/lib.tcl flow/engine/setup.tcl $(ENGINE_PNR)/6_1_fill.odb $$(ECO_SOURCES)/applied \
+		flow/lib.tcl flow/extract.tcl flow/engine/setup.tcl $(ENGINE_PNR)/6_1_fill.odb $$(ECO_SOURCES)/applied \
 		$(SLICE_ECO_FINAL)/lookup_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_ECO_FINAL)/lookup_slice_$(corner).lib) \
 		$$(ENGINE_FUNC_SDC) $$(ENGINE_SHIFT_SDC) $$(PNR_HOOK) FORCE | build
 	$(call stamp_content,$(PNR_VERSION))

@@ -8,15 +8,20 @@ PNR_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR_HOOK ?=
 
+# extraction of routed layouts
+# The router's own extraction reads clock nets lighter than sign-off's, so the open OpenROAD
+# extracts every routed stage as sign-off does (flow/extract.tcl).
+export FLOW_EXTRACT = openroad -no_splash -threads $(PNR_THREADS) -exit
+
 # Stage template: level, stage, script, inputs, netlist, name of the constraints variable
 # A stage reruns when the content of its script, the flow library, the level's setup, its
-# inputs or the tool version changes. It writes NAME.odb, NAME.def and NAME.log. The
-# constraints are named by variable and expanded late, because the Makefile sets them after
-# including this file.
+# inputs, the level's STAGE_INPUTS_LEVEL or the tool version changes. It writes NAME.odb,
+# NAME.def and NAME.log. The constraints are named by variable and expanded late, because the
+# Makefile sets them after including this file.
 .SECONDEXPANSION:
 
 define pnr_stage
-build/$(1)/pnr/$(2).sha256: $(3) flow/lib.tcl flow/$(1)/setup.tcl $(4) $$$$($(6)) $$(PNR_HOOK) FORCE | build
+build/$(1)/pnr/$(2).sha256: $(3) flow/lib.tcl flow/extract.tcl flow/$(1)/setup.tcl $(4) $$$$($(6)) $$$$(STAGE_INPUTS_$(1)) $$(PNR_HOOK) FORCE | build
 	$$(call stamp_content,$$(PNR_VERSION))
 
 build/$(1)/pnr/$(2).odb: build/$(1)/pnr/$(2).sha256
@@ -26,15 +31,17 @@ build/$(1)/pnr/$(2).odb: build/$(1)/pnr/$(2).sha256
 endef
 
 # slice stages
+# The slice's constraints source its port budgets, which every stage therefore takes as inputs.
 SLICE_PNR = build/slice/pnr
 SLICE_NETLIST = build/slice/synth/lookup_slice.v
+STAGE_INPUTS_slice = $(SLICE_BUDGETS)
 
 $(eval $(call pnr_stage,slice,1_floorplan,flow/slice/floorplan.tcl,flow/slice/pdn.tcl $(SLICE_NETLIST),$(SLICE_NETLIST),SLICE_FUNC_SDC))
 $(eval $(call pnr_stage,slice,2_scan_swap,flow/scan/swap.tcl,$(SLICE_PNR)/1_floorplan.odb,,SLICE_FUNC_SDC))
 $(eval $(call pnr_stage,slice,3_1_global,flow/slice/place.tcl,flow/spares.tcl flow/slice/spares.tcl $(SLICE_PNR)/2_scan_swap.odb,,SLICE_FUNC_SDC))
 $(eval $(call pnr_stage,slice,3_2_scan_stitch,flow/scan/stitch.tcl,$(SLICE_PNR)/3_1_global.odb,,SLICE_FUNC_SDC))
 $(eval $(call pnr_stage,slice,3_3_place,flow/slice/detail.tcl,$(SLICE_PNR)/3_2_scan_stitch.odb,,SLICE_FUNC_SDC))
-$(eval $(call pnr_stage,slice,4_clock,flow/slice/clock.tcl,$(SLICE_PNR)/3_3_place.odb,,SLICE_FUNC_SDC))
+$(eval $(call pnr_stage,slice,4_clock,flow/slice/clock.tcl,flow/scan/order.tcl $(SLICE_PNR)/3_3_place.odb,,SLICE_FUNC_SDC))
 $(eval $(call pnr_stage,slice,5_2_route,flow/slice/route.tcl,$(SLICE_PNR)/4_clock.odb,,SLICE_FUNC_SDC))
 $(eval $(call pnr_stage,slice,5_3_repair,flow/slice/repair.tcl,$(SLICE_PNR)/5_2_route.odb,,SLICE_FUNC_SDC))
 $(eval $(call pnr_stage,slice,6_1_fill,flow/slice/fill.tcl,$(SLICE_PNR)/5_3_repair.odb,,SLICE_FUNC_SDC))
@@ -58,8 +65,8 @@ SLICE_CORNERS = SS TT FF
 FINAL_ENV = FLOW_RESULTS=$(SLICE_PNR) FLOW_FINAL=$(SLICE_FINAL) FLOW_SETUP=flow/slice/setup.tcl \
 	FLOW_SDC="$(SLICE_VIEWS_SDC)" PLATFORM_DIR=$(PLATFORM_DIR)
 
-$(SLICE_FINAL)/lookup_slice.sha256: flow/slice/final.tcl flow/lib.tcl flow/slice/setup.tcl \
-	$(SLICE_PNR)/6_1_fill.odb $(SLICE_VIEWS_SDC) FORCE | build
+$(SLICE_FINAL)/lookup_slice.sha256: flow/slice/final.tcl flow/lib.tcl flow/extract.tcl flow/slice/setup.tcl \
+	$(SLICE_PNR)/6_1_fill.odb $(SLICE_VIEWS_SDC) $$(SLICE_BUDGETS) FORCE | build
 	$(call stamp_content,$(PNR_VERSION))
 
 $(SLICE_FINAL)/lookup_slice.odb: $(SLICE_FINAL)/lookup_slice.sha256
@@ -68,14 +75,14 @@ $(SLICE_FINAL)/lookup_slice.odb: $(SLICE_FINAL)/lookup_slice.sha256
 $(addprefix $(SLICE_FINAL)/lookup_slice.,def v lef sdc): $(SLICE_FINAL)/lookup_slice.odb
 
 define slice_view
-$(SLICE_FINAL)/lookup_slice_$(1).sha256: flow/slice/views.tcl flow/lib.tcl flow/slice/setup.tcl \
-	$(SLICE_FINAL)/lookup_slice.odb $(SLICE_VIEWS_SDC) FORCE | build
+$(SLICE_FINAL)/lookup_slice_$(1).sha256: flow/slice/views.tcl flow/lib.tcl flow/extract.tcl flow/slice/setup.tcl \
+	$(SLICE_FINAL)/lookup_slice.odb $(SLICE_VIEWS_SDC) $$$$(SLICE_BUDGETS) FORCE | build
 	$$(call stamp_content,$$(PNR_VERSION))
 
 $(SLICE_FINAL)/lookup_slice_$(1).lib: $(SLICE_FINAL)/lookup_slice_$(1).sha256
 	FLOW_CORNERS=$(1) $$(FINAL_ENV) $$(PNR) -threads $$(PNR_THREADS) -exit flow/slice/views.tcl 2>&1 | tee $$(@D)/views_$(1).log
 
-$(SLICE_FINAL)/lookup_slice_$(1).spef: $(SLICE_FINAL)/lookup_slice_$(1).lib
+$(SLICE_FINAL)/lookup_slice_$(1).spef $(SLICE_FINAL)/lookup_slice_$(1).mean: $(SLICE_FINAL)/lookup_slice_$(1).lib
 endef
 $(foreach corner,$(SLICE_CORNERS),$(eval $(call slice_view,$(corner))))
 
@@ -166,6 +173,11 @@ report-spares-bad-slice: $(SLICE_PNR)/6_1_fill.odb scripts/spare_report.tcl flow
 # legal macros and every supply pin connected. The check must fail on a broken copy.
 PLACED_CHECK = FLOW_SETUP=flow/slice/setup.tcl PLATFORM_DIR=$(PLATFORM_DIR) FLOW_STAGE=3_3_place
 
+# The broken copy must fail for each of its faults, and its results without a budget are listed
+# as unconstrained endpoints.
+PLACED_BAD_REASONS = '^FAIL macros: 1 overlapping' '^FAIL supply pins: 1 not connected' \
+	'^FAIL constraints: 1 names match nothing' '^  res_valid$$'
+
 check-placed-slice: $(SLICE_PNR)/3_3_place.odb flow/check_placed.tcl
 	$(PLACED_CHECK) FLOW_RESULTS=$(SLICE_PNR) FLOW_SDC="$(SLICE_FUNC_SDC)" \
 	$(PNR) -threads 1 -exit flow/check_placed.tcl 2>&1 | tee $(SLICE_PNR)/check_placed.log
@@ -177,9 +189,11 @@ check-placed-bad-slice: $(SLICE_PNR)/3_3_place.odb flow/check_placed.tcl tests/c
 	if $(PLACED_CHECK) FLOW_RESULTS=$(SLICE_PNR)/bad FLOW_SDC="$(SLICE_PNR)/bad/bad.sdc constraints/port_drivers.sdc" \
 		$(PNR) -threads 1 -exit flow/check_placed.tcl > $(SLICE_PNR)/bad/check_placed.log 2>&1; then \
 		echo "placed check passed a broken slice"; exit 1; \
-	else \
-		grep FAIL $(SLICE_PNR)/bad/check_placed.log; echo "placed check failed the broken slice, as it must"; \
 	fi
+	grep FAIL $(SLICE_PNR)/bad/check_placed.log
+	@for reason in $(PLACED_BAD_REASONS); do grep -q -e "$$reason" $(SLICE_PNR)/bad/check_placed.log || \
+		{ echo "placed check: the broken slice did not fail for $$reason"; exit 1; }; done
+	@echo "placed check failed the broken slice, as it must"
 
 # continuous integration and sign-off
 CI_PLACE = place-slice check-placed-slice check-placed-bad-slice clock-slice route-slice check-floorplan-slice check-floorplan-bad-slice

@@ -21,7 +21,7 @@ ENGINE_VIEWS_SDC = constraints/engine_func.sdc
 engine_views_env = FLOW_RESULTS=$(1) FLOW_SETUP=flow/engine/setup.tcl FLOW_SDC="$(ENGINE_VIEWS_SDC)" \
 	PLATFORM_DIR=$(PLATFORM_DIR)
 ENGINE_VIEWS_ENV = $(call engine_views_env,$(ENGINE_PNR))
-ENGINE_VIEWS_INPUTS = flow/engine/views.tcl flow/lib.tcl flow/engine/setup.tcl
+ENGINE_VIEWS_INPUTS = flow/engine/views.tcl flow/lib.tcl flow/extract.tcl flow/engine/setup.tcl
 
 $(ENGINE_VIEWS)/forwarding_engine.lef.sha256: $(ENGINE_VIEWS_INPUTS) $(ENGINE_PNR)/6_1_fill.odb \
 	$(SLICE_FINAL)/lookup_slice.lef FORCE | build
@@ -78,6 +78,18 @@ $(1)/$(2)_$(3).sdc: $$$$($(4))
 	{ echo "# $(5), as sign-off reads it: $$^"; cat $$^; } > $$@
 endef
 
+# Budget template: hand-off folder
+# The slice SDCs source the budget reader from their own folder, so the budget files are copied
+# beside them and listed in the checksums. Their names are expanded late, because the Makefile
+# sets them after including this file.
+define handoff_budgets
+$(1)/views.sha256: $$$$(addprefix $(1)/,$$$$(notdir $$$$(SLICE_BUDGETS)))
+
+$(1)/%: constraints/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
 # Checksum template: hand-off folder, design
 define handoff_list
 $(1)/views.sha256: $(addprefix $(1)/,$(call handoff_names,$(2)))
@@ -104,6 +116,7 @@ $(eval $(call handoff_copy,$(HANDOFF)/engine/eco/forwarding_engine.v,$(ENGINE_EC
 $(foreach revision,base eco, \
 	$(eval $(call handoff_sdc,$(HANDOFF)/slice/$(revision),lookup_slice,func,SLICE_FUNC_SDC,Lookup slice functional mode)) \
 	$(eval $(call handoff_sdc,$(HANDOFF)/slice/$(revision),lookup_slice,shift,SLICE_SHIFT_SDC,Lookup slice scan shift mode)) \
+	$(eval $(call handoff_budgets,$(HANDOFF)/slice/$(revision))) \
 	$(eval $(call handoff_sdc,$(HANDOFF)/engine/$(revision),forwarding_engine,func,ENGINE_FUNC_SDC,Forwarding engine functional mode)) \
 	$(eval $(call handoff_sdc,$(HANDOFF)/engine/$(revision),forwarding_engine,shift,ENGINE_SHIFT_SDC,Forwarding engine scan shift mode)) \
 	$(eval $(call handoff_list,$(HANDOFF)/slice/$(revision),lookup_slice)) \

@@ -1,5 +1,7 @@
 # Flow procedures
 
+set flow_dir [file dirname [file normalize [info script]]]
+
 # Read the Liberty files of each corner
 proc read_libraries {corners vts macros drivers} {
   set lib $::env(PLATFORM_DIR)/lib/NLDM
@@ -39,6 +41,19 @@ proc read_constraints {} {
 # Pad the ends that miss the hold margin
 proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
+}
+
+# Extract a routed layout from its DEF, and time on the result
+# The router's own extraction read the clock nets' coupling lighter than OpenROAD's, which
+# sign-off runs, and sign-off's clocks arrived up to 8 ps later at the engine's registers. So
+# OpenROAD extracts the DEF with the platform's rules and cut resistances, as sign-off does.
+proc extract_layout {def spef} {
+  set ::env(EXTRACT_LEFS) $::lefs
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_UNITS_LIBERTY) [lindex [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_*.lib.gz] 0]
+  exec {*}$::env(FLOW_EXTRACT) $::flow_dir/extract.tcl >@ stdout 2>@ stderr
+  read_spef $spef
 }
 
 # Read a stage's database with its constraints
@@ -116,4 +131,104 @@ proc route_changed_nets {nets layers report} {
 # Return the wiring faults and routing violations of the routed layout, -1 where not counted
 proc count_route_faults {report} {
   return {-1 -1}
+}
+
+# Return a clock pin's arrival at one corner, in ps, midway between early and late
+# A pin that no rising clock edge reaches gives an empty string.
+proc clock_pin_arrival {pin corner} {
+  set clock [lindex [get_clocks -quiet core_clk] 0]
+  if {$clock eq ""} {
+    set clock [lindex [get_clocks] 0]
+  }
+  set head "([get_name $clock] ^) r "
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Remove a buffer from a net and join the nets at its two sides under the net given
+# The buffer may have taken either side of the net it was put on.
+proc remove_trial_cell {inst net} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  set other [expr {$input eq $net ? $output : $input}]
+  foreach iterm [$other getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach bterm [$other getBTerms] {
+    $bterm disconnect
+    $bterm connect $net
+  }
+  odb::dbNet_destroy $other
+}
+
+# Insert on a clock net the cells, from a list, that bring a measured arrival nearest a target
+# A clock buffer that may be sized, if one is named, is first given the size from the list that
+# lands nearest, which moves the arrival a few ps either way. Then each round tries every cell beside the given location
+# and keeps the best, until the arrival is within the tolerance or no cell brings it nearer.
+# The measure is a command that returns ps. The kept cells are dont-touch, so that no repair
+# sizes them away.
+proc trim_clock_net {net_name cells target tolerance measure name location {driver ""}} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set arrival [uplevel #0 $measure]
+  set kept {}
+
+  # size the buffer
+  if {$driver ne "" && abs($target - $arrival) > $tolerance} {
+    set size [get_property [get_cells $driver] ref_name]
+    set best $size
+    set best_arrival $arrival
+    set width [[[ord::get_db] findMaster $size] getWidth]
+    foreach cell $cells {
+      if {[string match clock_tap_* $driver] && [[[ord::get_db] findMaster $cell] getWidth] > $width} {
+        continue
+      }
+      replace_cell [get_cells $driver] [lindex [get_lib_cells */$cell] 0]
+      estimate_parasitics -placement
+      set trial_arrival [uplevel #0 $measure]
+      if {abs($target - $trial_arrival) < abs($target - $best_arrival)} {
+        set best $cell
+        set best_arrival $trial_arrival
+      }
+    }
+    replace_cell [get_cells $driver] [lindex [get_lib_cells */$best] 0]
+    estimate_parasitics -placement
+    set arrival [uplevel #0 $measure]
+    puts [format "Trim of %s: %s from %s to %s, arrival %.1f ps against %.1f ps" $net_name $driver \
+      $size $best $arrival $target]
+  }
+  for {set round 0} {$round < 4 && abs($target - $arrival) > $tolerance} {incr round} {
+    set best ""
+    set best_arrival $arrival
+    foreach cell $cells {
+      set trial [insert_buffer -buffer_cell $cell -net [get_nets $net_name] -buffer_name ${name}_trial \
+        -net_name ${name}_trial -location $location]
+      estimate_parasitics -placement
+      set trial_arrival [uplevel #0 $measure]
+      remove_trial_cell [$block findInst [get_full_name $trial]] $net
+      if {abs($target - $trial_arrival) < abs($target - $best_arrival)} {
+        set best $cell
+        set best_arrival $trial_arrival
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    set cell [insert_buffer -buffer_cell $best -net [get_nets $net_name] -buffer_name ${name}_$round \
+      -net_name ${name}_$round -location $location]
+    lappend kept [get_full_name $cell]
+    estimate_parasitics -placement
+    set arrival [uplevel #0 $measure]
+    puts [format "Trim of %s: %s, arrival %.1f ps against %.1f ps" $net_name $best $arrival $target]
+  }
+  if {[llength $kept] > 0} {
+    set_dont_touch [get_cells $kept]
+  }
+  return [list $arrival $kept]
 }

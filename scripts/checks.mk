@@ -176,7 +176,7 @@ check-bad-annotation:
 # Every register of every level must be clocked within 5% of the period (50 ps at 1.0 GHz,
 # 45.45 ps at 1.1 GHz) of the mean
 # arrival over all of them, at SS and at FF. The port budgets of the engine (headers 400 ps,
-# results 500 ps, AXI 1 ns) and of the slice (500 ps at the update, read-back and event pins)
+# results 500 ps, AXI 1 ns) and of the slice (updates 600 ps, read-back and events 500 ps)
 # count from the mean clock arrival of their own level, and headers and results pass between
 # the engine's pins and the slice's through buffers only. A register clocked a time d from the
 # common mean therefore takes d from one of those budgets, and 5% of the period is the window
@@ -331,12 +331,16 @@ $(addprefix report-slice-header-hold-,$(GRADES)): report-slice-header-hold-%:
 	CORE_PERIOD_PS=$(GRADE_PERIOD_$*) $(call header_hold,constraints/slice_func.sdc constraints/port_drivers.sdc,$(CHECKS)/header_hold_$*)
 
 # The copy asks for 40 ps of hold uncertainty instead of 10, which the padded header paths miss at FF.
+# It sources the budget reader from its own folder, so the budget files go beside it.
 report-slice-header-hold-bad:
 	mkdir -p $(CHECKS)/bad
+	cp $(SLICE_BUDGETS) $(CHECKS)/bad/
 	sed 's/-hold 10 /-hold 40 /' constraints/slice_func.sdc > $(CHECKS)/bad/slice_func_hold40.sdc
 	! cmp -s constraints/slice_func.sdc $(CHECKS)/bad/slice_func_hold40.sdc
 	$(call expect_failure,header hold,$(call header_hold,$(CHECKS)/bad/slice_func_hold40.sdc \
 		constraints/port_drivers.sdc,$(CHECKS)/bad/header_hold),$(CHECKS)/bad/header_hold.log)
+	@grep -q '^header hold: FF: hold slack -[0-9.]* ps on a header path' $(CHECKS)/bad/header_hold.log || \
+		{ echo "header hold: the bad input failed for another reason"; exit 1; }
 
 # drive of the spare cells
 # Each cell of the spare mix drives the wire and pins of a 40 um net (8 fF) and of an 80 um net

@@ -33,52 +33,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and the chains are stitched by place after global placement"
 
-# Port budgets
-# Headers and results pass between the engine's pins and the slice's through buffers only. The
-# slice's budgets are the engine's plus the top's buffers, the offset of the levels' mean clock
-# arrivals and the derate spread of the top's tree above the slice, derived in ps on the layout
-# (make check-port-budgets), the same at both grades. The scan inputs come from the engine's
-# ports through buffers as the headers do, and take a minimum below 0 as well.
-[[timing.port]]
-name = ["hdr_*"]
-modes = ["func"]
-input_ns = [-0.012, 0.48]
-
-[[timing.port]]
-name = ["res_*"]
-modes = ["func"]
-output_ns = [-0.02, 0.58]
-load_ff = 10.0
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [-0.02, 0.5]
-
-[[timing.port]]
-name = ["hdr_*"]
-modes = ["shift"]
-input_ns = [-0.012, 4.0]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["shift"]
-input_ns = [-0.02, 4.0]
-
-# updates, read-back, events, reset and scan pins on the core clock
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-
-# scan access at 100 MHz
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
+# port drivers and loads
+# The port budgets stand in constraints/slice_budgets.toml, which each configuration includes
+# ahead of this file.
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"

@@ -89,6 +89,7 @@ for {set half 0} {$half < 2} {incr half} {
     set centre [pin_centre $pair_slices]
     set pair_net [trunk_buffer clock_pair_$pair $pair_cell $centre $half_net clock_trunk_pair_$pair]
     lappend trunk_nets $pair_net
+    lappend pair_nets [$pair_net getName]
     lappend trunk_cells clock_pair_$pair
     foreach inst $pair_slices {
       [$inst findITerm clk] connect $pair_net
@@ -124,7 +125,15 @@ foreach net $trunk_nets {
 foreach name $trunk_cells {
   set_dont_touch [get_cells $name]
 }
-keep_trunk_layers [lmap net $trunk_nets {$net getName}] M5-M6
+# The pair nets keep to M4 and M5, below the root and half nets. Sharing M6 with them, one pair
+# net found its track beside the slices, 19 um below the others, and reached its slice pins 7 ps
+# after the others at FF on sign-off's extraction.
+set upper_nets [lmap net $trunk_nets {
+  if {[$net getName] in $pair_nets} continue
+  $net getName
+}]
+keep_trunk_layers $upper_nets M5-M6
+keep_trunk_layers $pair_nets M4-M5
 detailed_placement
 estimate_parasitics -placement
 
@@ -136,26 +145,9 @@ set clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Return the slices' insertion delay from their timing view at a clock slew, in ps
-# The view's latest clock tree path stands for the slice's registers.
-proc slice_insertion {corner slew} {
-  set file [open $::slice_views/lookup_slice_$corner.lib]
-  set text [read $file]
-  close $file
-  regexp {lu_table_template\(template_2\)[^\}]*index_1\("([^"]*)"\)} $text -> index
-  regexp {max_clock_tree_path;\s*cell_rise\(template_2\)\s*\{\s*values\("([^"]*)"\)} $text -> values
-  set index [split $index ,]
-  set values [split $values ,]
-  for {set point 1} {$point < [llength $index] - 1 && [lindex $index $point] < $slew} {incr point} {}
-  set x0 [lindex $index [expr {$point - 1}]]
-  set x1 [lindex $index $point]
-  set y0 [lindex $values [expr {$point - 1}]]
-  set y1 [lindex $values $point]
-  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-}
-
 # Return the mean clock arrival at the registers that a net's tree reaches, in ps, and their count
-proc tree_arrival {net} {
+# Without a corner it is the latest arrival over the corners, else the arrival at that corner.
+proc tree_arrival {net {corner ""}} {
   set sum 0.0
   set count 0
   foreach iterm [$net getITerms] {
@@ -164,13 +156,19 @@ proc tree_arrival {net} {
     }
     set inst [$iterm getInst]
     if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
-      set sum [expr {$sum + [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
-      incr count
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$corner eq ""} {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+      } elseif {[set arrival [clock_pin_arrival $pin $corner]] ne ""} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
       continue
     }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lassign [tree_arrival [$output getNet]] arrival registers
+        lassign [tree_arrival [$output getNet] $corner] arrival registers
         set sum [expr {$sum + $arrival * $registers}]
         incr count $registers
       }
@@ -179,40 +177,65 @@ proc tree_arrival {net} {
   return [list [expr {$count ? $sum / $count : 0.0}] $count]
 }
 
+# Return the mean clock arrival at the registers below a net at one corner, in ps
+proc tree_arrival_first {net corner} {
+  lindex [tree_arrival $net $corner] 0
+}
+
 # latency target of the top's registers
+# It is the slices' mean register arrival at FF, each the top's delay to the slice's clock pin
+# and the slice's mean insertion at that pin's slew, and the lead that the routed wires give the
+# top's trees over this stage's estimate (tap_route_lead).
 set target 0.0
 foreach inst $slices {
-  set pin [get_pins [$inst getName]/clk]
-  set slew [get_property $pin slew_max_rise]
-  set target [expr {$target + [get_property $pin arrival_max_rise] + [slice_insertion SS $slew]}]
-  puts [format "Clock at %s/clk: %.1f ps, slew %.1f ps" [$inst getName] [get_property $pin arrival_max_rise] $slew]
+  set arrival [slice_mean_arrival $inst]
+  set target [expr {$target + $arrival}]
+  puts [format "Registers of %s: %.1f ps at FF" [$inst getName] $arrival]
 }
-set target [expr {$target / [llength $slices]}]
-puts [format "Latency target of the top's registers: %.1f ps" $target]
+set target [expr {$target / [llength $slices] + $tap_route_lead}]
+puts [format "Latency target of the top's registers: %.1f ps at FF" $target]
+
 # bring every tap's registers to the target
-# The tree builder adds no delay ahead of a shallow tree, so the taps over the north strip
-# leave their registers up to 65 ps before the slices' at SS. Each tap gets delay buffers at
-# its output until its registers are within half a buffer of the target.
+# The tree builder adds no delay ahead of a shallow tree, so the taps over the north strip leave
+# their registers up to 65 ps before the slices' at SS. Each tap takes whole delay cells at its
+# output until it is 6 to 16 ps short at FF. The last of them, or the tap where it took none, is
+# then sized, and a trim cell added where that is not enough, whose candidates' delays differ in
+# steps under 2 ps. A tap takes no size wider than its own, which fills its place in the row.
 set delay_cell BUFx12f_ASAP7_75t_L
+set trim_cells [concat [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_L}] \
+  [lmap size {12f 16f 24} {string cat BUFx $size _ASAP7_75t_SL}]]
+set tap_window 2.0
 set delay_cells {}
 foreach net $tap_nets centre $tap_centres {
   set tap [string map {clock_tap_tree_ {}} [$net getName]]
-  lassign [tree_arrival $net] arrival registers
-  set step 15.0
-  for {set count 0} {$count < 8 && $target - $arrival > $step / 2} {incr count} {
+  set location [list [expr {$centre + 2 * $tap_offset}] [expr {$trunk_row_y - $row_height}]]
+  lassign [tree_arrival $net FF] arrival registers
+  set start $arrival
+  set last ""
+  for {set count 0} {$count < 8 && $target - $arrival > 16.0} {incr count} {
     unset_dont_touch [get_cells clock_tap_$tap]
-    set cell [insert_buffer -buffer_cell $delay_cell -net [get_nets [$net getName]] \
-      -buffer_name clock_tap_delay_$tap -net_name clock_tap_delay_tree_$tap \
-      -location [list [expr {$centre + 2 * $tap_offset}] [expr {$trunk_row_y - $row_height}]]]
-    lappend delay_cells $cell
+    set last [insert_buffer -buffer_cell $delay_cell -net [get_nets [$net getName]] \
+      -buffer_name clock_tap_delay_$tap -net_name clock_tap_delay_tree_$tap -location $location]
+    lappend delay_cells $last
     set_dont_touch [get_cells clock_tap_$tap]
     estimate_parasitics -placement
-    set previous $arrival
-    lassign [tree_arrival $net] arrival registers
-    set step [expr {max($arrival - $previous, 5.0)}]
-    puts [format "Registers under %s: %.1f ps" [$net getName] $arrival]
+    lassign [tree_arrival $net FF] arrival registers
   }
-  puts [format "Registers under %s: %d at %.1f ps after %d delay buffers" [$net getName] $registers $arrival $count]
+  if {$last ne ""} {
+    set last [get_full_name $last]
+  } else {
+    set last clock_tap_$tap
+  }
+  unset_dont_touch [get_cells clock_tap_$tap]
+  lassign [trim_clock_net [$net getName] $trim_cells $target 1.0 [list tree_arrival_first $net FF] \
+    clock_tap_trim_$tap $location $last] arrival kept
+  set_dont_touch [get_cells clock_tap_$tap]
+  puts [format "Registers under %s: %d from %.1f to %.1f ps at FF after %d delay and %d trim cells" \
+    [$net getName] $registers $start $arrival $count [llength $kept]]
+  if {abs($target - $arrival) > $tap_window} {
+    error [format "the registers under %s lie %.1f ps from the target at FF, over %.1f ps" \
+      [$net getName] [expr {$arrival - $target}] $tap_window]
+  }
 }
 set_dont_touch $delay_cells
 
@@ -327,6 +350,12 @@ if {[llength $leaf_cells] > 0} {
 }
 puts "Early leaves of port registers took [llength $leaf_cells] delay buffers"
 report_clock_skew
+
+# order the top's own scan chains by clock arrival
+# The trees are final here, and the slices' chains are left alone. The order times the
+# functional mode only, because shift mode clocks the flops through the same tree and open
+# gates and read every scan hop's hold within 0.2 ps of it.
+source [file dirname [info script]]/../scan/order.tcl
 
 # time both modes against the built tree
 # The constraints take the register at the mean clock arrival from the timing loaded when they

@@ -20,9 +20,7 @@ if {$faults != 0 || $markers != 0} {
 set clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_1_fill.spef
-read_spef $results/6_1_fill.spef
+extract_layout $::env(FLOW_ECO_DEF) $results/6_1_fill.spef
 foreach mode {func shift} {
   if {$mode eq "shift"} {
     set_mode shift

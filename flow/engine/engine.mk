@@ -10,7 +10,8 @@ ENGINE_NETLIST = build/engine/synth/forwarding_engine.v
 
 # slice views
 # The slice's final abstract and its Liberty view of every corner come from the slice flow.
-SLICE_VIEW_FILES = $(SLICE_FINAL)/lookup_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL)/lookup_slice_$(corner).lib)
+SLICE_VIEW_FILES = $(SLICE_FINAL)/lookup_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL)/lookup_slice_$(corner).lib \
+	$(SLICE_FINAL)/lookup_slice_$(corner).mean)
 
 # engine stages
 # Every stage reads the slice's views of its corners, so each one reruns when they change. The
@@ -27,7 +28,7 @@ $(eval $(call pnr_stage,engine,2_scan_swap,flow/scan/swap.tcl,$(ENGINE_PNR)/1_fl
 $(eval $(call pnr_stage,engine,3_1_global,flow/engine/place.tcl,flow/spares.tcl flow/engine/spares.tcl $(ENGINE_PNR)/2_scan_swap.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,3_2_scan_stitch,flow/engine/stitch.tcl,$(ENGINE_PNR)/3_1_global.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,3_3_place,flow/engine/detail.tcl,flow/engine/repeaters.tcl $(ENGINE_PNR)/3_2_scan_stitch.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
-$(eval $(call pnr_stage,engine,4_clock,flow/engine/clock.tcl,$(ENGINE_PNR)/3_3_place.odb $(SLICE_VIEW_FILES) $$$$(ENGINE_SHIFT_SDC) $$$$(PNR_CLOCK_HOOK),,ENGINE_FUNC_SDC))
+$(eval $(call pnr_stage,engine,4_clock,flow/engine/clock.tcl,flow/scan/order.tcl $(ENGINE_PNR)/3_3_place.odb $(SLICE_VIEW_FILES) $$$$(ENGINE_SHIFT_SDC) $$$$(PNR_CLOCK_HOOK),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,5_2_route,flow/engine/route.tcl,$(ENGINE_PNR)/4_clock.odb $(SLICE_VIEW_FILES) $$$$(PNR_CLOCK_HOOK),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,6_1_fill,flow/engine/fill.tcl,$(ENGINE_PNR)/5_2_route.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
 

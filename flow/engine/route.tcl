@@ -60,15 +60,55 @@ detailed_route {*}[route_first_options $trunk_nets] -output_drc $results/5_2_rou
 save_stage 5_2_route
 
 # time both modes on the extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_2_route.spef
-read_spef $results/5_2_route.spef
+extract_layout $results/5_2_route.def $results/5_2_route.spef
 read_modes
 puts [format "5_2_route extracted: worst setup slack %.1f ps, worst hold slack %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# note the places of the cells
+# Return the spread of the slice clock pins' arrivals, the worse of SS and FF, in ps
+proc pin_spread {} {
+  set worst 0.0
+  foreach corner {SS FF} {
+    set arrivals [lmap inst $::slices {clock_pin_arrival [get_pins [$inst getName]/clk] $corner}]
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
+  }
+  return $worst
+}
+
+# balance the trunk's pins by threshold voltage
+# The trunk's routes differ from one pair net to another, and left its slice pins 6 to 7 ps
+# apart at SS and FF on the extracted wires. Each half and pair buffer may take the SLVT cell of
+# the same footprint, which is 2 to 3 ps faster and needs no new route. Of the 64 choices, the
+# one with the smallest spread stands.
 set block [ord::get_db_block]
+set slices [find_slices $block]
+set trunk_choice {clock_half_0 clock_half_1 clock_pair_0 clock_pair_1 clock_pair_2 clock_pair_3}
+foreach name $trunk_choice {
+  unset_dont_touch [get_cells $name]
+  set base($name) [string map {_ASAP7_75t_SL _ASAP7_75t_L} [get_property [get_cells $name] ref_name]]
+}
+set start [pin_spread]
+set best_spread 1e9
+for {set choice 0} {$choice < 64} {incr choice} {
+  foreach name $trunk_choice bit {0 1 2 3 4 5} {
+    set vt [expr {($choice >> $bit) & 1 ? "SL" : "L"}]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[string map [list _ASAP7_75t_L _ASAP7_75t_$vt] $base($name)]] 0]
+  }
+  set spread [pin_spread]
+  if {$spread < $best_spread - 0.05} {
+    set best $choice
+    set best_spread $spread
+  }
+}
+foreach name $trunk_choice bit {0 1 2 3 4 5} {
+  set vt [expr {($best >> $bit) & 1 ? "SL" : "L"}]
+  replace_cell [get_cells $name] [lindex [get_lib_cells */[string map [list _ASAP7_75t_L _ASAP7_75t_$vt] $base($name)]] 0]
+  set_dont_touch [get_cells $name]
+}
+puts [format "Trunk pins within %.1f ps, %.1f ps before, with SLVT at %s" $best_spread $start \
+  [lmap name $trunk_choice {if {[string match *_SL [get_property [get_cells $name] ref_name]]} {set name} else continue}]]
+
+# note the places of the cells
 foreach inst [$block getInsts] {
   set place([$inst getName]) [$inst getLocation]
 }
@@ -79,38 +119,7 @@ foreach inst [$block getInsts] {
 # and sign-off has read their slew 10% above the flow's extraction, so the repair keeps 15%.
 global_route -start_incremental
 repair_design -slew_margin 15
-
-# widen the hold margin behind the clock gates
-# Sign-off's extraction has read the clock behind a top clock gate up to 6 ps later than this
-# one (the read-back chain's link 3), which left scan links into it 2 ps short at FF. For this
-# repair the registers behind a gate take that much more hold uncertainty in both modes.
-set gated_clock_pins {}
-foreach clock_pin [all_registers -clock_pins] {
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
-  while {[llength $driver] == 1} {
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {[string match ICG* $master]} {
-      lappend gated_clock_pins $clock_pin
-      break
-    }
-    if {![string match BUF* $master]} {
-      break
-    }
-    set input [get_pins -of_objects $cell -filter "direction == input"]
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-  }
-}
-puts "Holding [llength $gated_clock_pins] registers behind clock gates to $gated_hold_extra ps more"
-foreach mode {shift func} {
-  set_mode $mode
-  set_clock_uncertainty -hold [expr {$hold_uncertainty + $gated_hold_extra}] $gated_clock_pins
-}
 repair_hold $routed_hold_margin
-foreach mode {shift func} {
-  set_mode $mode
-  unset_clock_uncertainty -hold $gated_clock_pins
-}
 detailed_placement
 check_placement -verbose
 
@@ -142,10 +151,20 @@ check_antennas
 save_stage 5_2_route
 
 # report setup and hold on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_2_route.spef
-read_spef $results/5_2_route.spef
+extract_layout $results/5_2_route.def $results/5_2_route.spef
 read_modes
 report_stage 5_2_route
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $results/5_2_route.timing.rpt
 puts [format "5_2_route: worst hold slack %.1f ps" [sta::worst_slack -min]]
+
+# check the offset between the levels
+set top_mean [mean_clock_arrival core_clk FF]
+foreach inst $slices {
+  set offset [expr {$top_mean - [slice_mean_arrival $inst]}]
+  puts [format "5_2_route: the top's mean %.1f ps at FF, %+.1f ps from the registers of %s" $top_mean $offset \
+    [$inst getName]]
+  if {abs($offset) > $offset_window} {
+    error [format "the top's mean lies %+.1f ps from the registers of %s at FF, outside +-%.1f ps" \
+      $offset [$inst getName] $offset_window]
+  }
+}

@@ -26,11 +26,14 @@ foreach hook {FLOW_HOOK FLOW_CLOCK_HOOK} {
 
 # technology, cells and the slice
 set vts {L SL}
-read_lef $platform/lef/asap7_tech_1x_201209.lef
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt $vts {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $slice_views/lookup_slice.lef
+lappend lefs $slice_views/lookup_slice.lef
+foreach lef $lefs {
+  read_lef $lef
+}
 
 # timing corners
 # The port drivers of the constraints are RVT buffers. Each corner takes the slice's view of
@@ -57,15 +60,19 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # hold margins
-# The header inputs, and every input in shift mode, have a minimum delay of 0 from the mean
-# clock arrival, so their hold slack follows the tree. The global routes foretell these ends
-# within 3 ps of the extracted wires, but a few scan paths into gated branches up to 20 ps too
-# well, so the routed design is held to a margin of its own. Sign-off has read hold up to 3 ps
-# under the flow's extraction.
+# The global routes foretold a few scan paths into gated branches up to 20 ps better than the
+# extracted wires, so the repair on them keeps 5 ps, and the routed repair pads what still misses. The routed repair times on the
+# same extraction as sign-off, whose timer reads hold within 0.2 ps of the flow's at the top
+# and within 0.9 ps at the slice's SRAM inputs, so it keeps 2 ps.
 set hold_margin 5
-set routed_hold_margin 5
-set hold_uncertainty 10
-set gated_hold_extra 6
+set routed_hold_margin 2
+
+# clock offset between the levels
+# The taps are trimmed this much after the slices' mean register arrival at FF, because the
+# placement's estimate reads the top's trees under the taps 7.5 ps slower than the routed wires
+# do. On the routed wires the top's mean must lie within the window of every slice copy's mean.
+set tap_route_lead 7.5
+set offset_window 5.0
 
 # north strip
 # A band of rows along the north edge stays outside the group fences for the result port
@@ -178,4 +185,52 @@ proc strip_cells {block} {
     dict lappend groups $member($inst) $inst
   }
   return $groups
+}
+
+# Return the slices' mean insertion delay at a clock slew, in ps
+# The view gives only the latest clock tree path, which ends at an SRAM about 15 ps after the
+# registers' mean at FF. The slice's view stage notes the registers' mean at a sharp clock edge,
+# and the view's table gives how much later it comes at the pin's slew.
+proc slice_insertion {corner slew} {
+  set file [open $::slice_views/lookup_slice_$corner.mean]
+  set mean [string trim [read $file]]
+  close $file
+  return [expr {$mean + [slice_latest_path $corner $slew] - [slice_latest_path $corner 0.0]}]
+}
+
+# Return the slices' latest clock tree path from their timing view at a clock slew, in ps
+proc slice_latest_path {corner slew} {
+  set file [open $::slice_views/lookup_slice_$corner.lib]
+  set text [read $file]
+  close $file
+  regexp {lu_table_template\(template_2\)[^\}]*index_1\("([^"]*)"\)} $text -> index
+  regexp {max_clock_tree_path;\s*cell_rise\(template_2\)\s*\{\s*values\("([^"]*)"\)} $text -> values
+  set index [split $index ,]
+  set values [split $values ,]
+  for {set point 1} {$point < [llength $index] - 1 && [lindex $index $point] < $slew} {incr point} {}
+  set x0 [lindex $index [expr {$point - 1}]]
+  set x1 [lindex $index $point]
+  set y0 [lindex $values [expr {$point - 1}]]
+  set y1 [lindex $values $point]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# Return a pin's rising slew at FF, the earlier of the two that the report gives, in ps
+proc fast_slew {pin} {
+  with_output_to_variable text [list report_slews $pin]
+  if {![regexp {\^\s+(-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    error "no rising slew at [get_full_name $pin]: $text"
+  }
+  return $early
+}
+
+# Return a slice copy's mean register arrival at FF, in ps: its clock pin's arrival and its mean
+# insertion at the pin's slew
+proc slice_mean_arrival {inst} {
+  set pin [get_pins [$inst getName]/clk]
+  set arrival [clock_pin_arrival $pin FF]
+  if {$arrival eq ""} {
+    error "no clock reaches [get_full_name $pin] at FF"
+  }
+  return [expr {$arrival + [slice_insertion FF [fast_slew $pin]]}]
 }

@@ -27,8 +27,7 @@ if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
   set spef $::env(FLOW_SPEF)
 } else {
   set spef $views/${design}_$corner.spef
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+  extract_layout $results/6_1_fill.def $spef
 }
 read_spef $spef
 

@@ -26,6 +26,11 @@ puts "Detached [llength $srams] SRAM clock pins"
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable
 
+# order the scan chains by clock arrival
+# The spare flops are marked dont-touch only afterwards, because the database refuses to
+# connect a pin of a dont-touch instance.
+source [file dirname [info script]]/../scan/order.tcl
+
 # keep the spare flops as they are
 # The tree builder stops on a spare flop that is dont-touch, so they are marked only now. A repair
 # had sized one up, which the spare report refuses.
@@ -112,14 +117,31 @@ set clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# bring the tree to its stated insertion
+# The slice's budgets count from its mean clock arrival, and the top builds its taps to the same
+# figure, so the two levels stay within their trims of each other. The tree builder lands some
+# ps early, and a buffer or two at the root make up the rest.
+set root [$block findInst clkbuf_0_clk]
+set root_location [lmap value [$root getLocation] {$block dbuToMicrons $value}]
+set root_cells [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_L}]
+lassign [trim_clock_net [[[$block findBTerm clk] getNet] getName] $root_cells $clock_insertion_placed 1.0 \
+  {mean_clock_arrival core_clk FF} clock_trim $root_location clkbuf_0_clk] insertion trim_cells
+puts [format "Clock insertion %.1f ps at FF, %.1f ps stated for the placed tree, %d trim cells" \
+  $insertion $clock_insertion_placed [llength $trim_cells]]
+if {abs($insertion - $clock_insertion_placed) > $clock_insertion_placed_window} {
+  error [format "the clock insertion of %.1f ps at FF lies outside %.1f +- %.1f ps" \
+    $insertion $clock_insertion_placed $clock_insertion_placed_window]
+}
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew
 
 # repair setup, then hold at both corners
-# Hold takes the delay cells, which the small-cell bar of the placement keeps out. It keeps 5 ps
-# in hand, because flat timing at the engine reads hold inside a block 4 to 6 ps worse.
+# Hold takes the delay cells, which the small-cell bar of the placement keeps out.
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-repair_hold 5
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -18,9 +18,7 @@ if {$faults != 0 || $markers != 0} {
 set clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_1_fill.spef
-read_spef $results/6_1_fill.spef
+extract_layout $::env(FLOW_ECO_DEF) $results/6_1_fill.spef
 report_stage eco_routed
 
 # Report the worst setup at SS, hold at FF and slew through the used spares

@@ -17,12 +17,9 @@ foreach inst [$block getInsts] {
 }
 
 # pad the ends that miss hold
-# The global routes foretell hold up to 5 ps better than the extracted wires give it, and the
-# sign-off extraction reads it about 2 ps under this one. The ends are held to 7 ps here, so
-# that the 5 ps kept for flat timing at the engine stand at sign-off.
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-repair_hold 7
+repair_hold $routed_hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -56,9 +53,15 @@ check_antennas
 save_stage 5_3_repair
 
 # report setup and hold on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_3_repair.spef
-read_spef $results/5_3_repair.spef
+extract_layout $results/5_3_repair.def $results/5_3_repair.spef
 report_stage 5_3_repair
 report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 >> $results/5_3_repair.timing.rpt
 puts [format "5_3_repair: worst hold slack %.1f ps" [sta::worst_slack -min]]
+
+# check the tree's insertion
+set insertion [mean_clock_arrival core_clk FF]
+puts [format "5_3_repair: clock insertion %.1f ps at FF, %.1f ps stated" $insertion $clock_insertion]
+if {abs($insertion - $clock_insertion) > $clock_insertion_window} {
+  error [format "the routed clock insertion of %.1f ps at FF lies outside %.1f +- %.1f ps" \
+    $insertion $clock_insertion $clock_insertion_window]
+}

@@ -31,7 +31,7 @@ read_constraints
 # with the most slack give theirs back to area before hold is padded.
 repair_timing -setup
 repair_timing -recover_power 30
-repair_hold 5
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_global_route.congestion.rpt
 estimate_parasitics -global_routing
@@ -46,9 +46,7 @@ check_antennas
 save_stage 5_2_route
 
 # report setup and hold on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_2_route.spef
-read_spef $results/5_2_route.spef
+extract_layout $results/5_2_route.def $results/5_2_route.spef
 report_stage 5_2_route
 report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 >> $results/5_2_route.timing.rpt
 puts [format "5_2_route: worst hold slack %.1f ps" [sta::worst_slack -min]]

@@ -12,9 +12,14 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # extract the routed wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/${design}_$corner.spef
-read_spef $final/${design}_$corner.spef
+extract_layout $final/$design.def $final/${design}_$corner.spef
+
+# note the registers' mean clock arrival behind a sharp edge at the clock pin
+set mean [mean_clock_arrival core_clk]
+set file [open $final/${design}_$corner.mean w]
+puts $file [format %.3f $mean]
+close $file
+puts [format "%s: mean clock arrival of the registers %.1f ps" $corner $mean]
 
 # write the timing model
 puts [format "%s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \

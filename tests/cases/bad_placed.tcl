@@ -29,12 +29,20 @@ foreach inst [$block getInsts] {
 }
 write_db $::results/bad/3_3_place.odb
 
+# Copy the port budgets beside the bad constraints, which source their reader from their own folder
+set sdc [lindex $::env(FLOW_SDC) 0]
+foreach name {slice_budgets.tcl slice_budgets.toml} {
+  file copy -force [file join [file dirname $sdc] $name] $::results/bad/$name
+}
+
 # Write constraints with a name that matches nothing and no budget on the results
-set in [open [lindex $::env(FLOW_SDC) 0]]
+# The reader refuses a budget file that leaves a port without a budget, so the results' output
+# delays are removed after it has set them.
+set in [open $sdc]
 set text [read $in]
 close $in
-regsub -all -line {^set_output_delay .* \$result$} $text {} text
-append text "\nset_input_delay 100 -clock core_clk \[get_ports no_such_port\]\n"
+append text "\nunset_output_delay -clock core_clk \[get_ports {res_valid res_desc*}\]\n"
+append text "set_input_delay 100 -clock core_clk \[get_ports no_such_port\]\n"
 set out [open $::results/bad/bad.sdc w]
 puts $out $text
 close $out
