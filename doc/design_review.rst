@@ -17,7 +17,12 @@ cells and ECO revision) against the requirements and those sections alone.
 Rows G1 to G4 come from the review of the plan for the 1.1 GHz speed grade,
 and rows W1 to W9 from a review of its specification (doc/plan.rst, Speed
 grades, Timing across the levels and Port budgets, doc/integration.rst and the
-constraints) against the requirements and those sections alone. Each fault below was shown with a
+constraints) against the requirements and those sections alone. Rows P1 to P5
+come from the review of the plan for area and power recovery, and rows Q1 to
+Q17 from a review of its specification (doc/plan.rst, the new parts of
+Clocking, Engine clock distribution, Port budgets, Hold repair, Power and
+Scan, and ``constraints/slice_budgets.toml``) against the requirements and
+those sections alone. Each fault below was shown with a
 concrete case, and the specification and the design carry every fix. The
 last column names the test or run that shows the fix holds. Bench runs are
 named by their plusargs, runs by their record in runs/, and the project's
@@ -672,3 +677,189 @@ own checks by their make target.
        the README's target table, each with the target or check that made
        it.
      - runs/speed-grade.rst, Release 1.4 against release 1.3; README
+   * - P1
+     - The plan priced the 56% aim at about 900 HB1 cells, which frees
+       52.5 um2 and leaves 56.16%. The slice must lose 57.9 um2, and the
+       top's gated-branch class frees no slice area.
+     - medium
+     - The aim is taken from the floorplan check's exact figure, and only the
+       slice's classes count toward it. The record gives the padding by class
+       in um2 and HB1xp67 equivalents before and after.
+     - ``make check-floorplan-slice``; ``make report-hold-classes-slice``
+       (runs/recovery.rst)
+   * - P2
+     - The offset window as planned could not shrink the header minimum: the
+       taps were lifted in whole BUFx12f steps, the minimums are FF figures
+       while the window was stated at SS, and the trunk's per-pin delay was
+       left out.
+     - medium
+     - The slice's tree is trimmed at its root and the top's taps by sizing
+       their last delay cell or a trim cell, both at FF within 2 ps. The
+       trunk's pins are balanced on the routed wires, and the route stage
+       fails if a copy's offset at FF leaves 5 ps. The header's minimum still
+       came out at -15 ps, because the derate spread of the unshared top tree
+       is 14 ps at FF, as the review foresaw.
+     - the engine's route log; ``make check-port-budgets``;
+       ``make check-clock-pins``
+   * - P3
+     - The budget check read only the header and result lines of the
+       functional SDC, so ``scan_in`` had no measured need, and the minimums
+       stood in three places.
+     - medium
+     - ``constraints/slice_budgets.toml`` is the one source, read by both SDCs
+       and by sign-off. The check measures every class in both modes, and
+       seven bad copies, one a class, each fail. The functional repair covers
+       the shift mode, for the reasons in doc/plan.rst, Hold repair.
+     - ``make check-port-budgets``, ``check-port-budgets-bad``; slice and
+       engine sign-off hold in shift mode at both grades
+   * - P4
+     - The clock power step sized leaves against the cells' 320 ps at SS,
+       while sign-off holds register clock pins to 60 ps at TT, and the lever
+       is small.
+     - medium
+     - The plan names sign-off's 60 ps at TT. The tree builder's leaves reach
+       at most 25 ps at TT; a tree of BUFx4 leaves was tried, saved 8 um2 of
+       clock buffers and cost about 18 um2 of hold padding, and was not kept.
+       Gating candidates are recorded, not made.
+     - ``make report-clock-power``, ``report-power-groups``; slice and engine
+       sign-off clocks (runs/recovery.rst)
+   * - P5
+     - The scan order contradicted itself at the chain ends, and a stitch
+       after the tree fails on the dont-touch spare flops.
+     - low
+     - Rising links are kept where their own delay covers the skew, the
+       links to the ports are weighed like the others, and the order runs
+       before the spare flops are marked dont-touch (and lifts and restores
+       the mark at the top).
+     - ``make check-scan``, ``check-scan-slice``; the hold classes' scan-link
+       row; sign-off hold on the chain ends
+   * - Q1
+     - The budget file and the plan gave different windows (5 ps against
+       4 ps at FF), so -13 ps stood for different needs.
+     - medium
+     - Both give one window, 5 ps at FF for the minimums and 7 ps at SS for
+       the maximums, and the plan derives them.
+     - doc/plan.rst, Engine clock distribution and Port budgets;
+       ``constraints/slice_budgets.toml``
+   * - Q2
+     - The +-4 ps window was a sum of terms, not a bound, left out the pin
+       slew, and was applied to one side of a need measured at the copy's own
+       offset, so a later top build could leave the slice 4 ps short.
+     - high
+     - The route stage now measures every copy's offset at FF and fails
+       outside 5 ps, so the window is a bound the flow enforces. Each minimum
+       is the need moved from the copy's measured offset to the window's far
+       edge, with a worked case in the plan.
+     - the engine's route log; ``make check-port-budgets``
+   * - Q3
+     - What the engine's 400 and 500 ps budgets count from was not stated,
+       and "reference register" was not defined.
+     - high
+     - The plan states that each level counts from its own mean register
+       arrival at each corner, through the register that sign-off's
+       ``at_mean_arrival`` names, and gives the top's mean at FF and SS.
+     - doc/plan.rst, Port budgets; ``make check-port-budgets``
+   * - Q4
+     - The mean was given only at FF, the minimums were measured at FF only,
+       and the SS window was a scaled figure that nothing checked.
+     - medium
+     - The plan says that the SDCs take the mean at each corner, gives the
+       measured SS offsets (9 to 14 ps, the taps' delay cells slowing more than
+       the slices' trees), derives the maximums' 7 ps from them, and notes that
+       sign-off judges every minimum at SS as well.
+     - ``make check-port-budgets``; slice and engine sign-off hold at SS
+   * - Q5
+     - The 2 ps hold margins rest on figures from reports that never fail,
+       and several figures named no run.
+     - medium
+     - The figures name their runs (runs/recovery.rst). The correlation and
+       flat-against-block reports were not made to fail above the figures
+       that the margins assume, and the README lists that as open.
+     - ``make report-correlation``, ``report-flat-block-hold``
+   * - Q6
+     - The engine's "0 and 5 ps" did not say which stage took which, and the
+       estimate's 5 ps was not reasoned.
+     - low
+     - One row a stage, with the reason for the global routes' margin.
+     - doc/plan.rst, Hold repair
+   * - Q7
+     - The claim that one repair covers both modes ignored the engine's
+       divided control clock.
+     - medium
+     - The plan confines that claim to the slice, which has one clock, and
+       says that the engine repairs both modes together.
+     - engine and engine_1100 sign-off hold in shift mode
+   * - Q8
+     - The shift maximums of 4.0 ns for updates, read-back, events, reset and
+       scan enable were not derived, while the file said every figure was.
+     - low
+     - The file now says which shift maximums carry the top's share (4.1 ns)
+       and that the rest lie far above the top's paths, and the check
+       measures each of them.
+     - ``make check-port-budgets``
+   * - Q9
+     - ``check-port-budgets-bad`` tests the project's own check and moves one
+       bound of each class only.
+     - medium
+     - Not adopted. Each check that the project writes must be seen to fail
+       on a bad input, and one bad copy a class shows each class's need is
+       judged.
+     - ``make check-port-budgets-bad``
+   * - Q10
+     - The slice's power counts the SRAMs' own Liberty power on top of the
+       specification's SRAM model.
+     - medium
+     - The plan gives both figures apart, and says that sign-off's power
+       check adds the model to the power of every instance. The power
+       densities rest on sign-off's figure and are marked as estimates.
+     - slice and slice_1100 sign-off power; ``make report-power-groups``
+   * - Q11
+     - The chain lengths could not all lie within five flops of an even share,
+       and the pin count of the scan ports was unclear.
+     - low
+     - The plan gives the release build's lengths from ``make check-scan``;
+       the 45 scan ports are 45 inputs and 45 outputs, with ``scan_en``.
+     - ``make check-scan``
+   * - Q12
+     - The root's size steps, the range of the estimate's gap and the routed
+       figure were not given.
+     - low
+     - The plan gives the gap's range (4.4 to 7.9 ps), the routed figure of
+       126 ps and a routed window of 4 ps, which the repair stage enforces.
+     - the slice's clock and repair logs
+   * - Q13
+     - Tap trimming could only add delay, so a tap a few ps short had no
+       move.
+     - low
+     - A tap that took no delay cell is sized itself, within its own width,
+       before a trim cell is tried.
+     - the engine's clock log
+   * - Q14
+     - The leaves' fanout and span limits, the slew at SS and the corners of
+       the skew figures were not given.
+     - low
+     - The plan gives the builder's leaves (BUFx4 to BUFx12, up to 32
+       registers) against the tried BUFx4 leaves of 24 registers within 30 um,
+       and the corner of each figure.
+     - ``make report-clock-power``; slice sign-off clocks
+   * - Q15
+     - The budget file named no clock or grade, and did not say the need is
+       the worst over the copies.
+     - medium
+     - The file says that its delays count from the slice's mean at each
+       corner and serve both grades. Each mode has one clock. The check takes
+       the worst copy for every entry, as the plan says.
+     - ``make check-port-budgets``
+   * - Q16
+     - The budget file cited the plan by file name and opened with a summary.
+     - low
+     - The citation is gone, and the file's comment gives what a reader of
+       the file needs.
+     - ``constraints/slice_budgets.toml``
+   * - Q17
+     - The scan order's 10 ps threshold was not derived against the routed
+       margin of 2 ps.
+     - low
+     - The plan derives it from release 1.4's margins and gives what 8 and
+       12 ps cost in padding and wire.
+     - doc/plan.rst, Hold repair

@@ -244,6 +244,10 @@ stands for ``SS``, ``TT`` and ``FF``.
      - ``lookup_slice_shift.sdc``
      - ``constraints/slice_shift.sdc``, then ``constraints/port_drivers.sdc``
      - as the base revision
+   * - Port budgets, which both SDCs read from beside themselves
+     - ``slice_budgets.toml``, ``slice_budgets.tcl``
+     - ``constraints/slice_budgets.toml`` and ``.tcl``
+     - as the base revision
 
 .. list-table:: Engine views in build/handoff/engine/REVISION
    :header-rows: 1

@@ -354,6 +354,31 @@ branch of their own, clocked about 140 ps before the registers, which made
 the register tree longer and cost hold padding on every input
 (runs/slice-hold.rst).
 
+The slice's tree is built to a stated mean insertion: the registers' mean
+clock arrival at FF, from the clock port through the port driver of the
+constraints, is 126 ps on the routed wires as sign-off extracts them. The tree
+builder lands some ps short of it, so the flow then gives the root buffer the
+size, and where that is not enough adds the buffer ahead of it, that brings
+the mean nearest 132 ps on the placement's wire estimate. The estimate read
+the mean 4.4 to 7.9 ps over the routed wires in the builds measured, so the
+clock stage fails outside 132 +- 2 ps and the routed repair stage outside
+126 +- 4 ps. The slice's budgets count from this mean, so the insertion itself
+moves no budget, and the top's taps are built to the mean that the slice's
+views give (`Engine clock distribution`_), so an error in it does not reach
+the offset between the levels. It adds its share to the derate spread of
+every port path, 10% of the insertion at FF, because a port's minimum delay
+takes no credit for the tree shared with the reference register.
+
+The leaves are sized against sign-off's limit of 60 ps at every register
+clock pin at TT, not the cells' own 320 ps at SS. The tree builder's leaves
+(BUFx4, BUFx8 and BUFx12, up to 32 registers) reach at most 25 ps at TT, so
+they keep more than half the limit in hand. A tree of BUFx4 leaves of at most
+24 registers within 30 um would reach about 41 ps at TT and save about 8 um2
+of clock buffers and an estimated 0.12 mW a slice, but it spread the leaves' arrivals
+(19.3 ps of skew against 16.4 ps), and the slice took about 18 um2 more
+hold padding across leaves and at the header inputs (runs/recovery.rst).
+The builder's own leaves therefore stay.
+
 Engine clock distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -417,18 +442,50 @@ takes about 21 of the 333 M6 tracks over the north strip. The router takes
 the trunk nets first, on M5 and M6 only, and they and the trunk cells are
 dont-touch, so no later repair sizes or buffers them.
 
-The tree builder then builds from the trunk down. It balances the top's
-registers against the slices' insertion delay, which their timing views
-give at the pin's slew. The latency target of the top's registers is the
-slices' register arrival at SS: the mean pin arrival plus that insertion
-delay. The view's latest clock tree path (238 ps at SS) lies within 5 ps
-of the mean register arrival that the slice's own timing reads (234 ps),
-the earliest path (145 ps) being the SRAMs, which are clocked early on
-purpose. The tree builder adds no delay ahead of a shallow tree, so each
-tap gets buffers at its output (BUFx12f, about 16 ps each at SS) until the
-mean arrival of its registers is within half a buffer of the target. The
-taps are balanced at SS, and the flat timing of both corners shows where
-the top's registers land against the slices' at FF.
+The tree builder then builds from the trunk down, and the taps are then
+trimmed to the slices at FF. The latency target of the top's registers is the
+slices' mean register arrival at FF: each slice pin's arrival plus the
+slice's mean insertion at that pin's slew. The slice's view gives only its
+latest clock tree path, which ends at an SRAM about 15 ps after the
+registers' mean, so the slice's view stage also notes the registers' mean
+behind a sharp clock edge, and the view's table adds how much later it comes
+at the pin's slew. The tree builder adds no delay ahead of a shallow tree, so
+each tap takes whole delay cells at its output (BUFx12f, about 9 ps each at
+FF) until its registers are 6 to 16 ps short of the target at FF. The last
+of them, or the tap itself where it took none, is then given the size, and a
+trim cell is added where that is not enough, that lands the tap's registers
+nearest the target. A tap takes no size wider than its own, which fills its
+place in the row. The sizes move the arrival several ps either way and the
+trim cells' delays differ in steps under 2 ps, so a tap that starts only a
+few ps short still lands. The clock stage fails if a
+tap's registers end more than 2 ps from the target. The target also carries
+7.5 ps (``tap_route_lead``), by which the placement's estimate read the top's
+trees under the taps slower than the routed wires in the build that set it.
+
+The offset between the levels at each slice copy, the top's mean less that
+copy's mean, is then held by design. The taps are trimmed to within 2 ps, the
+trunk's pins are balanced on the routed wires (below), and the slice's own
+trim cancels, since the top follows the slice through its views. The route
+stage measures each copy's offset at FF on the extracted wires, each copy's
+mean being its pin's arrival and the slice's mean insertion at the pin's
+slew, and fails if any lies more than 5 ps from the top's mean. That is the
+window from which the minimum budgets are derived. At SS the top's mean runs
+9 to 14 ps after the slices' on the release layout, because the taps' delay
+cells slow more from FF to SS than the slices' trees. The maximum budgets
+measure that at SS and keep 7 ps beyond it: the copies' offsets at SS spread
+over 4.9 ps on the layout that set the budgets, and the taps' 2 ps trim at FF
+comes to about 3.4 ps at SS.
+
+The four pair nets route alike on the placement's estimate, but not on the
+routed wires, and sign-off's extraction reads the difference. In the first
+builds of this release one pair net found its M6 track beside the slices,
+19 um below the others, and reached its two slice pins 7 ps after the rest at
+FF (9.8 ps of spread). The pair nets therefore keep to M4 and M5, below the
+root and half nets on M5 and M6, and on the routed wires each half and pair
+buffer may take the SLVT cell of its footprint, 2 to 3 ps faster and with the
+same pins, so that no net is routed again. Of the 64 choices the flow keeps
+the one with the smallest spread of the eight pins at the worse of SS and FF.
+The clock pin check holds that spread to 5 ps (``make check-clock-pins``).
 
 The table below derives the trunk from the kit's wire and cell data and the
 slices' timing views. It takes each buffer's load as lumped and the M6
@@ -505,99 +562,196 @@ Each level counts its port budgets from the mean clock arrival of its own
 registers, and headers and results pass between the engine's pins and the
 slice's through the top's buffers only. The engine's budgets are set by its
 neighbours in absolute time (doc/integration.rst). The slice is signed off
-alone, so its header and result budgets must also cover what the top adds
-between the two sets of pins. They are derived in ps, and are the same at
-both grades.
+alone, so its budgets must also cover what the top adds between the two sets
+of pins.
 
-- The header's maximum is the engine's 400 ps, plus the top's buffer delay
-  from the engine pin to the slice pin, plus the offset of the top's mean
-  clock arrival from the slice's, plus the derate spread of the top's clock
-  tree. The spread is the late less the early delay, at 5% OCV, of the part
-  of the tree between the point where the slice's clock path leaves that of
-  the engine's reference register and the slice's clock pin. The slice's own
-  timing starts at its clock pin and never sees that part.
-- The result's maximum is the engine's 500 ps, plus the top's buffer delay
-  from the slice pin to the engine pin, less the same offset, plus the same
-  spread, since the slice's result registers launch through that part of the
-  tree.
-- The header's minimum is the engine's 0, plus the top's earliest delay, plus
-  the offset at FF, less the spread at FF. The result's minimum is the
-  engine's 0, plus the top's earliest delay, less the offset and the spread
-  at FF.
+The slice's budgets are written once, in ``constraints/slice_budgets.toml``,
+in sign-off's form for port entries. Sign-off's slice configurations include
+the file, and both slice SDCs apply it through ``constraints/slice_budgets.tcl``,
+which stops at any line that it does not read and at any port left without a
+budget. The functional SDC, the shift SDC and sign-off's port limits therefore
+cannot differ.
 
-Both minimums can come out below zero. The slice therefore takes negative
-minimum delays and pads its own short paths, and the top pads none of them.
-Release 1.3 took the engine's budgets plus 5% of the period (450 and 550 ps),
-which left out the top's share, and on its layout the header's maximum fell
-short once the spread was counted (runs/speed-grade.rst). The scan inputs
-reach the slice from the engine's ports through buffers alone, as the headers
-do, so they take a minimum below zero in both modes. The budget check does not
-derive theirs, and flat timing and the engine's sign-off judge those paths.
+``make check-port-budgets`` measures what each entry needs on the flat
+layout, for every slice port class in both modes, maximums at SS and minimums
+at FF. A maximum is needed up to where the slice's own worst setup slack
+through a port comes down to the flat engine's through that copy's pin, and a
+minimum is allowed down to where the slice's own hold slack comes up to the
+flat engine's. The slice's slack moves one for one with a port's delay, so the
+figure is exact for the timer, and it holds all that the top adds: its
+buffers, the offset of the levels' means and the derate spread of the part of
+the top's tree that the slice's clock path does not share with the engine's
+reference register. ``make check-port-budgets-bad`` judges seven copies of
+the file, each with one class moved past its need, and each must fail.
 
-.. list-table:: Port budgets at the two levels
+Each level's budgets count from its own mean register arrival at each corner.
+The SDCs take that mean through sign-off's ``at_mean_arrival``, which names
+the register whose clock arrival lies nearest the mean at every corner as the
+reference of the port delays. At the engine that is the reference register,
+and its budgets therefore count from the top's mean, 248 ps at FF and 380 ps
+at SS from the ``clk`` port on the layout that set the slice's budgets (the
+route stage's log and ``make check-port-budgets``).
+
+A minimum is measured at the copy's own offset, and the next build may put
+that copy anywhere in the window, so each minimum is the measured need moved
+to the window's far edge: an input's allowed minimum falls one for one as the
+top's mean moves earlier against the copy, and an output's as it moves later.
+The route stage and the check read the offset about 1 ps apart, so each
+minimum keeps 2 ps more. On a layout of this release the header's need was
+-10.0 ps at ``slice[0]``, whose offset was -2.4 ps at FF, which gives
+-10.0 - 2.6 - 2 = -14.6 ps and a budget of -15 ps. The maximums are the
+measured need at SS plus 7 ps, rounded outward, and more where the top's own
+routes moved the need between builds: the updates' earliest change moved by
+12 ps and the read-back valid's latest by 80 ps over two builds. Hold is judged at FF, where it binds, and sign-off judges every
+minimum at SS as well. A minimum may lie above zero where the top's
+own path is long, as for the updates, whose earliest change at a slice pin
+comes well after the top's mean. The read-back and event outputs feed
+registers of the top's north strip, whose clock path shares only the trunk
+with the slice's, so their minimum lies below zero by the derate spread of
+both trees, and the slice pads its own short read-back paths.
+
+.. list-table:: Slice port budgets (``constraints/slice_budgets.toml``), in ps from the slice's mean
    :header-rows: 1
 
    * - Ports
-     - Engine pins
-     - Slice pins
-   * - headers, maximum input delay
-     - 400 ps
-     - 480 ps
-   * - headers, minimum input delay
-     - 0
-     - -12 ps
-   * - results, maximum output delay
-     - 500 ps
-     - 580 ps
-   * - results, minimum output delay
-     - 0
-     - -20 ps
-   * - scan inputs, minimum input delay
-     - 0
-     - -20 ps
-   * - all other core-clock ports
-     - 500 ps, minimum 0
-     - 500 ps, minimum 0
+     - Functional minimum
+     - Functional maximum
+     - Shift minimum
+     - Shift maximum
+   * - headers (``hdr_*``)
+     - -15
+     - 480
+     - -15
+     - 4,100
+   * - results (``res_*``)
+     - -3
+     - 580
+     - -3
+     - 4,100
+   * - updates (``upd_*``)
+     - 45
+     - 630
+     - 45
+     - 4,000
+   * - read-back and events (``rbk_*``, ``evt_*``)
+     - -35
+     - 650
+     - -35
+     - 4,000
+   * - reset and scan enable
+     - 50
+     - 500
+     - 50
+     - 4,000
+   * - scan inputs
+     - -14
+     - 600
+     - -14
+     - 4,100
+   * - scan outputs
+     - 5
+     - 550
+     - 5
+     - 4,100
 
-``make check-port-budgets`` derives what each slice copy needs on the flat
-layout, from both levels' constraints, and fails if the slice's functional
-SDC does not cover it. ``make check-port-budgets-bad`` shows it failing on a
-copy with the header's maximum at 400 ps. Over the four layouts built while
-the budgets were set, the needs without the result's spread moved by 16.5 ps
-(header maximum), 25.1 ps (result maximum) and 11.4 ps (header minimum),
-because the slice's own tree and the top's repairs change with each build and
-move the offset between the means (runs/speed-grade.rst). The slice's figures
-were set to leave about that much in hand, and the check judges each build.
-The table gives the check's figures on release 1.3's layout and on the
-release build (runs/speed-grade.rst).
+The engine's own budgets are 400 ps (headers) and 500 ps (results and all
+other core-clock ports) for the maximum and 0 for the minimum, and 4 ns at the
+scan rate. The header's minimum stays near release 1.4's -12 ps. The offset
+between the levels is now held within its window, but the derate spread of
+the top's tree above the slices that share least of it with the engine's
+reference register is 13 to 14 ps at FF, and only the trunk is shared. The
+results' minimum rose from -20 ps to -3 ps, and the updates' from 0 to 45 ps,
+which frees the padding on those paths. The figures that each build measures
+stand in the release record.
 
-.. list-table:: Slice budgets needed on the layout (make check-port-budgets)
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired by the router's repair, which pads only the ends that miss
+the margin, with the smallest delay that meets it, on the branch that the
+short path alone uses. Every level repairs on the placement after the tree, on
+the global routes and on the routed wires. The routed repair times on
+OpenROAD's extraction of the stage's DEF, with the platform's rules and cut
+resistances, which is the extraction that sign-off runs. The router's own
+extraction had read the clock nets' coupling 1.4 to 1.8 times lighter, so
+sign-off's clocks arrived 1.4 to 7.8 ps later at the top's registers and up
+to 4.5 ps at the slice's, and release 1.4 held the 2,530 registers behind the
+top's clock gates to 6 ps more hold margin to cover that. That margin is gone.
+
+.. list-table:: Hold margins
    :header-rows: 1
 
-   * - Budget
-     - Release 1.3
-     - This release
-     - Slice SDC
-   * - header maximum, with the spread at SS
-     - 455.8 ps
-     - 460.8 ps
-     - 480 ps
-   * - header maximum, without the spread
-     - 437.8 ps
-     - 442.5 ps
-     -
-   * - result maximum, with the spread at SS
-     - 565.7 ps
-     - 568.8 ps
-     - 580 ps
-   * - header minimum, with the spread at FF (at most)
-     - 1.1 ps
-     - -1.7 ps
-     - -12 ps
-   * - result minimum, with the spread at FF (at most)
-     - 1.4 ps
-     - 1.6 ps
-     - -20 ps
+   * - Level and stage
+     - Margin
+     - Derivation
+   * - both levels, every stage
+     - 10 ps uncertainty
+     - the specification's hold uncertainty
+   * - slice, placement and global routes
+     - 2 ps
+     - the routed margin, since the routed repair mends whatever the
+       estimates missed
+   * - slice, routed
+     - 2 ps
+     - the flow's timer reads hold within 0.9 ps of sign-off's on the same
+       extraction (``make report-correlation-slice``), and flat timing reads
+       hold inside a slice within 0.31 ps of the slice alone (``make
+       report-flat-block-hold``), both on release 1.4's layout
+       (runs/recovery.rst)
+   * - engine, placement
+     - 0
+     - the repair pads only what misses, and the later stages mend the rest
+   * - engine, global routes
+     - 5 ps
+     - the global routes foretold the top's scan paths into gated branches up
+       to 20 ps better than the extracted wires (runs/engine-hold.rst), and a
+       miss found only on the routed wires costs an incremental route, so the
+       estimate keeps a margin
+   * - engine, routed
+     - 2 ps
+     - the flow's timer reads hold within 0.2 ps of sign-off's at the top's
+       registers, on release 1.4's layout (runs/recovery.rst)
+
+The flat timing's 0.31 ps comes from the slew at each slice's clock pin,
+57 to 68 ps from the trunk against 24 ps from the port driver alone, which
+slows a plain buffer below the slice's root by 0.31 ps more than a clock gate
+beside it. The root buffer's own share is common to launch and capture and
+cancels.
+
+The slice's repair runs in the functional mode, which covers the shift mode's
+checks. The slice has one clock, and both modes use the same clock port,
+tree, uncertainty and derates,
+hold is a check on one edge, ``scan_en`` reaches only the scan flops' and
+the clock gates' SE pins, the D and SI hold arcs of a scan flop apply
+whatever its SE, and the shift mode's port minimums equal the functional
+ones. Sign-off reads the same hold slack in both modes at every corner. The
+engine repairs both modes together, because its control clock is divided by
+a clock gate whose test enable holds it open in shift mode, so the flops of
+the control domain see every scan edge.
+
+A scan link pads when its capture flop is clocked later than its launch
+flop by more than the link's own delay covers, about 15 ps at FF. The chains
+are therefore ordered again right after the tree, from placement and the
+flops' clock arrival at FF (``flow/scan/order.tcl``), before the spare flops
+are marked dont-touch. A link stays inside one leaf where it can, a link to a
+later-clocked flop is kept only where its estimated hold slack, clock to QN
+less the SI hold time, the uncertainty and the skew, with the credit for the
+shared clock path, reaches 10 ps. That margin is release 1.4's routed repair
+margin of 7 ps and the 3 ps by which the extracted wires read scan links below
+the placement's estimate (the 5th percentile on release 1.4's layout). With
+the routed margin now 2 ps it keeps 5 ps that no repair needs. On release
+1.4's placement a margin of 8 ps gave 58 scan-link hold cells after routing
+and 4,409 um of chain wire, 10 ps gave 25 and 4,960 um, and 12 ps gave 10 and
+6,131 um (runs/recovery.rst). The links from ``scan_in`` and to
+``scan_out`` are weighed like the others, so each chain starts at an early
+flop near its ``scan_in`` buffer and ends near its ``scan_out`` buffer. The
+first link still misses by 38 to 46 ps whatever flop it reaches, because the
+port's minimum takes no credit for the shared tree, and keeps its delay cells,
+while the last has 21 to 26 ps in hand. The search moves runs of up to 60 flops within and between chains wherever
+the chain wire and the links' misses weigh less, and keeps every chain at
+590 flops or fewer. The top orders its own five chains the same way, and the
+slices' chains through the top are left alone. The metal-only ECO starts
+from the base's final database, so it keeps the base's order.
 
 Floorplan
 ---------
@@ -894,7 +1048,12 @@ The specification models each 256x128 SRAM at 6.0 mW and the 64x28 at
 rate, to 6.6 mW and 1.65 mW at 1.1 GHz, and each grade's sign-off
 configurations give power and IR drop at that grade's SRAM power. Release
 1.3's slice read 51.5 mW at TT and 1.0 GHz in its sign-off power check, on
-the activity of the workload run, almost all of it in the SRAMs. Over the
+the activity of the workload run. Sign-off adds the SRAM model, 31.5 mW
+(61%), to the power of every instance, and the SRAMs' own Liberty rows add
+another 17.0 mW, so the SRAMs take 94%. The standard cells take 3.0 mW: the
+clock network 0.84 mW, the registers 1.35 mW, the hold cells 0.13 mW and the
+other logic 0.65 mW (``make report-power-groups``, runs/recovery.rst). Their
+leakage is about 20 uW at TT, so no threshold swap is worth making. Over the
 frozen slice outline (105.2 x 104.22 um) this is 4.7 W/mm2, and 10% more at
 1.1 GHz would be about 5.2 W/mm2. The first cut planned 60 mW a slice, which
 is 5.5 W/mm2 over the frozen outline (its 4.1 W/mm2 came from the first-cut
@@ -1003,13 +1162,15 @@ Scan
 
 Scan is full. Flops are swapped to scan flops after the floorplan and stitched
 by location after global placement, by script, with the spare flops among
-them (`Spare cells`_). Each chain stays inside one slice or the top and holds
+them (`Spare cells`_). Once each level's tree is built, its own chains are
+ordered again by the flops' clock arrival (`Hold repair`_). Each chain stays inside one slice or the top and holds
 at most 590 flops, under the specification's 600. The first synthesis gave
 2,836 flops a slice and 2,708 at the top (runs/synthesis-1.rst), so a slice has
 ceil(2,836 / 590) = 5 chains and the top 5. ``lookup_slice`` has
 SCAN_CHAINS = 5, and the engine has 8 x 5 + 5 = 45 scan ports. With the spare
-flops the stitched chains hold 572 or 573 flops in a slice and 547 to 549 at
-the top (``make check-scan``).
+flops the chains hold 565 to 580 flops in a slice and 540 to 560 at the top
+after the order by clock arrival, which balances them within five flops of
+an even share (``make check-scan`` gives each build's lengths).
 
 A slice's chain i runs from ``scan_in[i]`` on its south edge to
 ``scan_out[i]`` on its north edge, both above the i-th fifth of the core
