@@ -297,9 +297,10 @@ period needs. Sign-off's port-register window also failed at the engine, with
 - The slice's header minimum is below zero (`Port budgets`_), so the padding
   of the short header paths is placed inside the slice, next to the capture
   registers, and the top pads none of them.
-- The top's routed hold repair gives the registers behind the top's clock
-  gates 6 ps more hold margin, because sign-off's extraction reads their
-  gated clocks later than the flow's does.
+- Release 1.4's routed hold repair gave the registers behind the top's clock
+  gates 6 ps more hold margin, because sign-off's extraction read their
+  gated clocks later than the flow's did. Release 1.5 extracts as sign-off
+  does and needs no such margin (`Hold repair`_).
 - The new layout's port registers lie within the window without lifting
   more leaves (`Timing across the levels`_).
 
@@ -526,10 +527,10 @@ level's mean clock arrival. The engine's clock flow lifts each leaf of port
 registers that arrives more than 20 ps before the top's mean, with up to four
 delay buffers ahead of its loads. An earlier build of release 1.3 had the
 port register of ``ctrl_rst_n`` 51.2 ps before the mean without this lift
-(runs/signoff-release.rst). In this release the lift took two delay buffers,
-on leaves 37.5 and 26.6 ps early, against four in release 1.3. No other leaf
-is lifted, because that would raise the top's mean, from which every port
-budget of the engine counts, and the release layout needed none.
+(runs/signoff-release.rst). In release 1.5 the lift took one delay buffer,
+on a leaf 28.8 ps early, against two in release 1.4. No other leaf is lifted,
+because that would raise the top's mean, from which every port budget of the
+engine counts, and the release layout needed none.
 
 .. list-table:: Clock arrivals of the release layout (runs/signoff-release.rst)
    :header-rows: 1
@@ -540,20 +541,20 @@ budget of the engine counts, and the release layout needed none.
    * - farthest register from the common mean at SS, and the spread
        (``make check-clock-skew``)
      - 50 / 45.45 ps
-     - 34.2 ps, spread 56.4 ps
+     - 29.9 ps, spread 55.7 ps
    * - farthest register from the common mean at FF, and the spread
      - 50 / 45.45 ps
-     - 26.4 ps, spread 49.7 ps
+     - 21.4 ps, spread 33.5 ps
    * - farthest port register of the slice from the slice's mean
        (sign-off)
      - 50 / 45.45 ps
-     - 11.4 ps (``u_result_builder.res_desc[1]``, SS)
+     - 10.9 ps (``u_result_builder.evt_hit``, SS)
    * - farthest port register of the engine from the top's mean (sign-off)
      - 50 / 45.45 ps
-     - 16.1 ps (``u_slice_counters.counter[5].low[11]``, SS)
+     - 22.4 ps (``u_update_pipeline.stage[0].data[42]``, SS)
    * - delay buffers on early leaves of port registers
      -
-     - 2, on leaves 37.5 and 26.6 ps before the mean
+     - 1, on a leaf 28.8 ps before the mean
 
 Port budgets
 ~~~~~~~~~~~~
@@ -719,21 +720,20 @@ beside it. The root buffer's own share is common to launch and capture and
 cancels.
 
 The slice's repair runs in the functional mode, which covers the shift mode's
-checks. The slice has one clock, and both modes use the same clock port,
-tree, uncertainty and derates,
-hold is a check on one edge, ``scan_en`` reaches only the scan flops' and
-the clock gates' SE pins, the D and SI hold arcs of a scan flop apply
-whatever its SE, and the shift mode's port minimums equal the functional
-ones. Sign-off reads the same hold slack in both modes at every corner. The
-engine repairs both modes together, because its control clock is divided by
-a clock gate whose test enable holds it open in shift mode, so the flops of
-the control domain see every scan edge.
+checks. The slice has one clock, and both modes use the same clock port, tree,
+uncertainty and derates, hold is a check on one edge, ``scan_en`` reaches only
+the scan flops' and the clock gates' SE pins, the D and SI hold arcs of a scan
+flop apply whatever its SE, and the shift mode's port minimums equal the
+functional ones. Sign-off reads the same hold slack in both modes at every
+corner. The engine repairs both modes together, because its control clock is
+divided by a clock gate whose test enable holds it open in shift mode, so the
+flops of the control domain see every scan edge.
 
-A scan link pads when its capture flop is clocked later than its launch
-flop by more than the link's own delay covers, about 15 ps at FF. The chains
-are therefore ordered again right after the tree, from placement and the
-flops' clock arrival at FF (``flow/scan/order.tcl``), before the spare flops
-are marked dont-touch. A link stays inside one leaf where it can, a link to a
+A scan link pads when its capture flop is clocked later than its launch flop
+by more than the link's own delay covers, about 15 ps at FF. The chains are
+therefore ordered again right after the tree, from placement and the flops'
+clock arrival at FF (``flow/scan/order.tcl``), before the spare flops are
+marked dont-touch. A link stays inside one leaf where it can, a link to a
 later-clocked flop is kept only where its estimated hold slack, clock to QN
 less the SI hold time, the uncertainty and the skew, with the credit for the
 shared clock path, reaches 10 ps. That margin is release 1.4's routed repair
@@ -742,16 +742,17 @@ the placement's estimate (the 5th percentile on release 1.4's layout). With
 the routed margin now 2 ps it keeps 5 ps that no repair needs. On release
 1.4's placement a margin of 8 ps gave 58 scan-link hold cells after routing
 and 4,409 um of chain wire, 10 ps gave 25 and 4,960 um, and 12 ps gave 10 and
-6,131 um (runs/recovery.rst). The links from ``scan_in`` and to
-``scan_out`` are weighed like the others, so each chain starts at an early
-flop near its ``scan_in`` buffer and ends near its ``scan_out`` buffer. The
-first link still misses by 38 to 46 ps whatever flop it reaches, because the
-port's minimum takes no credit for the shared tree, and keeps its delay cells,
-while the last has 21 to 26 ps in hand. The search moves runs of up to 60 flops within and between chains wherever
-the chain wire and the links' misses weigh less, and keeps every chain at
-590 flops or fewer. The top orders its own five chains the same way, and the
-slices' chains through the top are left alone. The metal-only ECO starts
-from the base's final database, so it keeps the base's order.
+6,131 um (runs/recovery.rst). The links from ``scan_in`` and to ``scan_out``
+are weighed like the others, so each chain starts at an early flop near its
+``scan_in`` buffer and ends near its ``scan_out`` buffer. The first link still
+misses by 38 to 46 ps whatever flop it reaches, because the port's minimum
+takes no credit for the shared tree, and keeps its delay cells, while the last
+has 21 to 26 ps in hand. The search moves runs of up to 60 flops within and
+between chains wherever the chain wire and the links' misses weigh less, and
+keeps every chain at 590 flops or fewer. The top orders its own five chains
+the same way, and the slices' chains through the top are left alone. The
+metal-only ECO starts from the base's final database, so it keeps the base's
+order.
 
 Floorplan
 ---------
@@ -1074,10 +1075,16 @@ at both grades.
      - 1.1 GHz
    * - slice power
      - 51.5 mW
-     - 56.5 mW
+     - 56.6 mW
+   * - of which the slice's standard cells (``make report-power-groups``)
+     - 2.97 mW
+     - 3.26 mW
    * - engine power
      - 414.5 mW
      - 455.1 mW
+   * - of which the top's own cells
+     - 2.49 mW
+     - 2.74 mW
    * - slice IR drop, worse rail (0.5% allowed)
      - 0.29% (VDD)
      - 0.32% (VDD)
@@ -1161,16 +1168,18 @@ Scan
 ----
 
 Scan is full. Flops are swapped to scan flops after the floorplan and stitched
-by location after global placement, by script, with the spare flops among
-them (`Spare cells`_). Once each level's tree is built, its own chains are
-ordered again by the flops' clock arrival (`Hold repair`_). Each chain stays inside one slice or the top and holds
-at most 590 flops, under the specification's 600. The first synthesis gave
-2,836 flops a slice and 2,708 at the top (runs/synthesis-1.rst), so a slice has
-ceil(2,836 / 590) = 5 chains and the top 5. ``lookup_slice`` has
-SCAN_CHAINS = 5, and the engine has 8 x 5 + 5 = 45 scan ports. With the spare
-flops the chains hold 565 to 580 flops in a slice and 540 to 560 at the top
-after the order by clock arrival, which balances them within five flops of
-an even share (``make check-scan`` gives each build's lengths).
+by location after global placement, by script, with the spare flops among them
+(`Spare cells`_). Once each level's tree is built, its own chains are ordered
+again by the flops' clock arrival (`Hold repair`_). Each chain stays inside
+one slice or the top and holds at most 590 flops, under the specification's
+600. The first synthesis gave 2,836 flops a slice and 2,708 at the top
+(runs/synthesis-1.rst), so a slice has ceil(2,836 / 590) = 5 chains and the
+top 5. ``lookup_slice`` has SCAN_CHAINS = 5, and the engine has 8 x 5 + 5 = 45
+scan ports, each an input and an output, with ``scan_en``. With the spare
+flops the chains of release 1.5 hold 568 to 577 flops in a slice and 543 to
+554 at the top after the order by clock arrival, which keeps each within six
+flops of an even share of its level's flops (``make check-scan`` gives each
+build's lengths).
 
 A slice's chain i runs from ``scan_in[i]`` on its south edge to
 ``scan_out[i]`` on its north edge, both above the i-th fifth of the core

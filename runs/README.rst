@@ -324,3 +324,27 @@ figure that the run did not produce.
      - 0
      - 0
      - 105.2 x 104.22 and 940.6 x 131.2
+   * - `recovery <recovery.rst>`_, attempt 1, scan order after the tree
+     - slice to GDS on release 1.4's placement; 552 to 25 scan-link hold cells
+     - +6.5 (flow)
+     - 0
+     - +7.2 (flow)
+     - 0
+     - -
+     - 105.2 x 104.22
+   * - `recovery <recovery.rst>`_, attempts 2 to 6, extraction, margins, budgets and offset
+     - slice and engine to GDS, budget and clock pin checks on each build
+     - +14.6 (sign-off timing, slice_1100)
+     - 0
+     - +1.6 (sign-off timing, slice)
+     - 0
+     - 0
+     - 105.2 x 104.22 and 940.6 x 131.2
+   * - `signoff-release <signoff-release.rst>`_, clean make signoff of ba4990a (release 1.5)
+     - all eight whole sign-offs SIGNOFF PASS at both grades; clock pins, port budgets (updates' maximum) and the engine spare report FAIL
+     - +16.1 (sign-off, slice_eco_1100)
+     - 0
+     - +2.0 (sign-off, slice)
+     - 0
+     - 0
+     - 105.2 x 104.22 and 940.6 x 131.2

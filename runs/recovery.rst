@@ -137,12 +137,178 @@ Attempts
    2 ps more on each minimum and more room on those two: header -15, results -3, updates
    +45, read-back -35 and 650, scan inputs -14 ps.
 
+Release 1.5 against release 1.4
+-------------------------------
+
+Release 1.5 is the clean ``make signoff`` of commit ba4990a (runs/signoff-release.rst). The
+generated tables of its layouts are in runs/recovery-1.5/. Figures are at 909 ps where the
+grade matters, and release 1.4's (commit 82f8980) are in the second column.
+
+.. list-table:: Release 1.5 against release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+     - From
+   * - slice utilization, specification's measure (aim 56.0%)
+     - 57.7%, 1,964.8 um2
+     - 56.5%, 1,925 um2
+     - ``make check-floorplan-slice``
+   * - slice padding, cells and um2
+     - 2,046, 142.7
+     - 1,448, 108.2
+     - ``make report-hold-classes-slice``
+   * - slice scan links
+     - 552, 33.6
+     - 8, 0.6
+     -
+   * - slice header inputs
+     - 761, 57.0
+     - 789, 61.4
+     -
+   * - slice update and other inputs
+     - 292, 21.0
+     - 143, 8.3
+     -
+   * - slice SRAM inputs
+     - 268, 20.7
+     - 303, 23.1
+     -
+   * - slice result and reply outputs
+     - 146, 8.5
+     - 159, 11.7
+     -
+   * - slice across leaves, scan inputs
+     - 27, 1.9
+     - 46, 3.1
+     -
+   * - top padding, cells and um2
+     - 720, 47.6
+     - 105, 8.9
+     - ``make report-hold-classes-engine``
+   * - top scan links
+     - 531, 34.7
+     - 5, 0.3
+     -
+   * - HB cells in the slice, spares included
+     - 1,971
+     - 1,397
+     - the final netlist
+   * - placed cells, slice / engine
+     - 11,136 / 17,045
+     - 10,469 / 16,539
+     - sign-off placement
+   * - setup at SS, slice / engine, 1.0 / 1.1 GHz
+     - +111.7 / +20.7, +124.1 / +33.1 ps
+     - +108.4 / +17.4, +133.5 / +42.5 ps
+     - sign-off slack
+   * - hold at FF, slice / engine
+     - +4.7 / +6.1 ps
+     - +2.0 / +2.4 ps
+     - sign-off slack
+   * - flat timing, setup at SS 1.0 / 1.1 GHz, hold at FF
+     - +144.4 / +53.4 ps, +4.5 ps
+     - +133.7 / +42.7 ps, +2.0 ps
+     - ``make check-flat-timing``
+   * - skew over every level, SS / FF
+     - 56.4 / 49.7 ps
+     - 55.7 / 33.5 ps
+     - ``make check-clock-skew``
+   * - slice clock pins, SS / FF
+     - 3.6 / 3.2 ps (the router's extraction)
+     - 5.2 / 5.6 ps (sign-off's), over the 5 ps aim
+     - ``make check-clock-pins``
+   * - slice mean insertion at FF, routed
+     - 116.6 ps, not held
+     - 125.8 ps against 126 +- 4
+     - the slice's repair log
+   * - the top's offset from each copy at FF
+     - +2.0 to +9.6 ps (``make check-port-budgets`` on release 1.4), not held
+     - -4.5 to +2.4 ps against +-5
+     - the engine's route log
+   * - logic power at TT, slice, 1.0 / 1.1 GHz
+     - 2.965 / 3.256 mW
+     - 2.970 / 3.261 mW
+     - ``make report-power-groups``
+   * - slice clock network / registers / hold cells / other logic at 1.0 GHz
+     - 0.837 / 1.350 / 0.130 / 0.648 mW
+     - 0.891 / 1.341 / 0.105 / 0.634 mW
+     -
+   * - the top's own cells at TT, 1.0 GHz
+     - 2.53 mW
+     - 2.49 mW
+     -
+   * - sign-off power at TT, slice / engine, 1.0 / 1.1 GHz
+     - 51.5 / 56.5, 414.5 / 455.1 mW
+     - 51.5 / 56.6, 414.5 / 455.1 mW
+     - sign-off power
+   * - IR drop, slice / engine at 1.1 GHz
+     - 0.32% / 2.22%
+     - 0.32% / 2.22%
+     - sign-off ir
+   * - SLVT share, slice / engine final netlists
+     - 1.5% / 1.2%
+     - 1.8% / 1.1%
+     - ``make check-slvt``
+   * - ECO: cells added, moved, removed; nets rerouted, slice / engine
+     - 0, 0, 0; 50 / 2
+     - 0, 0, 0; 50 / 2
+     - sign-off frozen and goals
+   * - ECO through the used spares at 909 ps: setup, hold, slew
+     - +323.2, +21.9, 145.4 ps
+     - +252.2, +13.3, 233.4 ps
+     - the ECO's own timing
+   * - ECO masks
+     - M2 to M6, V1 to V5
+     - M2 to M6, V1 to V5
+     - ``make mask-changes``
+
+The slice misses the 56.0% aim by 18 um2, about 310 HB1 cells. The header inputs hold it:
+their padding rose by 4.4 um2 because the derived minimum (-15 ps) lies below release 1.4's
+-12 ps, and the SRAM inputs, whose 50 ps hold time no clock change can move without losing
+the 14 to 34 ps of setup slack that their address and data paths keep at SS, took 2.4 um2
+more. The logic power did not move: the hold cells fell by 0.025 mW, and the clock network
+rose by 0.054 mW with the root's trim and the deeper trim at the top. Hold slack fell to the
+2 ps margins at both levels, as derived. Setup at the slice fell by 3.3 ps and rose at the
+engine by 9.4 ps. The ECO's paths through the used spares lost 71 ps of setup and 8.6 ps of
+hold, and their slew rose to 233.4 ps, all within their limits, because the spares' places
+follow the new placement.
+
+``make report-clock-power`` lists the register banks that load every cycle and could be gated
+by an enable that the RTL already has: in the slice the table port's read source, clear count
+and ready flag and the two tables' stash valid bits (25 flops), at the top the AXI slave's
+data and address registers, the command registers and the broadcaster's row and operation (116
+flops). On release 1.4's layout they would save about 0.02 mW a slice and 0.07 mW at the top
+after the cost of their gates. They are candidates for a later revision of the RTL, which is
+frozen here. The same report found the leaves at most 25 ps at a register clock pin at TT
+against sign-off's 60 ps.
+
+Flow against sign-off on the release layouts
+--------------------------------------------
+
+On the release layouts (runs/recovery-1.5/correlation_*.rst) the flow's hold slack agrees with
+sign-off's within 0.08 ps at the top and from -0.13 to +6.47 ps at the slice, where sign-off
+reads the one outlier better. At the slice the flow's setup on 99 registers behind clock gates
+reads 24.7 ps worse than sign-off's, its capture clock 32 ps earlier, which this release did
+not run down. The metal-only ECO's own whole-slice timing, which uses the flow's timer, reads
+-7.2 ps of setup for the same reason, while sign-off gives slice_eco_1100 +16.1 ps. The flat against block report refused to compare the release layouts, because
+its own slice session differed from sign-off's by 0.469 ps at one read-back register, over its
+0.05 ps bar. Its worst hold slacks were 1.96 ps flat and 2.04 ps alone.
+
 What failed or was not run
 --------------------------
 
-* The clock pin check's 5 ps is not met on every build: the routed balancing left 5.7 ps at
-  FF and 5.9 ps at SS on the layout before the release build.
-* The correlation and flat-against-block reports give the figures that the 2 ps margins rest
-  on, but do not fail when a build exceeds them.
-* Only the slice's and the top's own scan chains were ordered; the spare flops' positions in
-  the chains follow the order, and the ECO keeps the base's.
+Three own checks failed in the release build, and ``make signoff`` ended with exit status 2
+although all eight configurations gave SIGNOFF PASS:
+
+* ``make check-clock-pins`` and ``check-clock-pins-eco``: the slice pins lay 5.6 ps apart at
+  FF and 5.2 ps at SS, over the 5 ps aim. The routed SLVT choice brought them from 6.6 ps.
+* ``make check-port-budgets``: the updates' maximum needed 652.9 ps against the slice's
+  630 ps. The need moved between 560 and 653 ps over six builds with the top's update routes,
+  more than the 7 ps window allows. The other 27 entries were covered.
+* ``make report-spares-engine``: one spare flop of the top was sized up to SDFHx2. The top's
+  spare flops are not marked dont-touch after its tree, as the slice's are.
+
+The correlation and flat-against-block reports give the figures that the 2 ps margins rest on,
+but do not fail when a build exceeds them.

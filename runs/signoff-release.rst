@@ -1,22 +1,21 @@
 Sign-off of both revisions at both speed grades
 ===============================================
 
-This is the sign-off of release 1.4, one layout of each revision closed at 909 ps and signed
-off at 1.0 GHz and 1.1 GHz (runs/speed-grade.rst). Release 1.3 (commit ee2ae56) passed at
-1.0 GHz alone, and its figures follow in brackets where they differ. Its record is this file
-as of commit 8976ccc, release 1.2's (commit bd01939) as of commit f4348ea, release 1.1's
-(commit b93edf2) as of commit ca395a3, and release 1.0's (commit 5df5339) as of commit 442a864.
+This is the sign-off of release 1.5, one layout of each revision closed at 909 ps and signed
+off at 1.0 GHz and 1.1 GHz, with the hold padding removed at its causes (runs/recovery.rst).
+Release 1.4 (commit 82f8980) is in brackets where a figure differs. Its record is this file as
+of commit 4f437f2, release 1.3's (commit ee2ae56) as of commit 8976ccc, release 1.2's (commit
+bd01939) as of commit f4348ea, release 1.1's (commit b93edf2) as of commit ca395a3, and
+release 1.0's (commit 5df5339) as of commit 442a864.
 
-Run: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 82f8980, with
+Run: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit ba4990a, with
 an empty build folder, on 2026-12-26. It rebuilt synthesis and both levels at 909 ps, the
 ECO's patch, spare map, reference netlists and metal-only ECO of both levels, the hand-off
 views and the engine's cell picture, ran ``signoff run`` on the eight configurations in turn,
-and then every own check with its bad input. It took 97 minutes on the machine's 15
-cores and ended with exit status 0. The excerpts of the eight sign-off runs are
-runs/signoff-CONFIG.txt, and runs/signoff.csv holds the figures they recorded.
-
-The clean run before it, of commit 159f0d2, also gave SIGNOFF PASS on all eight
-configurations but failed four own checks (runs/speed-grade.rst, attempt 5).
+and then every own check with its bad input. It took 94 minutes on the machine's 15 cores.
+All eight configurations gave SIGNOFF PASS, but three own checks failed, so the run ended with
+exit status 2 (below). The excerpts of the eight sign-off runs are runs/signoff-CONFIG.txt,
+and runs/signoff.csv holds the figures they recorded.
 
 .. code-block:: text
 
@@ -43,52 +42,52 @@ comparing them. Antenna is not applicable because the kit has no antenna rules.
      - hold shift
    * - slice
      - 1,000 ps
-     - +111.7 ps (+76.3)
-     - +5,591.7 ps (+5,526.3)
-     - +4.7 ps (+5.1)
-     - +4.7 ps (+5.1)
+     - +108.4 ps (+111.7)
+     - +5,496.6 ps (+5,591.7)
+     - +2.0 ps (+4.7)
+     - +2.0 ps (+4.7)
    * - engine
      - 1,000 ps
-     - +124.1 ps (+67.5)
-     - +5,524.7 ps (+5,466.4)
-     - +6.1 ps (+1.8)
-     - +6.1 ps (+1.8)
+     - +133.5 ps (+124.1)
+     - +5,546.8 ps (+5,524.7)
+     - +2.4 ps (+6.1)
+     - +2.4 ps (+6.1)
    * - slice_eco
      - 1,000 ps
-     - +114.6 ps (+73.9)
-     - +5,594.6 ps (+5,523.9)
-     - +4.7 ps (+5.1)
-     - +4.7 ps (+5.1)
+     - +107.1 ps (+114.6)
+     - +5,497.8 ps (+5,594.6)
+     - +2.0 ps (+4.7)
+     - +2.0 ps (+4.7)
    * - engine_eco
      - 1,000 ps
-     - +124.3 ps (+67.4)
-     - +5,524.9 ps (+5,466.4)
-     - +6.1 ps (+1.8)
-     - +6.1 ps (+1.8)
+     - +133.5 ps (+124.3)
+     - +5,546.8 ps (+5,524.9)
+     - +2.4 ps (+6.1)
+     - +2.4 ps (+6.1)
    * - slice_1100
      - 909 ps
-     - +20.7 ps
-     - +5,591.7 ps
-     - +4.7 ps
-     - +4.7 ps
+     - +17.4 ps (+20.7)
+     - +5,496.6 ps
+     - +2.0 ps (+4.7)
+     - +2.0 ps (+4.7)
    * - engine_1100
      - 909 ps
-     - +33.1 ps
-     - +5,524.7 ps
-     - +6.1 ps
-     - +6.1 ps
+     - +42.5 ps (+33.1)
+     - +5,546.8 ps
+     - +2.4 ps (+6.1)
+     - +2.4 ps (+6.1)
    * - slice_eco_1100
      - 909 ps
-     - +23.6 ps
-     - +5,594.6 ps
-     - +4.7 ps
-     - +4.7 ps
+     - +16.1 ps (+23.6)
+     - +5,497.8 ps
+     - +2.0 ps (+4.7)
+     - +2.0 ps (+4.7)
    * - engine_eco_1100
      - 909 ps
-     - +33.3 ps
-     - +5,524.9 ps
-     - +6.1 ps
-     - +6.1 ps
+     - +42.5 ps (+33.3)
+     - +5,546.8 ps
+     - +2.4 ps (+6.1)
+     - +2.4 ps (+6.1)
 
 .. list-table:: Other figures
    :header-rows: 1
@@ -98,41 +97,36 @@ comparing them. Antenna is not applicable because the kit has no antenna rules.
      - engine
      - slice_eco
      - engine_eco
-   * - static drop VDD / VSS at 1.0 GHz (estimate)
-     - 0.29% / 0.27%
-     - 1.46% / 2.02%
-     - 0.29% / 0.27%
-     - 1.46% / 2.02%
-   * - static drop VDD / VSS at 1.1 GHz (estimate)
-     - 0.32% / 0.30%
-     - 1.60% / 2.22%
-     - 0.32% / 0.30%
-     - 1.60% / 2.22%
+   * - static drop, worse rail, at 1.0 / 1.1 GHz (estimate)
+     - 0.29% / 0.32%
+     - 2.02% / 2.22%
+     - 0.29% / 0.32%
+     - 2.02% / 2.22%
    * - power at TT, 1.0 GHz (estimate)
      - 51.5 mW
-     - 414.5 mW (414.4)
+     - 414.5 mW
      - 51.5 mW
      - 414.5 mW
    * - power at TT, 1.1 GHz (estimate)
-     - 56.5 mW
+     - 56.6 mW (56.5)
      - 455.1 mW
-     - 56.5 mW
-     - 455.1 mW
-   * - top's clock power at TT, 1.0 / 1.1 GHz
-     - 0.84 / 0.92 mW (the slice's)
-     - 0.99 / 1.09 mW
-     - 0.84 / 0.92 mW
-     - 0.99 / 1.09 mW
+     - 56.6 mW (56.5)
+     - 455.2 mW (455.1)
+   * - clock power at TT, 1.0 / 1.1 GHz
+     - 0.89 / 0.98 mW (0.84 / 0.92)
+     - 0.96 / 1.06 mW (0.99 / 1.09)
+     - 0.89 / 0.98 mW
+     - 0.96 / 1.06 mW
    * - farthest port register from its level's mean at SS
-     - 11.4 ps
-     - 16.1 ps
-     - 11.3 ps
-     - 16.1 ps
+     - 10.9 ps (11.4)
+     - 22.4 ps (16.1)
+     - 11.0 ps (11.3)
+     - 22.4 ps (16.1)
    * - placed cells
-     - 11,136 (10,811)
-     - 17,045 (16,278)
-     - 11,136 (10,811)
-     - 17,045 (16,278)
+     - 10,469 (11,136)
+     - 16,539 (17,045)
+     - 10,469 (11,136)
+     - 16,539 (17,045)
    * - cells added / moved / removed against the frozen start
      - -
      - -
@@ -161,41 +155,50 @@ The own checks of the same run:
 
 .. code-block:: text
 
-   scan shift: SCAN shifting 669 cycles through 45 chains, the longest of 573 flops    (base and ECO engine)
-   SLVT share: build/slice/final/lookup_slice.v: 168 of 11136 cells SLVT, 1.5%, within the 25% limit
-   SLVT share: build/engine/pnr/6_1_fill.v: 204 of 17045 cells SLVT, 1.2%, within the 25% limit
+   scan shift: SCAN shifting 673 cycles through 45 chains, the longest of 577 flops    (base and ECO engine)
+   scan shift: SCAN chain 40: 554 flops ... chain 44: 553 flops                         (the top's own chains)
+   SLVT share: build/slice/final/lookup_slice.v: 186 of 10469 cells SLVT, 1.8%, within the 25% limit
+   SLVT share: build/engine/pnr/6_1_fill.v: 177 of 16539 cells SLVT, 1.1%, within the 25% limit
    flat timing at 1,000 ps:
-   flat timing: func_SS    setup    144.4 ps  hold     13.5 ps  unannotated drivers 4825 (2648 open output, 2177 no load)
-   flat timing: func_FF    setup    241.7 ps  hold      4.5 ps  unannotated drivers 4825 (2648 open output, 2177 no load)
-   flat timing: shift_FF   setup   5728.2 ps  hold      4.5 ps  unannotated drivers 4825 (2648 open output, 2177 no load)
+   flat timing: func_SS    setup    133.7 ps  hold     17.2 ps  unannotated drivers 4825 (2648 open output, 2177 no load)
+   flat timing: func_FF    setup    326.9 ps  hold      2.0 ps  unannotated drivers 4825 (2648 open output, 2177 no load)
+   flat timing: shift_FF   setup   5734.3 ps  hold      2.0 ps  unannotated drivers 4825 (2648 open output, 2177 no load)
    flat timing at 909 ps:
-   flat timing: func_SS    setup     53.4 ps  hold     13.5 ps  unannotated drivers 4825 (2648 open output, 2177 no load)
-   flat timing: func_FF    setup    150.7 ps  hold      4.5 ps  unannotated drivers 4825 (2648 open output, 2177 no load)
-   flat timing: shift_FF   setup   5728.2 ps  hold      4.5 ps  unannotated drivers 4825 (2648 open output, 2177 no load)
+   flat timing: func_SS    setup     42.7 ps  hold     17.2 ps  unannotated drivers 4825 (2648 open output, 2177 no load)
+   flat timing: func_FF    setup    235.9 ps  hold      2.0 ps  unannotated drivers 4825 (2648 open output, 2177 no load)
    flat timing: func_SS    unconstrained endpoints 240 of 57957 (0 register, 0 port, 240 other)
-   clock skew: SS: skew 56.4 ps over every level          (both grades, base and ECO)
-   clock skew: FF: skew 49.7 ps over every level
-   clock skew: SS: 25645 registers, mean arrival 368.5 ps, window 323.0 to 413.9 ps   (909 ps)
-   clock pins: func_SS: mean 183.6 ps, spread 3.6 ps
-   clock pins: func_FF: mean 127.2 ps, spread 3.2 ps
-   port budgets: header -max 480 ps in constraints/slice_func.sdc, 460.8 ps needed at slice[0].u_lookup_slice/hdr_data[131]: met by 19.2 ps
-   port budgets: result -max 580 ps in constraints/slice_func.sdc, 568.8 ps needed at slice[1].u_lookup_slice/res_desc[33]: met by 11.2 ps
-   port budgets: header -min -12 ps in constraints/slice_func.sdc, at most -1.7 ps allowed at slice[1].u_lookup_slice/hdr_data[117]: covered
-   port budgets: result -min -20 ps in constraints/slice_func.sdc, at most 1.6 ps allowed at slice[0].u_lookup_slice/res_desc[7]: covered
-   PASS utilization 57.7% outside the SRAMs (1965 um2 of cells over 3405 um2), target 54 to 58%   (base and ECO slice)
+   clock skew: SS: skew 55.7 ps over every level          (both grades, base and ECO)
+   clock skew: FF: skew 33.5 ps over every level
+   clock pins: func_SS: mean 177.9 ps, spread 5.2 ps
+   clock pins: func_SS: spread over the 5 ps limit
+   clock pins: func_FF: mean 128.4 ps, spread 5.6 ps
+   clock pins: func_FF: spread over the 5 ps limit
+   clock pins: FAIL                                                                     (base and ECO)
+   port budgets:   func   hdr_*           in max      480   453.0    +27.0  slice[3]/hdr_data[215]  covered
+   port budgets:   func   hdr_*           in min      -15   -11.4     +3.6  slice[0]/hdr_data[159]  covered
+   port budgets:   func   res_*           out min      -3     1.3     +4.3  slice[3]/res_desc[11]   covered
+   port budgets:   func   upd_*           in max      630   652.9    -22.9  slice[0]/upd_data[126]  SHORT by 22.9 ps
+   port budgets:   func   upd_*           in min       45    64.6    +19.6  slice[1]/upd_valid      covered
+   port budgets:   func   rbk_*, evt_*    out min     -35   -19.4    +15.6  slice[6]/rbk_data[7]    covered
+   port budgets:   func   scan_in*        in min      -14   -10.4     +3.6  slice[0]/scan_in[2]     covered
+   port budgets: FAIL                                                                   (27 of 28 entries covered)
+   PASS utilization 56.5% outside the SRAMs (1925 um2 of cells over 3405 um2), target 54 to 58%   (base and ECO slice)
    Spare report: all passed                                                             (slice, 349 cells in 23 clusters)
-   spare report: 495 spare cells in 33 clusters, 2.90% of 17045 placed top cells      (engine)
-   ECO: through the used spares, worst setup 323.2 ps at SS, worst hold 21.9 ps at FF, worst slew 145.4 ps
+   spare report: 495 spare cells in 33 clusters, 2.99% of 16539 placed top cells      (engine)
+   spare report: SDFHx2_ASAP7_75t_L            1                                       (a spare flop sized up: FAIL)
+   ECO: 50 nets to route, 4 spare flops renamed in the name map
+   ECO: through the used spares, worst setup 252.2 ps at SS, worst hold 13.3 ps at FF, worst slew 233.4 ps
    ECO: the patch fits a second time on the spares left, 16 cells, at most 10.9 um from their targets
-   Verdict: 10 of 44 layers differ: M2 ... M6, V1 ... V5. No front-end layer differs.
-   mask changes: PASS, the change is metal-only
+   mask changes: PASS, the change is metal-only                                        (M2 to M6, V1 to V5)
 
-Every check that must fail on its bad input did, the new ones among them: the port budget
-check with the header at 400 ps, flat timing in shift mode with the kit's own SEQ Liberty, the
-grade table on a line it cannot read, and the annotation check on a net without a port. The
-ECO's own timing through the used spares ran at 909 ps, the period that the build sets for the
-flow. Sign-off's rtl check passes in both slice revisions but rests 38 compare points on random
-runs, as in release 1.3; the equivalence tool proves the same netlists in full.
+Three own checks failed: ``check-clock-pins`` (and its ECO twin) on the trunk's pin spread,
+``check-port-budgets`` on the updates' maximum, and ``report-spares-engine`` on one spare flop
+of the top sized up to SDFHx2, which the top's flow does not mark dont-touch after its tree as
+the slice's does (runs/recovery.rst, What failed or was not run). Every check that must fail
+on its bad input did, among them the port budget check's seven bad copies, one a class. The
+ECO's own timing through the used spares ran at 909 ps. Sign-off's rtl check passes in both
+slice revisions but rests 38 compare points on random runs, as in release 1.4; the equivalence
+tool proves the same netlists in full.
 
 Release runs
 ------------
