@@ -219,4 +219,5 @@ slice_eco_1100, engine_eco_1100, on 2026-12-26.
    SIGNOFF PASS engine_eco_1100: 31 passed; not applicable: antenna, rebuilt, faults
 
 Each ended with exit status 0, and record passed in each (16, 18, 17, 19, 16, 18, 17 and 19
-figures), within 2% of runs/signoff.csv.
+figures), within 2% of runs/signoff.csv. The release bars judge the sign-off command's checks
+only; the three failing own checks above stand apart from them.
