@@ -18,7 +18,7 @@ PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 INPUT_PIN = {"BUF": "A", "INV": "A", "HB": "A", "CKINV": "A", "ICG": "CLK"}
 OUTPUT_PIN = {"BUF": "Y", "INV": "Y", "HB": "Y", "CKINV": "Y", "ICG": "GCLK"}
-KEPT_CELL = re.compile(r"^clock_(root|half_\d+|pair_\d+|tap_\d+|tap_delay_\d+)$|_delay\d*$")
+KEPT_CELL = re.compile(r"^clock_(root|half_\d+|pair_\d+|slice_\d+|tap_\d+|tap_delay_\d+)$|_delay\d*$")
 SPARE_FLOP = re.compile(r"^spare_\w+_flop_\d+$")
 REGISTER_SUFFIX = re.compile(r"\$(_\w+_)$")
 BUFFER = re.compile(r"^(BUFx\d+f?)_ASAP7_75t_(\w+)$")
@@ -885,6 +885,8 @@ def fmt(value, digits=3):
 
 
 def rst_table(title, header, rows):
+    # A '|' or '*' in a cell, as in an enable's expression, is escaped so that it stays text.
+    rows = [[re.sub(r"([|*`\\])", r"\\\1", str(item)) for item in row] for row in rows]
     widths = [max(len(str(item)) for item in [name] + [row[index] for row in rows]) for index, name in enumerate(header)]
     rule = "  ".join("=" * width for width in widths)
     lines = [title, "", rule, "  ".join(name.ljust(width) for name, width in zip(header, widths)).rstrip(), rule]

@@ -19,7 +19,7 @@ import netlist
 import runner
 from flat_timing import MISMATCH, PHYSICAL_ONLY, liberty_files, tcl_list
 
-TRUNK_CELL = re.compile(r"^clock_(root|half_\d+|pair_\d+|tap_\d+)$")
+TRUNK_CELL = re.compile(r"^clock_(root|half_\d+|pair_\d+|slice_\d+|tap_\d+)$")
 TRUNK_NET = re.compile(r"^clock_trunk_")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -146,7 +146,7 @@ def clock_cells(args, lines):
               f"  Walked in {path} from port {args.clock_port} through buffers, inverters and clock gates",
               f"  to {len(sinks['register'])} register clock pins and {len(sinks['slice'])} slice clock pins"
               f" ({len(sinks['other'])} other pins reached).",
-              f"  trunk cells (clock_root, clock_half_*, clock_pair_*, clock_tap_*)  {len(trunk):5d}",
+              f"  trunk cells (clock_root, clock_half_*, clock_slice_*, clock_tap_*)  {len(trunk):5d}",
               f"  other buffers and inverters                                    {sum(others.values()):5d}",
               f"  clock gates                                                    {len(gates):5d}",
               f"  all cells on the clock network                                 {len(cells):5d}"]

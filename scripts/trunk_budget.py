@@ -24,6 +24,7 @@ CELLS = {
     "root": "BUFx24_ASAP7_75t_L",
     "half": "BUFx16f_ASAP7_75t_L",
     "pair": "BUFx12f_ASAP7_75t_L",
+    "slice": "BUFx12f_ASAP7_75t_L",
     "tap": "BUFx12f_ASAP7_75t_L",
 }
 
@@ -458,6 +459,8 @@ def trunk_geometry(cells, built):
         centre = middle([2 * pair, 2 * pair + 1])
         geometry[f"pair_{pair}"] = place("pair", centre)
         geometry[f"tap_{pair}"] = place("tap", centre + TAP_OFFSET)
+        for index in (2 * pair, 2 * pair + 1):
+            geometry[f"buffer_{index}"] = place("slice", pins[index])
     return geometry
 
 
@@ -531,14 +534,20 @@ class Trunk:
             branches, lengths = {}, {}
             driver_x = geometry[f"pair_{pair}"]["Y"]
             for index in (2 * pair, 2 * pair + 1):
-                length = abs(geometry["pins"][index] - driver_x)
-                branches[f"slice_{index}"] = ([self.metal("M6", length), (self.vias["V5"], 0.0),
-                                               self.metal("M5", drop)], self.slice_view.capacitance)
-                lengths[f"slice_{index}"] = length + drop
+                length = abs(geometry[f"buffer_{index}"]["A"] - driver_x)
+                branches[f"buffer_{index}"] = ([self.metal("M6", length)] + self.stack(),
+                                               self.buffers["slice"].capacitance)
+                lengths[f"buffer_{index}"] = length
             stub = abs(geometry[f"tap_{pair}"]["A"] - driver_x)
             branches[f"tap_{pair}"] = ([self.metal("M6", stub)] + self.stack(), self.buffers["tap"].capacitance)
             lengths[f"tap_{pair}"] = stub
             nets.append(("pair", f"pair_{pair}", self.stack(), branches, lengths))
+        for index in range(SLICE_COUNT):
+            # The slice buffer stands over its pin, so its net is the drop alone.
+            offset = abs(geometry["pins"][index] - geometry[f"buffer_{index}"]["Y"])
+            branches = {f"slice_{index}": ([self.metal("M6", offset), (self.vias["V5"], 0.0),
+                                            self.metal("M5", drop)], self.slice_view.capacitance)}
+            nets.append(("slice", f"buffer_{index}", self.stack(), branches, {f"slice_{index}": offset + drop}))
         return nets
 
     def propagate(self, geometry, extra=None):
@@ -672,14 +681,16 @@ def main():
 
     # stage table
     stage_names = {"port": "clk, from the port to the root", "root": "clock_trunk_root, to a half buffer",
-                   "half": "clock_trunk_half_*, to a pair buffer", "pair": "clock_trunk_pair_*, to a slice pin"}
+                   "half": "clock_trunk_half_*, to a pair buffer", "pair": "clock_trunk_pair_*, to a slice buffer",
+                   "slice": "clock_trunk_slice_*, the drop to its slice pin"}
     rows = []
     for corner in CORNERS:
         nodes, stages = corners[corner]["nominal"]
         for stage in stages:
-            if stage["source"] not in ("port", "root", "half_0", "pair_0"):
+            if stage["source"] not in ("port", "root", "half_0", "pair_0", "buffer_0"):
                 continue
-            sink = {"port": "root", "root": "half_0", "half": "pair_0", "pair": "slice_0"}[stage["kind"]]
+            sink = {"port": "root", "root": "half_0", "half": "pair_0", "pair": "buffer_0",
+                    "slice": "slice_0"}[stage["kind"]]
             driver = CELLS.get(stage["kind"], driver_cell or "ideal edge")
             delay = stage["delays"][sink]
             arrival, far_slew = nodes[sink]
@@ -729,7 +740,8 @@ def main():
         nodes = corners[corner]["built"][0]
         buffers = corners[corner]["buffers"]
         worst = max((nodes[node][1], node) for node in nodes if not node.startswith(("slice", "port")))
-        limit = buffers[worst[1].split("_")[0]].max_transition
+        kind = worst[1].split("_")[0]
+        limit = buffers["slice" if kind == "buffer" else kind].max_transition
         return worst, limit
 
     rows = [
@@ -766,11 +778,11 @@ def main():
     drop = ROW_Y + ROW_HEIGHT / 2 - SLICE_PIN_Y
     root = series(lengths[f"half_{half}"] for half in range(2))
     halves = series(lengths[f"pair_{pair}"] for pair in range(4))
-    pins = series(lengths[f"slice_{index}"] - drop for index in range(SLICE_COUNT))
+    pins = series(lengths[f"buffer_{index}"] for index in range(SLICE_COUNT))
     output.append(
         "With every buffer snapped to the 0.054 um site grid and its pins at the middle of their shapes "
         f"in the kit's LEF, the half branches are {root} um, the pair branches {halves} um and the M6 runs "
-        f"to slices 0 to 7 {pins} um. The neighbour of the last two rows adds "
+        f"to the slice buffers 0 to 7 {pins} um. The neighbour of the last two rows adds "
         f"{wires['M6']['side_rule']:.4f} fF/um at {wires['M6']['spacing']:.3f} um and "
         f"{wires['M6']['side_minimum']:.4f} fF/um at {wires['M6']['minimum_spacing']:.3f} um, against no "
         "neighbour on that side of the twin branch.")

@@ -36,7 +36,7 @@ TAP_WIRE = (240, 110, 195)
 
 SWAPPED = {"E", "W", "FE", "FW"}
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
-TRUNK_CELL = re.compile(r"clock_(root|half|pair|tap)(_\d+)?")
+TRUNK_CELL = re.compile(r"clock_(root|half|pair|slice|tap)(_\d+)?")
 DEFAULT_TRUNK_NETS = r"^(clk|clock_trunk_.*)$"
 
 

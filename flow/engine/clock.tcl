@@ -21,6 +21,7 @@ set slice_master [$db findMaster lookup_slice]
 set root_cell BUFx24_ASAP7_75t_L
 set half_cell BUFx16f_ASAP7_75t_L
 set pair_cell BUFx12f_ASAP7_75t_L
+set slice_cell BUFx12f_ASAP7_75t_L
 set tap_cell BUFx12f_ASAP7_75t_L
 set tap_offset 1.0
 create_ndr -name clock_trunk -spacing {M5 0.216 M6 0.224}
@@ -45,12 +46,45 @@ proc pin_centre {insts} {
   return [expr {$sum / [llength $insts]}]
 }
 
+# Return the left edge nearest to a given one, in um, at which a cell of a width fits in the trunk
+# row beside the fixed cells already there (the well taps and the trunk's own cells)
+proc free_row_place {left width} {
+  set row_y [$::block micronsToDbu $::trunk_row_y]
+  set taken {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] <= $row_y && [$box yMax] > $row_y} {
+      lappend taken [list [$::block dbuToMicrons [$box xMin]] [$::block dbuToMicrons [$box xMax]]]
+    }
+  }
+  for {set step 0} {$step < 40} {incr step} {
+    foreach sign {1 -1} {
+      set try [expr {$left + $sign * $step * $::site_width}]
+      set free 1
+      foreach span $taken {
+        if {$try < [lindex $span 1] - 1e-6 && $try + $width > [lindex $span 0] + 1e-6} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return $try
+      }
+    }
+  }
+  error [format "no free place in the trunk row near x = %.3f um" $left]
+}
+
 # Place a new buffer centred on x in the trunk row, driven by a net, and return its output net
 proc trunk_buffer {name cell x input output_name} {
   set master [$::db findMaster $cell]
   set inst [odb::dbInst_create $::block $master $name]
   set width [$::block dbuToMicrons [$master getWidth]]
   set left [expr {round(($x - $width / 2) / $::site_width) * $::site_width}]
+  set left [free_row_place $left $width]
   $inst setOrient $::trunk_orient
   $inst setLocation [$::block micronsToDbu $left] [$::block micronsToDbu $::trunk_row_y]
   $inst setPlacementStatus FIRM
@@ -70,11 +104,15 @@ foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
 
-# root, half and pair buffers
-# Each stage halves the slices, and its buffer stands over the centre of their clock pins.
+# root, half, pair and slice buffers
+# The root, each half buffer and each pair buffer stand over the centre of the clock pins that
+# they serve, and each slice buffer over its slice's clock pin, so that every horizontal run of
+# the trunk lies in the port band and each slice pin takes a straight drop from a buffer of its
+# own. That buffer also balances the pins on the routed wires.
 set root_net [trunk_buffer clock_root $root_cell [pin_centre $slices] $clock_net clock_trunk_root]
 set trunk_nets [list $clock_net $root_net]
 set trunk_cells {clock_root}
+set drop_nets {}
 set tap_nets {}
 set tap_centres {}
 for {set half 0} {$half < 2} {incr half} {
@@ -89,10 +127,15 @@ for {set half 0} {$half < 2} {incr half} {
     set centre [pin_centre $pair_slices]
     set pair_net [trunk_buffer clock_pair_$pair $pair_cell $centre $half_net clock_trunk_pair_$pair]
     lappend trunk_nets $pair_net
-    lappend pair_nets [$pair_net getName]
     lappend trunk_cells clock_pair_$pair
     foreach inst $pair_slices {
-      [$inst findITerm clk] connect $pair_net
+      set index [lsearch -exact $slices $inst]
+      set slice_net [trunk_buffer clock_slice_$index $slice_cell [pin_centre [list $inst]] $pair_net \
+        clock_trunk_slice_$index]
+      [$inst findITerm clk] connect $slice_net
+      lappend trunk_nets $slice_net
+      lappend drop_nets [$slice_net getName]
+      lappend trunk_cells clock_slice_$index
     }
 
     # tap for the top
@@ -125,15 +168,16 @@ foreach net $trunk_nets {
 foreach name $trunk_cells {
   set_dont_touch [get_cells $name]
 }
-# The pair nets keep to M4 and M5, below the root and half nets. Sharing M6 with them, one pair
-# net found its track beside the slices, 19 um below the others, and reached its slice pins 7 ps
-# after the others at FF on sign-off's extraction.
+# The runs along the row keep to M5 and M6, and the drops to the slice pins to M4 and M5. A net
+# from one buffer to two slice pins once found its M6 track beside the slices, 19 um below the
+# others, and a drop with a run of its own on M4 took its track anywhere in the north strip,
+# whose wires below and above loaded it up to 4 fF more than another's.
 set upper_nets [lmap net $trunk_nets {
-  if {[$net getName] in $pair_nets} continue
+  if {[$net getName] in $drop_nets} continue
   $net getName
 }]
 keep_trunk_layers $upper_nets M5-M6
-keep_trunk_layers $pair_nets M4-M5
+keep_trunk_layers $drop_nets M4-M5
 detailed_placement
 estimate_parasitics -placement
 
@@ -356,6 +400,19 @@ report_clock_skew
 # functional mode only, because shift mode clocks the flops through the same tree and open
 # gates and read every scan hop's hold within 0.2 ps of it.
 source [file dirname [info script]]/../scan/order.tcl
+
+# keep the spare flops as they are
+# The tree builder stops on a spare flop that is dont-touch, and the chains are ordered through
+# them above, so they are marked only now. A repair had sized one up, which the spare report
+# refuses.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "Kept $spare_flops spare flops"
 
 # time both modes against the built tree
 # The constraints take the register at the mean clock arrival from the timing loaded when they

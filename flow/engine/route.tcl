@@ -65,48 +65,126 @@ read_modes
 puts [format "5_2_route extracted: worst setup slack %.1f ps, worst hold slack %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Return the spread of the slice clock pins' arrivals, the worse of SS and FF, in ps
-proc pin_spread {} {
-  set worst 0.0
+# Return the arrivals at the slice clock pins at SS and FF, as a dict by corner of lists in the
+# slices' order, in ps
+proc pin_arrivals {} {
+  set arrivals {}
   foreach corner {SS FF} {
-    set arrivals [lmap inst $::slices {clock_pin_arrival [get_pins [$inst getName]/clk] $corner}]
-    set worst [expr {max($worst, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
+    dict set arrivals $corner [lmap inst $::slices {clock_pin_arrival [get_pins [$inst getName]/clk] $corner}]
+  }
+  return $arrivals
+}
+
+# Return the spread of pin arrivals, the worse of SS and FF, in ps
+proc arrival_spread {arrivals} {
+  set worst 0.0
+  dict for {corner values} $arrivals {
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
   }
   return $worst
 }
 
+# Give a trunk buffer the cell of its footprint at a threshold voltage, L or SL
+proc trunk_vt {name vt} {
+  set base [string map {_ASAP7_75t_SL _ASAP7_75t_L} [get_property [get_cells $name] ref_name]]
+  replace_cell [get_cells $name] [lindex [get_lib_cells */[string map [list _ASAP7_75t_L _ASAP7_75t_$vt] $base]] 0]
+}
+
 # balance the trunk's pins by threshold voltage
-# The trunk's routes differ from one pair net to another, and left its slice pins 6 to 7 ps
-# apart at SS and FF on the extracted wires. Each half and pair buffer may take the SLVT cell of
-# the same footprint, which is 2 to 3 ps faster and needs no new route. Of the 64 choices, the
-# one with the smallest spread stands.
+# Every slice pin has a buffer of its own, and each half, pair and slice buffer may take the SLVT
+# cell of the same footprint, 2 ps faster at FF and 4 to 10 ps at SS, with the same pins, so that
+# no net is routed again. The pins, the top's mean and each copy's offset at FF are timed with
+# every buffer at LVT and with each alone at SLVT, and the 16,384 choices are judged from the sum
+# of their moves. A slice buffer moves its copy's registers alone, and a half or pair buffer the
+# taps' registers below it too, so a choice moves the offsets both ways. Of the choices that keep
+# every offset within trunk_offset, the one with the smallest spread of the pins at the worse of
+# SS and FF stands, and where none does, the one with the smallest offset. A choice must beat
+# the last by 0.05 ps to stand, so that fewer SLVT cells win a tie. It is then timed as built.
 set block [ord::get_db_block]
 set slices [find_slices $block]
-set trunk_choice {clock_half_0 clock_half_1 clock_pair_0 clock_pair_1 clock_pair_2 clock_pair_3}
-foreach name $trunk_choice {
+set buffers {clock_half_0 clock_half_1 clock_pair_0 clock_pair_1 clock_pair_2 clock_pair_3}
+for {set index 0} {$index < [llength $slices]} {incr index} {
+  lappend buffers clock_slice_$index
+}
+set index 0
+foreach inst $slices {
+  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getName] ne "clock_slice_$index"} {
+    error "the clock pin of [$inst getName] is not driven by clock_slice_$index"
+  }
+  incr index
+}
+
+# Return the pins at SS, the pins at FF and the copies' offsets at FF, as one list in ps
+proc trunk_state {} {
+  set arrivals [pin_arrivals]
+  set top_mean [mean_clock_arrival core_clk FF]
+  set offsets [lmap inst $::slices {expr {$top_mean - [slice_mean_arrival $inst]}}]
+  return [concat [dict get $arrivals SS] [dict get $arrivals FF] $offsets]
+}
+
+foreach name $buffers {
   unset_dont_touch [get_cells $name]
-  set base($name) [string map {_ASAP7_75t_SL _ASAP7_75t_L} [get_property [get_cells $name] ref_name]]
+  trunk_vt $name L
 }
-set start [pin_spread]
+set base [trunk_state]
+set count [llength $slices]
+set start [expr {max([tcl::mathfunc::max {*}[lrange $base 0 [expr {$count - 1}]]] - \
+  [tcl::mathfunc::min {*}[lrange $base 0 [expr {$count - 1}]]], \
+  [tcl::mathfunc::max {*}[lrange $base $count [expr {2 * $count - 1}]]] - \
+  [tcl::mathfunc::min {*}[lrange $base $count [expr {2 * $count - 1}]]])}]
+puts [format "Trunk balance: at LVT, pins %s ps at SS, %s ps at FF, offsets %s ps" \
+  [join [lmap value [lrange $base 0 [expr {$count - 1}]] {format %.1f $value}] " "] \
+  [join [lmap value [lrange $base $count [expr {2 * $count - 1}]] {format %.1f $value}] " "] \
+  [join [lmap value [lrange $base [expr {2 * $count}] end] {format %+.1f $value}] " "]]
+set moves {}
+foreach name $buffers {
+  trunk_vt $name SL
+  set moved [trunk_state]
+  trunk_vt $name L
+  set move [lmap before $base after $moved {expr {$after - $before}}]
+  lappend moves $move
+  puts [format "Trunk balance: %s at SLVT moves the pins by %s ps at SS, %s ps at FF and the offsets by %s ps" \
+    $name [join [lmap value [lrange $move 0 [expr {$count - 1}]] {format %+.1f $value}] " "] \
+    [join [lmap value [lrange $move $count [expr {2 * $count - 1}]] {format %+.1f $value}] " "] \
+    [join [lmap value [lrange $move [expr {2 * $count}] end] {format %+.1f $value}] " "]]
+}
+set best_miss 1e9
 set best_spread 1e9
-for {set choice 0} {$choice < 64} {incr choice} {
-  foreach name $trunk_choice bit {0 1 2 3 4 5} {
-    set vt [expr {($choice >> $bit) & 1 ? "SL" : "L"}]
-    replace_cell [get_cells $name] [lindex [get_lib_cells */[string map [list _ASAP7_75t_L _ASAP7_75t_$vt] $base($name)]] 0]
+for {set choice 0} {$choice < (1 << [llength $buffers])} {incr choice} {
+  set values $base
+  set bit 0
+  foreach move $moves {
+    if {($choice >> $bit) & 1} {
+      set values [lmap value $values step $move {expr {$value + $step}}]
+    }
+    incr bit
   }
-  set spread [pin_spread]
-  if {$spread < $best_spread - 0.05} {
+  set slow [lrange $values 0 [expr {$count - 1}]]
+  set fast [lrange $values $count [expr {2 * $count - 1}]]
+  set offsets [lrange $values [expr {2 * $count}] end]
+  set spread [expr {max([tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow], \
+    [tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast])}]
+  set miss [expr {max(0.0, max([tcl::mathfunc::max {*}$offsets], -[tcl::mathfunc::min {*}$offsets]) - $trunk_offset)}]
+  if {$miss < $best_miss - 0.05 || ($miss < $best_miss + 0.05 && $spread < $best_spread - 0.05)} {
     set best $choice
+    set best_miss $miss
     set best_spread $spread
+    set best_offsets $offsets
   }
 }
-foreach name $trunk_choice bit {0 1 2 3 4 5} {
-  set vt [expr {($best >> $bit) & 1 ? "SL" : "L"}]
-  replace_cell [get_cells $name] [lindex [get_lib_cells */[string map [list _ASAP7_75t_L _ASAP7_75t_$vt] $base($name)]] 0]
+set bit 0
+foreach name $buffers {
+  trunk_vt $name [expr {($best >> $bit) & 1 ? "SL" : "L"}]
   set_dont_touch [get_cells $name]
+  incr bit
 }
-puts [format "Trunk pins within %.1f ps, %.1f ps before, with SLVT at %s" $best_spread $start \
-  [lmap name $trunk_choice {if {[string match *_SL [get_property [get_cells $name] ref_name]]} {set name} else continue}]]
+puts [format "Trunk balance: offsets foreseen %s ps" [join [lmap value $best_offsets {format %+.1f $value}] " "]]
+set built [pin_arrivals]
+puts [format "Trunk pins within %.1f ps as built (%.1f ps foreseen), %.1f ps before, with SLVT at %s" \
+  [arrival_spread $built] $best_spread $start [lmap name $buffers {
+    if {[string match *_SL [get_property [get_cells $name] ref_name]]} {set name} else continue
+  }]]
 
 # note the places of the cells
 foreach inst [$block getInsts] {
@@ -167,4 +245,17 @@ foreach inst $slices {
     error [format "the top's mean lies %+.1f ps from the registers of %s at FF, outside +-%.1f ps" \
       $offset [$inst getName] $offset_window]
   }
+}
+
+# check the spread of the slice clock pins
+# The clock pin check allows 5 ps on sign-off's extraction, which has read the pins up to 0.3 ps
+# apart from this one, so the route stage fails above trunk_window.
+set arrivals [pin_arrivals]
+foreach corner {SS FF} {
+  puts [format "5_2_route: slice clock pins at %s: %s ps" $corner [join [lmap value [dict get $arrivals $corner] {format %.1f $value}] " "]]
+}
+set spread [arrival_spread $arrivals]
+puts [format "5_2_route: slice clock pins within %.1f ps" $spread]
+if {$spread > $trunk_window} {
+  error [format "the slice clock pins lie %.1f ps apart on the routed wires, over %.1f ps" $spread $trunk_window]
 }

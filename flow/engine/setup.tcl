@@ -68,11 +68,23 @@ set hold_margin 5
 set routed_hold_margin 2
 
 # clock offset between the levels
-# The taps are trimmed this much after the slices' mean register arrival at FF, because the
-# placement's estimate reads the top's trees under the taps 7.5 ps slower than the routed wires
-# do. On the routed wires the top's mean must lie within the window of every slice copy's mean.
-set tap_route_lead 7.5
+# The taps are trimmed this much after the slices' mean register arrival at FF. In the two
+# builds of this trunk that set it, the routed offsets with every trunk buffer at LVT averaged
+# +0.9 ps with 1.0 ps here, so the placement's estimate reads the top's trees and the slices'
+# registers alike slower than the routed wires. On the routed wires the top's mean must lie
+# within the window of every slice copy's mean.
+set tap_route_lead 0.0
 set offset_window 5.0
+
+# slice clock pins
+# The route stage fails when the eight slice clock pins lie further apart than this at SS or FF
+# on its extraction, 0.5 ps inside the clock pin check's 5 ps for the two extractions' readings,
+# which differed by 0.3 ps on release 1.5's layout.
+set trunk_window 4.5
+
+# The trunk's balance keeps every copy's offset at FF within this, 1.5 ps inside the offset
+# window for the readings of the detailed routes that follow it, where a choice can.
+set trunk_offset 3.5
 
 # north strip
 # A band of rows along the north edge stays outside the group fences for the result port
