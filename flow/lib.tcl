@@ -169,26 +169,35 @@ proc remove_trial_cell {inst net} {
 
 # Insert on a clock net the cells, from a list, that bring a measured arrival nearest a target
 # A clock buffer that may be sized, if one is named, is first given the size from the list that
-# lands nearest, which moves the arrival a few ps either way. Then each round tries every cell beside the given location
-# and keeps the best, until the arrival is within the tolerance or no cell brings it nearer.
-# The measure is a command that returns ps. The kept cells are dont-touch, so that no repair
-# sizes them away.
+# lands nearest, which moves the arrival a few ps either way. Then each round tries every cell
+# beside the given location, each with every size of the named buffer, and keeps the best pair,
+# until the arrival is within the tolerance or no pair brings it nearer. A cell alone adds 10 ps
+# or more, and the sizes of the buffer behind it take that back in steps of a few ps. The measure
+# is a command that returns ps. The kept cells are dont-touch, so that no repair sizes them away.
 proc trim_clock_net {net_name cells target tolerance measure name location {driver ""}} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
   set arrival [uplevel #0 $measure]
   set kept {}
 
+  # sizes the named buffer may take
+  set sizes {}
+  if {$driver ne ""} {
+    set width [[[ord::get_db] findMaster [get_property [get_cells $driver] ref_name]] getWidth]
+    foreach cell $cells {
+      if {[string match clock_tap_* $driver] && [[[ord::get_db] findMaster $cell] getWidth] > $width} {
+        continue
+      }
+      lappend sizes $cell
+    }
+  }
+
   # size the buffer
   if {$driver ne "" && abs($target - $arrival) > $tolerance} {
     set size [get_property [get_cells $driver] ref_name]
     set best $size
     set best_arrival $arrival
-    set width [[[ord::get_db] findMaster $size] getWidth]
-    foreach cell $cells {
-      if {[string match clock_tap_* $driver] && [[[ord::get_db] findMaster $cell] getWidth] > $width} {
-        continue
-      }
+    foreach cell $sizes {
       replace_cell [get_cells $driver] [lindex [get_lib_cells */$cell] 0]
       estimate_parasitics -placement
       set trial_arrival [uplevel #0 $measure]
@@ -206,26 +215,40 @@ proc trim_clock_net {net_name cells target tolerance measure name location {driv
   for {set round 0} {$round < 4 && abs($target - $arrival) > $tolerance} {incr round} {
     set best ""
     set best_arrival $arrival
+    set size [expr {$driver ne "" ? [get_property [get_cells $driver] ref_name] : ""}]
     foreach cell $cells {
       set trial [insert_buffer -buffer_cell $cell -net [get_nets $net_name] -buffer_name ${name}_trial \
         -net_name ${name}_trial -location $location]
-      estimate_parasitics -placement
-      set trial_arrival [uplevel #0 $measure]
-      remove_trial_cell [$block findInst [get_full_name $trial]] $net
-      if {abs($target - $trial_arrival) < abs($target - $best_arrival)} {
-        set best $cell
-        set best_arrival $trial_arrival
+      foreach driver_size [expr {$driver ne "" ? $sizes : [list ""]}] {
+        if {$driver_size ne ""} {
+          replace_cell [get_cells $driver] [lindex [get_lib_cells */$driver_size] 0]
+        }
+        estimate_parasitics -placement
+        set trial_arrival [uplevel #0 $measure]
+        if {abs($target - $trial_arrival) < abs($target - $best_arrival)} {
+          set best [list $cell $driver_size]
+          set best_arrival $trial_arrival
+        }
       }
+      if {$driver ne ""} {
+        replace_cell [get_cells $driver] [lindex [get_lib_cells */$size] 0]
+      }
+      remove_trial_cell [$block findInst [get_full_name $trial]] $net
     }
     if {$best eq ""} {
       break
     }
-    set cell [insert_buffer -buffer_cell $best -net [get_nets $net_name] -buffer_name ${name}_$round \
+    lassign $best best_cell best_size
+    set cell [insert_buffer -buffer_cell $best_cell -net [get_nets $net_name] -buffer_name ${name}_$round \
       -net_name ${name}_$round -location $location]
     lappend kept [get_full_name $cell]
+    if {$best_size ne ""} {
+      replace_cell [get_cells $driver] [lindex [get_lib_cells */$best_size] 0]
+    }
     estimate_parasitics -placement
     set arrival [uplevel #0 $measure]
-    puts [format "Trim of %s: %s, arrival %.1f ps against %.1f ps" $net_name $best $arrival $target]
+    puts [format "Trim of %s: %s%s, arrival %.1f ps against %.1f ps" $net_name $best_cell \
+      [expr {$best_size ne "" ? ", $driver as $best_size" : ""}] $arrival $target]
   }
   if {[llength $kept] > 0} {
     set_dont_touch [get_cells $kept]
