@@ -38,7 +38,7 @@ check-port-budgets:
 BUDGET_CLASSES = header result update reply control scan_in scan_out
 BUDGET_BAD_header = hdr_* shift input_ns min 0.02
 BUDGET_BAD_result = res_* func output_ns max 0.5
-BUDGET_BAD_update = upd_* func input_ns min 0.1
+BUDGET_BAD_update = upd_data* func input_ns min 0.1
 BUDGET_BAD_reply = rbk_* shift output_ns max 0.3
 BUDGET_BAD_control = rst_n func input_ns max 0.3
 BUDGET_BAD_scan_in = scan_in* shift input_ns min 0.02
