@@ -385,11 +385,12 @@ Engine clock distribution
 
 The engine's clock is a designed trunk that reaches the eight slice clock
 pins over equal paths, with the top's registers hung below it on taps. The
-trunk is a binary tree of three buffer stages, root, half buffers and pair
-buffers, with a tap beside every pair buffer. All of them stand in the top
-row of the north strip's port band (y = 129.87 um), outside the group
-fences, each over a channel at the mean x of the clock pins that it serves.
-Nets are named by their driver.
+trunk is a binary tree of four buffer stages: the root, half buffers, pair
+buffers with a tap beside each, and a slice buffer over each slice clock
+pin that drives that pin alone. All of them stand in the top row
+of the north strip's port band (y = 129.87 um), outside the group fences,
+each at the mean x of the clock pins that it serves and clear of the row's
+well taps. Nets are named by their driver.
 
 .. list-table:: Trunk stages
    :header-rows: 1
@@ -409,8 +410,13 @@ Nets are named by their driver.
    * - pair buffers
      - ``clock_pair_0`` to ``_3``, BUFx12f
      - 121.3, 351.7, 582.1, 812.5
-     - ``clock_trunk_pair_*``: two 57.6 um branches each, dropping 21.2 um
-       on M5 to the slice clock pins, and the tap
+     - ``clock_trunk_pair_*``: two 57.6 um branches each, to the slice
+       buffers, and the tap
+   * - slice buffers
+     - ``clock_slice_0`` to ``_7``, BUFx12f
+     - over each slice clock pin, 63.7 + 115.2 k
+     - ``clock_trunk_slice_*``: a 21.2 um drop on M5 to the slice's clock
+       pin
    * - taps
      - ``clock_tap_0`` to ``_3``, BUFx12f
      - 1.0 east of each pair buffer
@@ -418,11 +424,11 @@ Nets are named by their driver.
        the tap
 
 Every path from the root to a slice pin has the same cells, the same loads
-and 403.2 um of horizontal wire between the buffers' centres (401.8 to
-404.6 um between their pins, placed on the site grid), so the pins match by
-construction and no balance step follows. Each pair net carries one tap
-whether or not registers hang from it, so the four pair nets load alike,
-and no top register ever hangs on a trunk net. The scan shift clock and the
+and about 403 um of horizontal wire between the buffers' centres, so the
+pins match by construction up to the routes' own differences, which the
+balance on the routed wires takes up (below). Each pair net carries one
+tap whether or not registers hang from it, so the pair nets load alike, and
+no top register ever hangs on a trunk net. The scan shift clock and the
 control clock gate use the same tree.
 
 The trunk nets, ``clk`` included, take the rule ``clock_trunk``: each
@@ -459,9 +465,13 @@ nearest the target. A tap takes no size wider than its own, which fills its
 place in the row. The sizes move the arrival several ps either way and the
 trim cells' delays differ in steps under 2 ps, so a tap that starts only a
 few ps short still lands. The clock stage fails if a
-tap's registers end more than 2 ps from the target. The target also carries
-7.5 ps (``tap_route_lead``), by which the placement's estimate read the top's
-trees under the taps slower than the routed wires in the build that set it.
+tap's registers end more than 2 ps from the target. The target carries no
+lead (``tap_route_lead`` is 0): in the two builds of this trunk that set it,
+the placement's estimate read the top's trees under the taps and the slices'
+registers alike, about 8 to 10 ps slower than the routed wires, and the routed
+offsets with every trunk buffer at LVT averaged +0.9 ps with a lead of 1 ps.
+Release 1.5's trunk, whose taps hung on pair nets that ran deep into the
+north strip, took 7.5 ps.
 
 The offset between the levels at each slice copy, the top's mean less that
 copy's mean, is then held by design. The taps are trimmed to within 2 ps, the
@@ -469,7 +479,10 @@ trunk's pins are balanced on the routed wires (below), and the slice's own
 trim cancels, since the top follows the slice through its views. The route
 stage measures each copy's offset at FF on the extracted wires, each copy's
 mean being its pin's arrival and the slice's mean insertion at the pin's
-slew, and fails if any lies more than 5 ps from the top's mean. That is the
+slew, and fails if any lies more than 5 ps from the top's mean. The trunk's
+balance (below) keeps every offset within 3.5 ps where one of its choices
+can, since a slice buffer moves its copy alone and a half or pair buffer the
+taps below it as well. That is the
 window from which the minimum budgets are derived. At SS the top's mean runs
 9 to 14 ps after the slices' on the release layout, because the taps' delay
 cells slow more from FF to SS than the slices' trees. The maximum budgets
@@ -477,16 +490,35 @@ measure that at SS and keep 7 ps beyond it: the copies' offsets at SS spread
 over 4.9 ps on the layout that set the budgets, and the taps' 2 ps trim at FF
 comes to about 3.4 ps at SS.
 
-The four pair nets route alike on the placement's estimate, but not on the
+The trunk's nets route alike on the placement's estimate, but not on the
 routed wires, and sign-off's extraction reads the difference. In the first
-builds of this release one pair net found its M6 track beside the slices,
-19 um below the others, and reached its two slice pins 7 ps after the rest at
-FF (9.8 ps of spread). The pair nets therefore keep to M4 and M5, below the
-root and half nets on M5 and M6, and on the routed wires each half and pair
-buffer may take the SLVT cell of its footprint, 2 to 3 ps faster and with the
-same pins, so that no net is routed again. Of the 64 choices the flow keeps
-the one with the smallest spread of the eight pins at the worse of SS and FF.
-The clock pin check holds that spread to 5 ps (``make check-clock-pins``).
+builds of release 1.5 a pair net found its M6 track beside the slices, 19 um
+below the others, and reached its two slice pins 7 ps after the rest at FF
+(9.8 ps of spread). With the pair nets kept to M4 and M5 and each half and
+pair buffer free to take the SLVT cell of its footprint, release 1.5's
+release build still left the pins 5.6 ps apart at FF on sign-off's
+extraction, since each pair net's two routes to its slice pins took their M4
+runs at different heights in the north strip, whose wires below and above
+loaded one up to 4 fF more than the other, and a pair buffer moves both of
+its pins alike. A first rebuild gave each slice pin a buffer of its own at
+the pair's centre, with a run of its own on M4: the runs still took their
+tracks anywhere in the strip (14 to 18 fF a net, 4.1 to 9.7 ps of spread
+before the balance in two builds), and the balance left 4.3 and 5.4 ps.
+
+The trunk therefore keeps every run along the row in the port band: the
+root, half and pair nets run on M5 and M6 between buffers that all stand in
+the top row, and each slice buffer stands over its slice's clock pin, whose
+net is the straight drop on M4 and M5. On the routed wires each of the 14
+half, pair and slice buffers may take the SLVT cell of its footprint, which
+has the same pins, so that no net is routed again. SLVT moves a pin about
+2 ps at FF and 4 to 10 ps at SS, so it cannot mend a difference that the
+wires make alike at both corners; the drops keep those differences small.
+The route stage times the pins with every buffer at LVT and with each alone
+at SLVT, judges the 16,384 choices from the sum of those moves, keeps the one
+with the smallest spread at the worse of SS and FF, and times it as built. It
+fails if the pins then lie more than 4.5 ps apart at SS or FF
+(``trunk_window``), 0.5 ps inside the clock pin check's 5 ps
+(``make check-clock-pins``), which reads sign-off's extraction.
 
 The table below derives the trunk from the kit's wire and cell data and the
 slices' timing views. It takes each buffer's load as lumped and the M6
@@ -603,7 +635,15 @@ minimum keeps 2 ps more. On a layout of this release the header's need was
 -10.0 - 2.6 - 2 = -14.6 ps and a budget of -15 ps. The maximums are the
 measured need at SS plus 7 ps, rounded outward, and more where the top's own
 routes moved the need between builds: the updates' earliest change moved by
-12 ps and the read-back valid's latest by 80 ps over two builds. Hold is judged at FF, where it binds, and sign-off judges every
+12 ps and the read-back valid's latest by 80 ps over two builds. The update
+data's maximum need moved between 560 and 653 ps over seven builds, as the
+top's routes to the far copies changed, and release 1.5's release build
+needed 652.9 ps against the 630 ps that all updates then took. The data
+therefore take 720 ps, which their paths in the slice meet with about 30 ps
+to spare at 909 ps on release 1.5's layout (at least 120 ps at 630 ps). The
+valid bit, which enables the command register's clock gate and kept 34 ps at
+630 ps there, and the other update ports keep 630 ps, above their need of at
+most 549 ps. Hold is judged at FF, where it binds, and sign-off judges every
 minimum at SS as well. A minimum may lie above zero where the top's
 own path is long, as for the updates, whose earliest change at a slice pin
 comes well after the top's mean. The read-back and event outputs feed
@@ -629,7 +669,13 @@ both trees, and the slice pads its own short read-back paths.
      - 580
      - -3
      - 4,100
-   * - updates (``upd_*``)
+   * - update data (``upd_data*``)
+     - 45
+     - 720
+     - 45
+     - 4,000
+   * - other updates (``upd_valid``, ``upd_op*``, ``upd_table*``,
+       ``upd_row*``)
      - 45
      - 630
      - 45
