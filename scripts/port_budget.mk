@@ -35,10 +35,11 @@ check-port-budgets:
 # Each copy moves one class's budget past what the layout needs: first port name, mode, delay,
 # side and the new value in ns. The header's and the scan inputs' shift minimums at 20 ps stand
 # for a shift minimum that was not lowered with the functional one.
-BUDGET_CLASSES = header result update reply control scan_in scan_out
+BUDGET_CLASSES = header result update update_control reply control scan_in scan_out
 BUDGET_BAD_header = hdr_* shift input_ns min 0.02
 BUDGET_BAD_result = res_* func output_ns max 0.5
 BUDGET_BAD_update = upd_data* func input_ns min 0.1
+BUDGET_BAD_update_control = upd_valid func input_ns max 0.4
 BUDGET_BAD_reply = rbk_* shift output_ns max 0.3
 BUDGET_BAD_control = rst_n func input_ns max 0.3
 BUDGET_BAD_scan_in = scan_in* shift input_ns min 0.02
