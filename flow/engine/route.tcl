@@ -21,6 +21,17 @@ proc read_modes {} {
   set_propagated_clock [all_clocks]
 }
 
+# Repair slew with the scan enable free
+# The router's timer gives a net that case analysis holds constant no slew of its own, so the
+# scan enable's buffers went unrepaired while sign-off read 325 ps on them against the cells'
+# 320 ps. The functional mode holds the enable again afterwards.
+proc repair_slew {margin} {
+  set_mode func
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # route globally
 # A quarter of every layer stays free for the detailed router's vias and pin access.
 set_global_routing_layer_adjustment $signal_layers 0.25
@@ -40,7 +51,7 @@ read_modes
 # hand: with less the repair keeps a wider allowance of its own for routing on every net near
 # its limit, and on the same global routes it took 634 buffers at 0% against 222 at 10%.
 global_route -start_incremental
-repair_design -slew_margin 10
+repair_slew 10
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*]
 repair_hold $hold_margin
@@ -196,7 +207,7 @@ foreach inst [$block getInsts] {
 # leaves scan shift paths into them short. Read-back outputs of a slice cross it on M7 alone,
 # and sign-off has read their slew 10% above the flow's extraction, so the repair keeps 15%.
 global_route -start_incremental
-repair_design -slew_margin 15
+repair_slew 15
 repair_hold $routed_hold_margin
 detailed_placement
 check_placement -verbose
