@@ -22,7 +22,10 @@ come from the review of the plan for area and power recovery, and rows Q1 to
 Q17 from a review of its specification (doc/plan.rst, the new parts of
 Clocking, Engine clock distribution, Port budgets, Hold repair, Power and
 Scan, and ``constraints/slice_budgets.toml``) against the requirements and
-those sections alone. Each fault below was shown with a
+those sections alone. Rows U1 to U10 come from a review of release 1.5.1's
+specification (doc/plan.rst, the rebuilt Engine clock distribution and the
+update budgets in Port budgets) against the requirements and those sections
+alone. Each fault below was shown with a
 concrete case, and the specification and the design carry every fix. The
 last column names the test or run that shows the fix holds. Bench runs are
 named by their plusargs, runs by their record in runs/, and the project's
@@ -863,3 +866,83 @@ own checks by their make target.
      - The plan derives it from release 1.4's margins and gives what 8 and
        12 ps cost in padding and wire.
      - doc/plan.rst, Hold repair
+   * - U1
+     - The trunk's derivation table and the text around it still showed
+       the three-stage trunk of release 1.4 and its figures.
+     - high
+     - The table's generator models the pair and slice buffers, and the
+       table and the text were generated again from this release's slice
+       views.
+     - doc/clock_budget.rst; ``make check-clock-pins``
+   * - U2
+     - The balance holds the copies' offsets at FF only, and SLVT moves a
+       pin 2 to 3 times as far at SS, where the maximum budgets' 7 ps
+       margin was derived on the old trunk.
+     - high
+     - Not bounded in the flow. The port budget check measures every copy's
+       mean at SS on each build and judges the maximums against the flat
+       layout, so a build whose offset at SS outgrows the margin fails it.
+       Bounding the offsets at SS in the balance is left open.
+     - ``make check-port-budgets``; runs/recovery.rst
+   * - U3
+     - The plan put the trunk on M5 and M6 only in one place and the drops
+       on M5 in another, while the flow holds the drops to M4 and M5.
+     - medium
+     - The plan gives the runs on M5 and M6 and the drops on M4 and M5, and
+       says that the trunk rule's spacing covers M5 and M6 only. The drops
+       run on M5 but for their pin access.
+     - runs/trunk-1.5.1.txt; ``make check-clock-pins``
+   * - U4
+     - The balance's selection rule was split and incomplete: the offsets
+       come first, and ``trunk_offset`` and the tie rule were not named.
+     - medium
+     - The plan states the rule once, with ``trunk_offset``,
+       ``trunk_window`` and ``offset_window``, and where each is checked.
+     - the engine's route-stage log
+   * - U5
+     - SLVT only speeds a buffer, so the balance can move copies only
+       earlier, and the foreseen spread is never compared with the built
+       one.
+     - medium
+     - The offsets enter the choice, and a half or pair buffer moves the
+       taps below it too, so the offsets move both ways. The foreseen and
+       built spreads agreed within 0.1 ps in every build (runs/trunk-1.5.1.txt).
+       Starting the slice buffers at SLVT, so that they move both ways, is
+       left open.
+     - runs/trunk-1.5.1.txt
+   * - U6
+     - Figures for the trunk's builds cited no run.
+     - medium
+     - The route-stage lines of every trial and release build are in a
+       record, which the plan and runs/recovery.rst cite.
+     - runs/trunk-1.5.1.txt, runs/recovery.rst
+   * - U7
+     - The 720 ps update data budget leaves about 30 ps in the slice, which
+       a port register's clock moving within sign-off's window could take.
+     - medium
+     - Measured on the release slice at 909 ps, SS, after the uncertainty and
+       the derates: +31.3 ps from the data and +28.9 ps from the valid bit.
+       Sign-off's slack check judges it on every build. No flow stage fails
+       below a margin of its own.
+     - slice_1100 sign-off slack; runs/recovery.rst
+   * - U8
+     - The split made eight functional classes, but no bad copy moved the
+       entry that holds the valid bit.
+     - medium
+     - A bad copy moves that entry's maximum to 0.4 ns and must fail on
+       ``upd_valid``, and the plan counts eight copies.
+     - ``make check-port-budgets-bad``
+   * - U9
+     - The build counts for the update data's need disagreed (six against
+       seven), and 720 ps does not follow the stated rule for maximums.
+     - low
+     - Seven builds, the release build of release 1.5 the seventh, and the
+       plan says that the data take what the slice can give instead of the
+       rule.
+     - runs/recovery.rst
+   * - U10
+     - The specification carried the history of the builds.
+     - low
+     - The history is in runs/, and the plan keeps the rule and its
+       derivation.
+     - runs/trunk-1.5.1.txt

@@ -446,7 +446,8 @@ its four slices 33 ps at SS, and at the rule's spacing 0.5 ps (the table
 below). At most three trunk wires lie side by side (the root, a half and a
 pair net near x = 300 um), and each blocks seven M6 tracks, so the trunk
 takes about 21 of the 333 M6 tracks over the north strip. The router takes
-the trunk nets first, on M5 and M6 only, and they and the trunk cells are
+the trunk nets first, the runs on M5 and M6 and the drops on M4 and M5, and
+they and the trunk cells are
 dont-touch, so no later repair sizes or buffers them.
 
 The tree builder then builds from the trunk down, and the taps are then
@@ -466,12 +467,9 @@ place in the row. The sizes move the arrival several ps either way and the
 trim cells' delays differ in steps under 2 ps, so a tap that starts only a
 few ps short still lands. The clock stage fails if a
 tap's registers end more than 2 ps from the target. The target carries no
-lead (``tap_route_lead`` is 0): in the two builds of this trunk that set it,
-the placement's estimate read the top's trees under the taps and the slices'
-registers alike, about 8 to 10 ps slower than the routed wires, and the routed
-offsets with every trunk buffer at LVT averaged +0.9 ps with a lead of 1 ps.
-Release 1.5's trunk, whose taps hung on pair nets that ran deep into the
-north strip, took 7.5 ps.
+lead (``tap_route_lead`` is 0), because the placement's estimate reads the
+top's trees under the taps and the slices' registers alike slower than the
+routed wires (runs/recovery.rst).
 
 The offset between the levels at each slice copy, the top's mean less that
 copy's mean, is then held by design. The taps are trimmed to within 2 ps, the
@@ -490,42 +488,42 @@ measure that at SS and keep 7 ps beyond it: the copies' offsets at SS spread
 over 4.9 ps on the layout that set the budgets, and the taps' 2 ps trim at FF
 comes to about 3.4 ps at SS.
 
-The trunk's nets route alike on the placement's estimate, but not on the
-routed wires, and sign-off's extraction reads the difference. In the first
-builds of release 1.5 a pair net found its M6 track beside the slices, 19 um
-below the others, and reached its two slice pins 7 ps after the rest at FF
-(9.8 ps of spread). With the pair nets kept to M4 and M5 and each half and
-pair buffer free to take the SLVT cell of its footprint, release 1.5's
-release build still left the pins 5.6 ps apart at FF on sign-off's
-extraction, since each pair net's two routes to its slice pins took their M4
-runs at different heights in the north strip, whose wires below and above
-loaded one up to 4 fF more than the other, and a pair buffer moves both of
-its pins alike. A first rebuild gave each slice pin a buffer of its own at
-the pair's centre, with a run of its own on M4: the runs still took their
-tracks anywhere in the strip (14 to 18 fF a net, 4.1 to 9.7 ps of spread
-before the balance in two builds), and the balance left 4.3 and 5.4 ps.
+The trunk's nets route alike on the placement's estimate but not on the
+routed wires, and sign-off's extraction reads the difference. A run that
+leaves the port band picks up the load of the north strip's wires below and
+above it, which differs from one track to the next by up to 4 fF a net. Every
+run along the row therefore stays in the port band: the root, half and pair
+nets run on M5 and M6 between buffers that all stand in the top row, and
+each slice buffer stands over its slice's clock pin, so that its net is a
+straight drop, held to M4 and M5. The trunk rule's spacing applies on M5 and
+M6 only, and the drops run on M5 apart from their pin access
+(runs/recovery.rst gives the builds that led here).
 
-The trunk therefore keeps every run along the row in the port band: the
-root, half and pair nets run on M5 and M6 between buffers that all stand in
-the top row, and each slice buffer stands over its slice's clock pin, whose
-net is the straight drop on M4 and M5. On the routed wires each of the 14
-half, pair and slice buffers may take the SLVT cell of its footprint, which
-has the same pins, so that no net is routed again. SLVT moves a pin about
-2 ps at FF and 4 to 10 ps at SS, so it cannot mend a difference that the
-wires make alike at both corners; the drops keep those differences small.
-The route stage times the pins with every buffer at LVT and with each alone
-at SLVT, judges the 16,384 choices from the sum of those moves, keeps the one
-with the smallest spread at the worse of SS and FF, and times it as built. It
-fails if the pins then lie more than 4.5 ps apart at SS or FF
-(``trunk_window``), 0.5 ps inside the clock pin check's 5 ps
-(``make check-clock-pins``), which reads sign-off's extraction.
+The routed wires still leave the pins a few ps apart, and the route stage
+balances them. Each of the 14 half, pair and slice buffers may take the SLVT
+cell of its footprint, which has the same pins, so no net is routed again.
+SLVT moves a pin about 2 ps at FF and 4 to 10 ps at SS, and only earlier, so
+it mends a difference that the wires make at one corner better than one they
+make alike at both. The stage times the pins at SS and FF and each copy's
+offset at FF with every buffer at LVT and with each buffer alone at SLVT, and
+judges all 16,384 choices from the sum of those moves. It keeps the choice
+that holds every offset within ``trunk_offset`` (3.5 ps, 1.5 ps inside the
+offset window) with the smallest spread of the pins at the worse of SS and
+FF, or the one with the smallest offsets where no choice holds them. A
+choice must beat the last by 0.05 ps, so fewer SLVT cells win a tie. After
+the repair and the route of the changed nets, the stage fails if the pins
+lie more than ``trunk_window`` (4.5 ps) apart at SS or FF, 0.5 ps inside the
+5 ps of the clock pin check (``make check-clock-pins``), which reads
+sign-off's extraction, or if an offset leaves ``offset_window``.
 
 The table below derives the trunk from the kit's wire and cell data and the
 slices' timing views. It takes each buffer's load as lumped and the M6
-wires over the substrate, so it reads the pins 13 to 16 ps later than the
-flow's extraction of the built layout does (182.3 ps at SS, 126.6 ps at FF,
-``make check-clock-pins``), and it expects the pins to match within 0.7 ps
-from the buffers' places. The routes' own jogs and via counts come on top.
+wires over the substrate, so it reads the pins about 18 ps later at SS and
+14 ps later at FF than sign-off's extraction of the built layout does
+(185.9 ps at SS, 130.8 ps at FF on release 1.5.1's layout,
+``make check-clock-pins``), and it expects the pins to match within 0.8 ps
+from the buffers' places. The routes' own jogs and via counts come on top,
+and the balance on the routed wires takes them up.
 The clock pin check allows 5 ps between the slices, about a tenth of the
 window that the skew check gives every register about the common mean
 (`Timing across the levels`_). The SDC sets no slew limit on clock paths, so
@@ -614,7 +612,7 @@ flat engine's. The slice's slack moves one for one with a port's delay, so the
 figure is exact for the timer, and it holds all that the top adds: its
 buffers, the offset of the levels' means and the derate spread of the part of
 the top's tree that the slice's clock path does not share with the engine's
-reference register. ``make check-port-budgets-bad`` judges seven copies of
+reference register. ``make check-port-budgets-bad`` judges eight copies of
 the file, each with one class moved past its need, and each must fail.
 
 Each level's budgets count from its own mean register arrival at each corner.
@@ -636,14 +634,13 @@ minimum keeps 2 ps more. On a layout of this release the header's need was
 measured need at SS plus 7 ps, rounded outward, and more where the top's own
 routes moved the need between builds: the updates' earliest change moved by
 12 ps and the read-back valid's latest by 80 ps over two builds. The update
-data's maximum need moved between 560 and 653 ps over seven builds, as the
-top's routes to the far copies changed, and release 1.5's release build
-needed 652.9 ps against the 630 ps that all updates then took. The data
-therefore take 720 ps, which their paths in the slice meet with about 30 ps
-to spare at 909 ps on release 1.5's layout (at least 120 ps at 630 ps). The
-valid bit, which enables the command register's clock gate and kept 34 ps at
-630 ps there, and the other update ports keep 630 ps, above their need of at
-most 549 ps. Hold is judged at FF, where it binds, and sign-off judges every
+data are the exception to that rule. Their need follows the top's routes to
+the far copies and moved by 93 ps over seven builds (runs/recovery.rst), so
+they take what the slice can give instead: 720 ps, which the data's paths in
+the slice meet with about 30 ps of setup slack at 909 ps, SS, after the clock
+uncertainty and the derates. The valid bit, which enables the command
+register's clock gate and keeps only about 34 ps at 630 ps, and the other
+update ports keep 630 ps. Hold is judged at FF, where it binds, and sign-off judges every
 minimum at SS as well. A minimum may lie above zero where the top's
 own path is long, as for the updates, whose earliest change at a slice pin
 comes well after the top's mean. The read-back and event outputs feed

@@ -340,11 +340,51 @@ figure that the run did not produce.
      - 0
      - 0
      - 105.2 x 104.22 and 940.6 x 131.2
-   * - `signoff-release <signoff-release.rst>`_, clean make signoff of ba4990a (release 1.5)
+   * - signoff-release as of commit 5cc2f42, clean make signoff of ba4990a (release 1.5)
      - all eight whole sign-offs SIGNOFF PASS at both grades; clock pins, port budgets (updates' maximum) and the engine spare report FAIL
      - +16.1 (sign-off, slice_eco_1100)
      - 0
      - +2.0 (sign-off, slice)
      - 0
      - 0
+     - 105.2 x 104.22 and 940.6 x 131.2
+   * - `trunk-1.5.1 <trunk-1.5.1.txt>`_, trials A1 and A2, a buffer per slice pin at the pair's centre
+     - engine route stage; pins 4.3 and 5.4 ps apart after the balance
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 940.6 x 131.2
+   * - `trunk-1.5.1 <trunk-1.5.1.txt>`_, trials B1 to B3, every trunk run in the port band
+     - engine to GDS; pins 2.0 to 2.2 ps apart after the balance, offsets within +3.2 ps
+     - +49.6 (flow, B3)
+     - 0
+     - +2.2 (flow, B3)
+     - 0
+     - 0
+     - 940.6 x 131.2
+   * - `recovery <recovery.rst>`_, clean make signoff of 5a72bcb
+     - all eight built; engine and engine_eco FAIL sign-off electrical (scan enable slew 325 ps); stopped
+     - +49.3 (flow)
+     - 0
+     - +2.8 (flow)
+     - 0
+     - 0
+     - 105.2 x 104.22 and 940.6 x 131.2
+   * - `signoff-release <signoff-release.rst>`_, clean make signoff of eeede38 (release 1.5.1)
+     - all eight whole sign-offs SIGNOFF PASS at both grades; clock pins and spare reports pass; port budgets (update row maximum, read-back minimum) FAIL
+     - +18.4 (sign-off, slice_eco_1100)
+     - 0
+     - +2.5 (sign-off, slice)
+     - 0
+     - 0
+     - 105.2 x 104.22 and 940.6 x 131.2
+   * - `recovery <recovery.rst>`_, clean make signoff of 23d189b, wider update and read-back budgets
+     - stopped at the slice's metal-only ECO (router violation, second fit 20.1 um); budgets taken back
+     - -
+     - -
+     - -
+     - -
+     - 3 (ECO round 1)
      - 105.2 x 104.22 and 940.6 x 131.2

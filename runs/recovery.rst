@@ -296,19 +296,179 @@ not run down. The metal-only ECO's own whole-slice timing, which uses the flow's
 its own slice session differed from sign-off's by 0.469 ps at one read-back register, over its
 0.05 ps bar. Its worst hold slacks were 1.96 ps flat and 2.04 ps alone.
 
+Release 1.5.1: the three checks that failed
+-------------------------------------------
+
+Release 1.5's release build (commit ba4990a) failed three own checks. Release 1.5.1 mends each
+at its cause and signs off again. The route-stage lines of every build below are in
+runs/trunk-1.5.1.txt.
+
+**Slice clock pins.** Sign-off's extraction read the pins 5.6 ps apart at FF. Each pair net
+ran its two M4 branches at whatever height in the north strip the router found, and a branch
+deep in the strip carried up to 4 fF more from the wires below and above it than one in the
+port band. A pair buffer's SLVT cell moves both of its pins alike, so the balance could not
+reach the difference. A first rebuild gave each pin its own buffer beside the pair's tap
+(trials A1 and A2). The balance then had eight free pins, but the buffers' runs still took
+any track, their nets read 14 to 18 fF, and the pins lay 5.1 and 9.7 ps apart before the
+balance and 4.3 and 5.4 ps after it. SLVT moves a pin 2.2 ps at FF and 6 ps at SS, so it could
+not mend a difference that the wires make alike at both corners. The trunk now keeps every
+run in the port band, with the slice buffers in the top row over their pins, so each pin's
+net is a straight drop (trials B1 to B3). The pins then lay 2.6 to 5.2 ps apart before the
+balance in six builds and 1.1 to 2.3 ps after it, and the foreseen spread matched the built
+one within 0.1 ps. The balance also holds the copies' offsets:
+trial B2, balanced for spread alone, moved them to +2.7 to +4.7 ps at FF, and with the offsets
+in the choice (B3) they stayed within +1.2 to +3.2 ps, and on the release build within +0.8
+to +2.5 ps. On the release build (commit eeede38) ``make check-clock-pins`` read 2.2 ps at SS
+and 1.6 ps at FF on sign-off's extraction. The extra stage adds about 4 ps of insertion to the slice pins at FF, and the taps
+took one more delay cell each.
+
+**The top's spare flop.** The top's flow now marks its spare flops dont-touch after the scan
+order, as the slice's does. The spare report passed, with all 33 flops at SDFHx1.
+
+**Update budget.** The updates' maximum needed 652.9 ps, at ``upd_data[126]``. That need
+follows the top's routes to the far copies, and moved by 93 ps over seven builds, release
+1.5's release build the seventh. The slice's update data keep at least 120 ps of setup slack
+at 630 ps at 909 ps, so the data took 720 ps and the rest kept 630 ps (commit 54cd1cb). On
+release 1.5.1's layout the data need 627.2 ps and keep +31.3 ps in the slice, but the row
+needed 637.4 ps at ``upd_row[5]`` against 630 ps, and the read-back outputs' minimum -36.0 ps
+at ``rbk_data[18]`` against -35 ps, so ``make check-port-budgets`` failed again, by 7.4 and
+1.0 ps. The read-back minimum moved from -19.4 to -36.0 ps because the new trunk put the top's
+mean 7.4 to 9.2 ps after the copies' at SS and 0.9 to 2.7 ps at FF. A further build moved the
+row and table to 720 ps (115 and 135 ps of slack in the slice at 630 ps) and the read-back and
+event minimum to -45 ps (20 ps of hold slack at -35 ps), commit 23d189b. That rebuilt the
+slice, and its metal-only ECO then stopped the clean build: the first round left three router
+violations on the net of the spare it chose for ``eco_spare_11``, and with that spare left out
+the second fit of the patch lay 20.1 um from its target against the 20 um that the ECO stage
+allows. There was no time for another clean build and its release runs, so the budgets went
+back to those of the release (commit d1eb973), and the check fails on the release build.
+
+**Scan enable slew.** The first release build of 1.5.1 (commit 5a72bcb) failed sign-off's
+electrical check in engine and engine_eco: eight scan enable pins of the read-back chain read
+up to 325 ps of slew at SS against the cells' 320 ps, behind a BUFx2 that drove 45 fF. The
+router's timer gives a net that case analysis holds constant a slew of its own (68 ps here),
+and the route stage repaired slew with the scan enable held, so it never saw the net. With the
+case lifted, the router's timer read 324.5 ps on the same layout, as sign-off did. The
+placement stage already lifted it, and both route-stage repairs now do (commit eeede38). The
+slice's route stage still repairs with the enable held; its worst slew at SS is 211 ps.
+
+**Flow against sign-off behind the slice's clock gates.** The flow's setup of -7.3 ps at the
+slice's read-back outputs against sign-off's +17.4 ps (release 1.5, slice_1100) is the
+router's timer, not the layout. On sign-off's own DEF, extraction and constraints the router's
+timer reads the same -7.3 ps: it takes the capture clock of the output budgets' reference
+register, which sits behind a clock gate, at its early arrival (204.7 ps), where sign-off's
+timer takes 236.9 ps. On release 1.5.1's layout the correlation report shows the same for
+every register behind a clock gate: the flow reads their setup 22.7 ps worse on average, its
+capture clock 31.4 ps earlier, while ports and other registers agree within 0.8 ps
+(runs/recovery-1.5.1/correlation_slice.rst). The flow is the more pessimistic and repairs what
+sign-off passes (tools/README.rst).
+
+.. list-table:: Release 1.5.1 against release 1.5
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (ba4990a)
+     - release 1.5.1 (eeede38)
+     - from
+   * - slice clock pins, SS / FF
+     - 5.2 / 5.6 ps
+     - 2.2 / 1.6 ps
+     - ``make check-clock-pins``
+   * - offset of the top's mean from each copy's, FF
+     - -4.5 to +2.4 ps
+     - +0.8 to +2.5 ps
+     - the engine's route stage
+   * - setup at SS, slice / engine, 1.0 GHz
+     - +108.4 / +133.5 ps
+     - +112.8 / +140.9 ps
+     - sign-off slack
+   * - setup at SS, slice / engine, 1.1 GHz
+     - +17.4 / +42.5 ps
+     - +21.8 / +49.9 ps
+     - sign-off slack
+   * - setup at SS, ECO slice / engine, 1.1 GHz
+     - +16.1 / +42.5 ps
+     - +18.4 / +48.8 ps
+     - sign-off slack
+   * - hold at FF, slice / engine
+     - +2.0 / +2.4 ps
+     - +2.5 / +2.9 ps
+     - sign-off slack
+   * - flat timing, setup at 1.0 / 1.1 GHz, hold
+     - +133.7 / +42.7, +2.0 ps
+     - +148.6 / +57.6, +2.5 ps
+     - ``make check-flat-timing``
+   * - skew over every level, SS / FF
+     - 55.7 / 33.5 ps
+     - 67.7 / 47.8 ps
+     - ``make check-clock-skew``
+   * - port registers from their level's mean, slice / engine
+     - 10.9 / 22.4 ps
+     - 12.5 / 35.8 ps
+     - sign-off clocks
+   * - slice utilization
+     - 56.5%
+     - 56.5%
+     - ``make check-floorplan-slice``
+   * - slice padding, cells and area
+     - 1,448, 108.2 um2
+     - 1,380, 102.3 um2
+     - ``make report-hold-classes-slice``
+   * - top padding, cells and area
+     - 105, 8.9 um2
+     - 98, 7.5 um2
+     - ``make report-hold-classes-engine``
+   * - logic power at TT, slice, 1.0 / 1.1 GHz
+     - 2.970 / 3.261 mW
+     - 2.933 / 3.221 mW
+     - ``make report-power-groups``
+   * - the top's own logic power at TT, 1.0 / 1.1 GHz
+     - 2.49 / 2.74 mW
+     - 2.55 / 2.80 mW
+     - ``make report-power-groups``
+   * - static drop, slice / engine, 1.0 GHz
+     - 0.29% / 2.02%
+     - 0.32% / 2.02%
+     - sign-off ir
+   * - placed cells, slice / engine
+     - 10,469 / 16,539
+     - 10,484 / 16,616
+     - sign-off placement
+   * - SLVT share, slice / engine
+     - 1.8% / 1.1%
+     - 1.1% / 1.4%
+     - ``make check-slvt``
+   * - ECO through the used spares at 909 ps: setup, hold, slew
+     - +252.2, +13.3, 233.4 ps
+     - +330.3, +15.2, 175.5 ps
+     - the ECO's own timing
+   * - ECO cells added, moved, removed; nets rerouted, slice / engine
+     - 0, 0, 0; 50 / 2
+     - 0, 0, 0; 49 / 2
+     - sign-off frozen
+
+The skew over every level and the top's port registers got worse. The trunk's extra stage and
+the balance's SLVT cells, which move a pin about three times as far at SS as at FF, left the
+top's mean 7.4 to 9.2 ps after the copies' at SS against 0.8 to 2.7 ps at FF, and the skew
+check and the port-register window count from the common mean at each corner. Both stay
+inside their windows of 5% of the period (45.45 ps at 909 ps). The top's logic power rose by
+0.06 mW with the eight slice buffers and the taps' extra delay cells.
+
 What failed or was not run
 --------------------------
 
-Three own checks failed in the release build, and ``make signoff`` ended with exit status 2
-although all eight configurations gave SIGNOFF PASS:
+Release 1.5.1 is the clean ``make signoff`` of commit eeede38 (runs/signoff-release.rst). All
+eight configurations gave SIGNOFF PASS, and every own check passed but one:
 
-* ``make check-clock-pins`` and ``check-clock-pins-eco``: the slice pins lay 5.6 ps apart at
-  FF and 5.2 ps at SS, over the 5 ps aim. The routed SLVT choice brought them from 6.6 ps.
-* ``make check-port-budgets``: the updates' maximum needed 652.9 ps against the slice's
-  630 ps. The need moved between 560 and 653 ps over six builds with the top's update routes,
-  more than the 7 ps window allows. The other 27 entries were covered.
-* ``make report-spares-engine``: one spare flop of the top was sized up to SDFHx2. The top's
-  spare flops are not marked dont-touch after its tree, as the slice's are.
+* ``make check-port-budgets``: 27 of 30 rows covered. The maximum of the entry that holds the
+  update row and operation needed 637.4 ps against 630 ps, and the read-back and event minimum -36.0 ps against
+  -35 ps in both modes (above). Flat timing, which times those paths whole, passes.
+
+``make report-spares-bad-engine``, which must fail on an engine without one spare cluster,
+stopped in that build on a full disk, which a copy of the build folder made beside it had
+filled, before it reached its verdict. Run again on the same build, it failed the bad input as
+it must. The first build of the rebuilt trunk (commit 5a72bcb) failed sign-off's electrical
+check in engine and engine_eco on the scan enable's slew (above), and was not released.
 
 The correlation and flat-against-block reports give the figures that the 2 ps margins rest on,
-but do not fail when a build exceeds them.
+but do not fail when a build exceeds them. The flat-against-block report was not run on
+release 1.5.1's layouts.

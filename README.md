@@ -12,18 +12,19 @@ chain, the per-slice counters and the interrupt. The engine carries 4 G headers/
 revision, which permits frames to the well-known fabric addresses (D_ID FFFFF0 to FFFFFF)
 whatever the zoning table holds (`doc/interface.rst`, ECO revision).
 
-![The routed engine of release 1.5 by cell class: the whole die above its east half, slices in blue, top logic in grey, port buffers in green, hold cells in purple, update repeaters in orange at the channel tops, clock tree cells in red, spare cells in teal along the north strip and in the east region, revision ties in yellow, and the clock trunk in magenta from the root at the die's north centre through the half and pair buffers, with a tap beside each pair buffer, down to the eight slice clock pins](runs/engine_layout.png)
+![The routed engine of release 1.5.1 by cell class: the whole die above its east half, slices in blue, top logic in grey, port buffers in green, hold cells in purple, update repeaters in orange at the channel tops, clock tree cells in red, spare cells in teal along the north strip and in the east region, revision ties in yellow, and the clock trunk in magenta from the root at the die's north centre through the half and pair buffers, with a tap beside each pair buffer, to a slice buffer over each slice clock pin and its drop to the pin](runs/engine_layout.png)
 
-**Status: release 1.5, all eight configurations SIGNOFF PASS, three own checks failing.** One
-`make signoff` from a clean checkout of commit ba4990a gave SIGNOFF PASS for all eight
+**Status: release 1.5.1, all eight configurations SIGNOFF PASS, one own check failing.** One
+`make signoff` from a clean checkout of commit eeede38 gave SIGNOFF PASS for all eight
 configurations: `slice`, `engine`, `slice_eco` and `engine_eco` at 1.0 GHz, and `slice_1100`,
 `engine_1100`, `slice_eco_1100` and `engine_eco_1100` at 1.1 GHz, on one layout of each
-revision (`runs/signoff-release.rst`). Three of the project's own checks failed on that build,
-so the run ended with exit status 2: the slice clock pins lie 5.6 ps apart against 5 ps, the
-slice's update inputs need a 653 ps maximum against their 630 ps budget, and one spare flop of
-the top was sized up (What is open). Each configuration then passed with `--release` on that
-build. `signoff/pending` is empty. Release 1.4 (commit 82f8980) remains the last release with
-every own check passing. The commits after ba4990a add only run records and documents.
+revision (`runs/signoff-release.rst`). Of the three own checks that failed in release 1.5, the
+slice clock pins (now 2.2 ps apart at SS and 1.6 ps at FF) and the top's spare flops pass. The
+port budget check still fails on that build: the update row needs 637.4 ps against 630 ps and
+the read-back outputs -36.0 ps against -35 ps (What is open). Each configuration then passed
+with `--release` on that build. `signoff/pending` is empty. Release 1.4 (commit 82f8980)
+remains the last release with every own check passing. The commits after eeede38 add only run
+records and documents, and one budget change that was tried and taken back (d1eb973).
 
 | release | commit | date | what changed | signed off by |
 |---|---|---|---|---|
@@ -32,12 +33,13 @@ every own check passing. The commits after ba4990a add only run records and docu
 | 1.2 | bd01939 | 2026-12-25 | designed engine clock distribution (`runs/engine-clock.rst`); the header hold margin dropped | clean `make signoff`, `runs/signoff-release.rst` as of commit f4348ea |
 | 1.3 | ee2ae56 | 2026-12-25 | spare cells in the base; the ECO revision as a metal-only change on them; `INFO` reads the revision (`runs/metal-eco.rst`) | clean `make signoff`, `runs/signoff-release.rst` as of commit 8976ccc |
 | 1.4 | 82f8980 | 2026-12-26 | the 1.1 GHz speed grade: the layout closed at 909 ps and signed off at both grades; the slice's port budgets derived in ps on the layout (`runs/speed-grade.rst`) | clean `make signoff`, then `--release` on all eight, `runs/signoff-release.rst` as of commit 4f437f2 |
-| 1.5 | ba4990a | 2026-12-26 | hold padding removed at its causes: scan order after the tree, sign-off's extraction in the flow, derived margins and budgets from one source, the levels' offset held; slice padding 142.7 to 108.2 um2, top 47.6 to 8.9 um2 (`runs/recovery.rst`) | clean `make signoff` (all eight PASS, three own checks failing), then `--release` on all eight, `runs/signoff-release.rst` |
+| 1.5 | ba4990a | 2026-12-26 | hold padding removed at its causes: scan order after the tree, sign-off's extraction in the flow, derived margins and budgets from one source, the levels' offset held; slice padding 142.7 to 108.2 um2, top 47.6 to 8.9 um2 (`runs/recovery.rst`) | clean `make signoff` (all eight PASS, three own checks failing), then `--release` on all eight, `runs/signoff-release.rst` as of commit 5cc2f42 |
+| 1.5.1 | eeede38 | 2026-12-26 | the slice clock pins held by a trunk with every run in the port band and a buffer over each pin, balanced on the routed wires; the top's spare flops kept; the update data's budget at 720 ps; the engine's route stage repairs the scan enable's slew (`runs/recovery.rst`, `runs/trunk-1.5.1.txt`) | clean `make signoff` (all eight PASS, the port budget check failing), then `--release` on all eight, `runs/signoff-release.rst` |
 
 ## Targets and results
 
-Every figure below comes from that run on commit ba4990a, and release 1.4's figure (the clean
-`make signoff` of 82f8980) follows in brackets where the two differ. "Sign-off" is
+Every figure below comes from that run on commit eeede38, and release 1.5's figure (the clean
+`make signoff` of ba4990a) follows in brackets where the two differ. "Sign-off" is
 `signoff run signoff/CONFIG.toml`, whole; the own checks are make targets. Slack is setup at
 SS and hold at FF, the worst over the functional and scan shift modes. The 1.1 GHz column
 gives the `*_1100` configurations on the same layouts, as slice / engine, and the ECO
@@ -49,32 +51,32 @@ revision's where it differs.
 | core clock | 1,000 ps; 909 ps at 1.1 GHz | 1,000 ps | 1,000 ps | 1,000 ps | 1,000 ps | 909 ps | sign-off sdc |
 | throughput | 500 headers / kcycle a slice | 500 | 4000 (8 slices) | 500 | 4000 | 500 / 4000 (4.4 G headers/s) | sign-off bench |
 | latency | at most 12 cycles | 11 | 11 | 11 | 11 | 11 / 11 | sign-off bench |
-| setup at SS, 5% OCV | slack >= 0 | +108.4 ps (+111.7) | +133.5 ps (+124.1) | +107.1 ps (+114.6) | +133.5 ps (+124.3) | +17.4 / +42.5 ps, ECO +16.1 / +42.5 ps | sign-off slack |
-| hold at FF | slack >= 0 | +2.0 ps (+4.7) | +2.4 ps (+6.1) | +2.0 ps (+4.7) | +2.4 ps (+6.1) | +2.0 / +2.4 ps | sign-off slack |
-| flat timing across the levels | slack >= 0 | | +133.7 ps setup SS (+144.4), +2.0 ps hold FF (+4.5), +2.0 ps shift hold | | the same | engine +42.7 ps setup (+53.4), +2.0 ps hold | `make check-flat-timing`, `check-flat-timing-eco` |
-| clock skew over every level | within 5% of the period of the mean (50 / 45.45 ps) | | 55.7 ps SS (56.4), 33.5 ps FF (49.7) spread, pass | | the same, pass | the same layout, pass at 45.45 ps | `make check-clock-skew`, `check-clock-skew-eco` |
-| port registers | within 5% of the period of their level's mean | 10.9 ps (11.4) | 22.4 ps (16.1) | 11.0 ps | 22.4 ps | the same, within 45.45 ps | sign-off clocks |
-| slice clock pins | within 5 ps of each other | | **5.2 ps SS, 5.6 ps FF: fail** (3.6 / 3.2 ps on the router's extraction) | | the same, fail | | `make check-clock-pins`, `check-clock-pins-eco` |
-| the levels' offset at FF | within 5 ps at every slice copy | | -4.5 to +2.4 ps (not held: +2.0 to +9.6) | | | | the engine's route stage |
-| slice port budgets | cover what each class needs on the flat layout, both modes | 27 of 28 entries covered; **updates' maximum short by 22.9 ps** | | | | the same budgets | `make check-port-budgets` |
-| static IR drop (estimate) | slice 0.5%, engine 2.5% a rail | 0.29% | 2.02% | 0.29% | 2.02% | 0.32% / 2.22% (SRAMs at 6.6 and 1.65 mW) | sign-off ir |
+| setup at SS, 5% OCV | slack >= 0 | +112.8 ps (+108.4) | +140.9 ps (+133.5) | +109.4 ps (+107.1) | +139.8 ps (+133.5) | +21.8 / +49.9 ps, ECO +18.4 / +48.8 ps (+17.4 / +42.5, ECO +16.1 / +42.5) | sign-off slack |
+| hold at FF | slack >= 0 | +2.5 ps (+2.0) | +2.9 ps (+2.4) | +2.6 ps (+2.0) | +2.9 ps (+2.4) | +2.5 / +2.9 ps | sign-off slack |
+| flat timing across the levels | slack >= 0 | | +148.6 ps setup SS (+133.7), +2.5 ps hold FF (+2.0), +2.5 ps shift hold | | the same | engine +57.6 ps setup (+42.7), +2.5 ps hold | `make check-flat-timing`, `check-flat-timing-eco` |
+| clock skew over every level | within 5% of the period of the mean (50 / 45.45 ps) | | 67.7 ps SS (55.7), 47.8 ps FF (33.5) spread, pass | | the same, pass | the same layout, pass at 45.45 ps | `make check-clock-skew`, `check-clock-skew-eco` |
+| port registers | within 5% of the period of their level's mean | 12.5 ps (10.9) | 35.8 ps (22.4) | 12.4 ps | 35.8 ps | the same, within 45.45 ps | sign-off clocks |
+| slice clock pins | within 5 ps of each other | | 2.2 ps SS, 1.6 ps FF, pass (5.2, 5.6: fail) | | the same, pass | | `make check-clock-pins`, `check-clock-pins-eco` |
+| the levels' offset at FF | within 5 ps at every slice copy | | +0.8 to +2.5 ps (-4.5 to +2.4) | | | | the engine's route stage |
+| slice port budgets | cover what each class needs on the flat layout, both modes | 27 of 30 rows covered; **update row's maximum short by 7.4 ps, read-back minimum by 1.0 ps** | | | | the same budgets | `make check-port-budgets` |
+| static IR drop (estimate) | slice 0.5%, engine 2.5% a rail | 0.32% (0.29%) | 2.02% | 0.32% | 2.02% | 0.35% / 2.22% (SRAMs at 6.6 and 1.65 mW) | sign-off ir |
 | DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | sign-off drc |
 | routing | no overflow, no router violation | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off routing |
 | LVS | pass | pass | pass | pass | pass | pass | sign-off lvs |
-| slice utilization, specification's measure | 56% +- 2; 56.0% aimed | 56.5% (57.7%), spares included | | 56.5% | | the same layout | `make check-floorplan-slice`, `check-floorplan-slice-eco` |
+| slice utilization, specification's measure | 56% +- 2; 56.0% aimed | 56.5%, spares included | | 56.5% | | the same layout | `make check-floorplan-slice`, `check-floorplan-slice-eco` |
 | die area | slice at most 10,964 um2, engine at most 123,429 um2 | 10,963.9 um2 (105.200 x 104.220 um) | 123,428.9 um2 (940.626 x 131.220 um) | same | same | same | sign-off goals |
 | channels between slices | at most 10 um | | 10.000 um | | | | `make check-engine-floorplan` |
-| scan chains | at most 600 flops | 5 x 568-577 (572-573) | 40 slice chains, 5 top chains of 543-554 (548-549) | as base | as base | | `make check-scan`, `check-scan-slice-eco` |
-| SLVT share | at most 25% of cells | 1.8% (1.5%) | 1.1% (1.2%) | 1.8% | as base | the same cells | `make check-slvt`, `check-slvt-eco` |
-| spare cells | every register and gate within 20 um of a cluster | 349 in 23 clusters, pass | 495 in 33 clusters, 18.6 um farthest; **one spare flop sized up: fail** | | | | `make report-spares-slice`, `report-spares-engine` |
-| ECO cells | at most 150 added or moved a slice, 0 at the engine | | | 0 added, 0 moved, 0 removed; 50 nets rerouted | 0; 2 nets rerouted | the same ECO | sign-off frozen and goals |
-| ECO through the used spares | timed at 909 ps | | | setup +252.2 ps at SS (+323.2), hold +13.3 ps at FF (+21.9), slew 233.4 ps (145.4) | | | the ECO's own timing, `runs/metal-eco.rst` |
+| scan chains | at most 600 flops | 5 x 568-578 (568-577) | 40 slice chains, 5 top chains of 543-553 (543-554) | as base | as base | | `make check-scan`, `check-scan-slice-eco` |
+| SLVT share | at most 25% of cells | 1.1% (1.8%) | 1.4% (1.1%) | 1.1% | as base | the same cells | `make check-slvt`, `check-slvt-eco` |
+| spare cells | every register and gate within 20 um of a cluster | 349 in 23 clusters, pass | 495 in 33 clusters, 18.7 um farthest, every spare flop at SDFHx1, pass | | | | `make report-spares-slice`, `report-spares-engine` |
+| ECO cells | at most 150 added or moved a slice, 0 at the engine | | | 0 added, 0 moved, 0 removed; 49 nets rerouted | 0; 2 nets rerouted | the same ECO | sign-off frozen and goals |
+| ECO through the used spares | timed at 909 ps | | | setup +330.3 ps at SS (+252.2), hold +15.2 ps at FF (+13.3), slew 175.5 ps (233.4) | | | the ECO's own timing, `runs/metal-eco.rst` |
 | ECO masks | metal and via layers only | | | | M2 to M6, V1 to V5 differ; no front-end layer | | `make mask-changes` |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | the same RTL | sign-off mutants |
-| placed cells | | 10,469 (11,136) | 16,539 (17,045) | 10,469 | as base | the same | sign-off placement |
-| hold padding | | 1,448 cells, 108.2 um2 (2,046, 142.7); HB cells 1,397 (1,971) | 105 cells, 8.9 um2 (720, 47.6) | | | the same | `make report-hold-classes-slice`, `-engine` |
-| power at TT (estimate) | | 51.5 mW, of which 3.0 mW standard cells | 414.5 mW, the top's own cells 2.49 mW (2.53) | 51.5 mW | 414.5 mW | 56.6 / 455.1 mW | sign-off power, `make report-power-groups` |
-| cells at synthesis | about 212,000 in all | 7,762 (7,745) | 9,731; 71,827 in all | 7,778 (reference netlist) | | the same netlists | sign-off size |
+| placed cells | | 10,484 (10,469) | 16,616 (16,539) | 10,484 | as base | the same | sign-off placement |
+| hold padding | | 1,380 cells, 102.3 um2 (1,448, 108.2) | 98 cells, 7.5 um2 (105, 8.9) | | | the same | `make report-hold-classes-slice`, `-engine` |
+| power at TT (estimate) | | 51.5 mW, of which 2.9 mW standard cells | 414.2 mW (414.5), the top's own cells 2.55 mW (2.49) | 51.5 mW | 414.2 mW | 56.5 / 454.8 mW | sign-off power, `make report-power-groups` |
+| cells at synthesis | about 212,000 in all | 7,774 (7,762) | 9,731; 71,963 in all | 7,790 (reference netlist) | | the same netlists | sign-off size |
 
 The slice came out at about 7,700 cells against the planned 25,000, so the design is about
 72,000 cells, not 212,000. The sizing rule (SLICES from 6 to 8, nearest 212,000) gives 8, and
@@ -87,30 +89,43 @@ adds that model to the SRAMs' own Liberty power (17.0 mW a slice at 1.0 GHz).
 
 Nothing in `signoff/pending`. These are known and left:
 
-- Three own checks fail on the release build. The slice clock pins lie 5.6 ps apart at FF and
-  5.2 ps at SS against 5 ps: on sign-off's extraction the trunk's four pair nets route
-  differently, up to 9.8 ps apart before the routed SLVT choice, which cannot move a pin
-  without a new route (release 1.4 read 3.6 ps on the router's extraction, which hid this).
-  The updates' maximum needs 653 ps against the slice's 630 ps: the need moved between 560
-  and 653 ps over six builds with the top's update routes, beyond the 7 ps window that the
-  maximums keep; flat timing, which times those paths whole, passes. One of the top's spare
-  flops was sized up to SDFHx2, because the top's flow does not mark its spare flops
-  dont-touch after the tree as the slice's does. Each has its cause and its next step in
-  `runs/recovery.rst`; none was changed after the release build.
+- The port budget check fails on release 1.5.1's build. The maximum of the entry that holds
+  the update row and operation needs 637.4 ps at `upd_row[5]` against 630 ps, and the
+  read-back and event minimum -36.0 ps at `rbk_data[18]` against -35 ps; flat timing, which
+  times those paths whole, passes. The needs follow the top's routes and the trunk's offsets
+  and moved by up to 93 ps and 17 ps between builds, and no flow stage holds the top's routes
+  to the slice's budgets. Moving the row and table to 720 ps and the read-back minimum to
+  -45 ps, which the slice meets without padding, changed the slice, whose metal-only ECO then
+  stopped the clean build on a router violation and a second fit 0.1 um over its 20 um; the
+  change was taken back (`runs/recovery.rst`).
 - The slice's utilization is 56.5% against the 56.0% aimed, 18 um2 short. The header inputs
-  (61.4 um2 of padding) and the SRAM inputs (23.1 um2) hold it: the header's minimum stays
+  (61.9 um2 of padding) and the SRAM inputs (15.9 um2) hold it: the header's minimum stays
   near -15 ps because the derate spread of the unshared top tree is 13 to 14 ps at FF, and the
   SRAM model's 50 ps hold time cannot be met by clocking the SRAMs early without losing the
   setup slack of their inputs.
-- The logic power did not fall: 2.970 mW a slice at TT against 2.965 mW. The clock network
-  is the largest group (0.89 mW); gating the banks that load every cycle would save about
-  0.02 mW a slice and is left to a later revision of the RTL.
-- The flow's timer reads setup on the slice's registers behind clock gates 24.7 ps worse than
-  sign-off's on the same extraction, its capture clock 32 ps early; the metal-only ECO's own
-  whole-slice timing reads -7.2 ps from it. Sign-off passes these paths.
+- The logic power fell only a little: 2.933 mW a slice at TT against 2.965 mW in release 1.4.
+  The clock network is the largest group (0.81 mW); gating the banks that load every cycle
+  would save about 0.02 mW a slice and is left to a later revision of the RTL.
+- The skew over every level rose to 67.7 ps at SS and 47.8 ps at FF (55.7 and 33.5 ps in
+  release 1.5), and the top's port registers to 35.8 ps from its mean, because the trunk's
+  balance speeds the slices' clocks more at SS than at FF. Both stay inside their 45.45 ps.
+- The router's timer reads setup at the slice's registers behind clock gates, and at the
+  outputs whose budgets count from one, about 23 ps worse than sign-off's on the same files,
+  because it takes their capture clock 31 ps earlier (`tools/README.rst`,
+  `runs/recovery.rst`). The flow therefore repairs paths that sign-off passes, and the
+  metal-only ECO's own whole-slice timing reads a few ps of negative setup there. Nothing in
+  the flow corrects for it.
+- The trunk's routed balance holds the copies' offsets at FF only. At SS the offsets run +7 to
+  +9 ps, and the port budget check judges the maximums that they feed on each build. The
+  balance's SLVT cells only speed a buffer up, and it times each choice from the sum of single
+  moves, which agreed with the built spread within 0.1 ps in every build.
+- The slice's route stage repairs slew with the scan enable held by case analysis, which the
+  router's timer does not time, as the engine's route stage did until this release. The
+  slice's worst slew at SS is 211 ps against 320 ps.
 - The correlation and flat-against-block reports give the figures that the 2 ps hold margins
-  rest on, but do not fail when a build exceeds them, and the flat-against-block report
-  refused the release layouts (its slice session differed from sign-off's by 0.469 ps).
+  rest on, but do not fail when a build exceeds them. The flat-against-block report refused
+  release 1.5's layouts (its slice session differed from sign-off's by 0.469 ps) and was not
+  run on release 1.5.1's.
 - The scan order keeps 10 ps of estimated hold slack on each link, 5 ps more than the
   routed margin needs, at the cost of chain wire.
 - The spares are 3% of the placed cells at each level, over the planned 2%, because the 20 um
