@@ -708,6 +708,33 @@ results' minimum rose from -20 ps to -3 ps, and the updates' from 0 to 45 ps,
 which frees the padding on those paths. The figures that each build measures
 stand in the release record.
 
+The budgets bind the top's layout as well, and until release 1.5.2 nothing
+told the engine's flow so: the flow timed the top's paths into a slice
+against the slice's timing view, where they kept well over 100 ps of setup
+slack, and only the check compared them with the budgets. On release 1.5.1's
+layout the update row input ``slice[0]/upd_row[5]`` reached its pin 7.4 ps
+after its 630 ps budget through a chain of five of the smallest inverters,
+and a read-back output's path in the top was 1.0 ps short of its -35 ps
+minimum. From release 1.5.2 the slice's flow writes the slice's own worst
+setup and hold slack of every port at SS and FF, from the check's own session
+for the slice alone on the flow's netlist and extraction
+(``flow/slice_ports.py``). The engine's flow then holds every update,
+read-back, event and reset pin of every copy whose slack in the top lies
+within 40 ps of the slice's own: an input pin gets a maximum delay to it, an
+output pin a maximum delay through it, at the period less the slice's setup
+slack and a guard of 8 ps, and each gets a minimum delay at the slice's hold
+slack and a guard of 3 ps, so that the flow's slack through the pin is its
+excess over the slice's own less the guard. The clock stage, the global
+routes and the routed wires repair against these, and the route stage fails
+where a held pin's excess is below zero, a need past the budget itself
+(``make check-budgets-engine`` judges the routed engine the same way, and
+``make check-budgets-bad-engine`` must fail a ports table whose update row
+setup slack is raised by 400 ps). On release 1.5.1's layout the flow's slack
+through the two short pins read 0.5 ps above the check's at setup and
+0.2 ps at hold. The header, result and scan ports come from the engine's own
+ports, whose delays count from the engine's reference register, and are
+left to the check.
+
 Hold repair
 ~~~~~~~~~~~
 

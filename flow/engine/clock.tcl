@@ -430,6 +430,7 @@ set_propagated_clock [all_clocks]
 set_mode func
 read_constraints
 set_propagated_clock [all_clocks]
+hold_slice_budgets
 
 # repair setup, then hold in both modes
 # Hold is padded only where it misses here, and to its margin on the global routes.
@@ -441,6 +442,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage 4_clock
+report_slice_budgets 4_clock
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $results/4_clock.timing.rpt
 puts [format "4_clock: worst hold slack %.1f ps" [sta::worst_slack -min]]
 

@@ -11,7 +11,7 @@ ENGINE_NETLIST = build/engine/synth/forwarding_engine.v
 # slice views
 # The slice's final abstract and its Liberty view of every corner come from the slice flow.
 SLICE_VIEW_FILES = $(SLICE_FINAL)/lookup_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL)/lookup_slice_$(corner).lib \
-	$(SLICE_FINAL)/lookup_slice_$(corner).mean)
+	$(SLICE_FINAL)/lookup_slice_$(corner).mean) $(SLICE_PORT_TABLES)
 
 # engine stages
 # Every stage reads the slice's views of its corners, so each one reruns when they change. The
@@ -91,6 +91,36 @@ $(ENGINE_PNR)/engine_cells.png: $(ENGINE_PNR)/engine_cells.sha256
 
 # sign-off build
 SIGNOFF_BUILD += gds-engine picture-engine-cells
+
+# slice budgets on the routed engine
+# The route stage fails where the top's path through a slice pin needs more than the slice's
+# port budget. The check judges the routed engine alone, and its bad input raises the slice's
+# own setup slack of the update row bit that the top's routes once took past its budget by
+# 400 ps, which the check must fail.
+.PHONY: check-budgets-engine check-budgets-bad-engine
+
+BUDGETS_ENGINE_RUN = FLOW_RESULTS=$(ENGINE_PNR) FLOW_SETUP=flow/engine/setup.tcl FLOW_SLICE_VIEWS=$(SLICE_FINAL) \
+	FLOW_SDC="$(ENGINE_FUNC_SDC)" FLOW_SHIFT_SDC="$(ENGINE_SHIFT_SDC)" FLOW_HOOK=$(PNR_HOOK) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR) -threads $(PNR_THREADS) -exit flow/engine/budgets.tcl
+BUDGETS_BAD = $(ENGINE_PNR)/budgets_bad
+
+check-budgets-engine: $(ENGINE_PNR)/5_2_route.odb $(SLICE_PORT_TABLES) flow/engine/budgets.tcl
+	$(BUDGETS_ENGINE_RUN) > $(ENGINE_PNR)/budgets.log 2>&1 || { grep -e 'slice budgets' -e '^Error' $(ENGINE_PNR)/budgets.log; exit 1; }
+	@grep 'slice budgets' $(ENGINE_PNR)/budgets.log
+
+check-budgets-bad-engine: $(ENGINE_PNR)/5_2_route.odb $(SLICE_PORT_TABLES) flow/engine/budgets.tcl
+	mkdir -p $(BUDGETS_BAD)
+	cp $(SLICE_FINAL)/lookup_slice_FF.ports $(BUDGETS_BAD)/
+	awk -F '\t' -v OFS='\t' '$$1 == "upd_row[5]" { $$6 += 400; changed++ } { print } END { exit changed != 1 }' \
+		$(SLICE_FINAL)/lookup_slice_SS.ports > $(BUDGETS_BAD)/lookup_slice_SS.ports
+	@if FLOW_SLICE_PORTS=$(BUDGETS_BAD) $(BUDGETS_ENGINE_RUN) > $(BUDGETS_BAD)/budgets.log 2>&1; then \
+		grep 'slice budgets' $(BUDGETS_BAD)/budgets.log; echo "slice budgets check passed a bad ports table"; exit 1; fi
+	@grep -q "needs .* ps past the slice's max budget" $(BUDGETS_BAD)/budgets.log || \
+		{ tail -n 5 $(BUDGETS_BAD)/budgets.log; echo "slice budgets check failed for another reason"; exit 1; }
+	@grep -e 'slice budgets' -e 'past the slice' $(BUDGETS_BAD)/budgets.log
+	@echo "slice budgets check failed the bad ports table, as it must"
+
+SIGNOFF_CHECKS += check-budgets-engine check-budgets-bad-engine
 
 # spare cell report
 # The report reads the filled engine. Point the variables at another folder or stage to report

@@ -45,6 +45,7 @@ set_mode shift
 define_scene shift_FF -mode shift -liberty [lmap library [get_libs *_FF*] {get_name $library}]
 estimate_parasitics -global_routing
 read_modes
+hold_slice_budgets
 
 # repair slew, setup and hold on the global routes
 # Only the nets that the repair and legalization touch are routed again. Slew keeps 10% in
@@ -59,6 +60,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_global_route.congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_global_route
+report_slice_budgets 5_1_global_route
 puts [format "5_1_global_route: worst hold slack %.1f ps" [sta::worst_slack -min]]
 save_stage 5_1_global_route
 
@@ -73,8 +75,10 @@ save_stage 5_2_route
 # time both modes on the extracted wires
 extract_layout $results/5_2_route.def $results/5_2_route.spef
 read_modes
+hold_slice_budgets
 puts [format "5_2_route extracted: worst setup slack %.1f ps, worst hold slack %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
+report_slice_budgets "5_2_route extracted"
 
 # Return the arrivals at the slice clock pins at SS and FF, as a dict by corner of lists in the
 # slices' order, in ps
@@ -197,17 +201,20 @@ puts [format "Trunk pins within %.1f ps as built (%.1f ps foreseen), %.1f ps bef
     if {[string match *_SL [get_property [get_cells $name] ref_name]]} {set name} else continue
   }]]
 
-# note the places of the cells
+# note the places and cells of the instances
 foreach inst [$block getInsts] {
-  set place([$inst getName]) [$inst getLocation]
+  set place([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# repair slew and pad the ends that miss hold on the extracted wires
+# repair slew, the slice budgets' setup and the ends that miss hold on the extracted wires
 # The global routes foretell the clocks of a few gated branches up to 20 ps early, which
 # leaves scan shift paths into them short. Read-back outputs of a slice cross it on M7 alone,
 # and sign-off has read their slew 10% above the flow's extraction, so the repair keeps 15%.
+# Setup is met everywhere else here, so its repair takes only the paths through slice pins that
+# have come within the guard of the slice's own slack on the routed wires.
 global_route -start_incremental
 repair_slew 15
+repair_timing -setup
 repair_hold $routed_hold_margin
 detailed_placement
 check_placement -verbose
@@ -216,7 +223,7 @@ check_placement -verbose
 set nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists place($name)] && $place($name) eq [$inst getLocation]} {
+  if {[info exists place($name)] && $place($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -242,7 +249,9 @@ save_stage 5_2_route
 # report setup and hold on extracted wires
 extract_layout $results/5_2_route.def $results/5_2_route.spef
 read_modes
+hold_slice_budgets
 report_stage 5_2_route
+report_slice_budgets 5_2_route 1
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $results/5_2_route.timing.rpt
 puts [format "5_2_route: worst hold slack %.1f ps" [sta::worst_slack -min]]
 

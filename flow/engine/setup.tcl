@@ -67,6 +67,26 @@ set clock_layers M4-M7
 set hold_margin 5
 set routed_hold_margin 2
 
+# slice port budgets
+# The slice is signed off alone with its port budgets, and the port budget check measures what
+# the top's routes need of them: a slice pin's budget covers the top where the top's path
+# through the pin has at least the slack that the slice alone gives its port. Nothing else
+# tells the flow this, and on release 1.5.1's layout an update row input reached a slice 7.4 ps
+# after its budget through a chain of the smallest inverters, with 135 ps of slack left in the
+# top. The slice's flow writes its own slack of every port at SS and FF from the check's session
+# for the slice alone (flow/slice_ports.py), and every slice pin of the classes below whose
+# slack in the top lies within budget_window of the slice's own gets a path delay at which the
+# flow's slack through it is that excess less the guard: a maximum to an input pin or through
+# an output pin at the period less the slice's setup slack and budget_setup_guard, and a
+# minimum at the slice's hold slack and budget_hold_guard. The repairs then speed up or pad
+# those paths. On that layout the flow's slack through the two short pins read 0.5 ps above
+# the check's flat session at setup and 0.2 ps at hold. The headers, results and scan ports
+# come from the engine's ports, whose delays count from another reference, and are left out.
+set budget_ports {upd_* rbk_* evt_* rst_n}
+set budget_window 40.0
+set budget_setup_guard 8.0
+set budget_hold_guard 3.0
+
 # clock offset between the levels
 # The taps are trimmed this much after the slices' mean register arrival at FF. In the two
 # builds of this trunk that set it, the routed offsets with every trunk buffer at LVT averaged
@@ -245,4 +265,121 @@ proc slice_mean_arrival {inst} {
     error "no clock reaches [get_full_name $pin] at FF"
   }
   return [expr {$arrival + [slice_insertion FF [fast_slew $pin]]}]
+}
+
+# Return the slice's own worst slack of each port at a corner, as a dict of {direction max min}
+# by port, each slack in ps or - where the port is on no timed path. The tables lie beside the
+# slice's views, or in FLOW_SLICE_PORTS.
+proc slice_port_slacks {corner} {
+  set folder $::slice_views
+  if {[info exists ::env(FLOW_SLICE_PORTS)] && $::env(FLOW_SLICE_PORTS) ne ""} {
+    set folder $::env(FLOW_SLICE_PORTS)
+  }
+  set path $folder/lookup_slice_$corner.ports
+  set file [open $path]
+  if {[gets $file] ne "port\tdirection\tkind\tbudget_max_ps\tbudget_min_ps\tslack_max_ps\tslack_min_ps"} {
+    error "$path has no header"
+  }
+  set slacks {}
+  while {[gets $file line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 7 || [lindex $fields 2] ni {timed untimed constant}} {
+      error "$path: line not understood: $line"
+    }
+    lassign $fields port direction kind budget_max budget_min max min
+    if {$kind ne "timed"} {
+      set max -
+      set min -
+    }
+    dict set slacks $port [list $direction $max $min]
+  }
+  close $file
+  return $slacks
+}
+
+# Hold the top's paths through the slice pins to the slice's port budgets in the functional
+# mode, as described at budget_ports. A pin held once in a session stays held at the same delay,
+# since its slack then reads the excess over the slice's own; the others are taken up when
+# their slack comes within the window.
+proc hold_slice_budgets {} {
+  set_mode func
+  set period [get_property [get_clocks core_clk] period]
+  set sides [dict create max [slice_port_slacks SS] min [slice_port_slacks FF]]
+  if {![info exists ::budget_held]} {
+    set ::budget_held {}
+  }
+  set added 0
+  foreach inst [find_slices [ord::get_db_block]] {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      set port [get_property $pin lib_pin_name]
+      set matched 0
+      foreach pattern $::budget_ports {
+        set matched [expr {$matched || [string match $pattern $port]}]
+      }
+      if {!$matched} {
+        continue
+      }
+      foreach side {max min} {
+        set key [list [get_full_name $pin] $side]
+        if {[dict exists $::budget_held $key]} {
+          continue
+        }
+        if {![dict exists [dict get $sides $side] $port]} {
+          error "the slice's view gives no slack for its port $port"
+        }
+        lassign [dict get $sides $side $port] direction own_max own_min
+        set own [expr {$side eq "max" ? $own_max : $own_min}]
+        set top [get_property $pin slack_$side]
+        if {$own eq "-" || ![string is double -strict $top] || abs($top) > 1e6 || $top - $own >= $::budget_window} {
+          continue
+        }
+        if {$side eq "max"} {
+          set delay [expr {$period - $own - $::budget_setup_guard}]
+        } else {
+          set delay [expr {$own + $::budget_hold_guard}]
+        }
+        dict set ::budget_held $key [list $direction $delay]
+        incr added
+      }
+    }
+  }
+  dict for {key value} $::budget_held {
+    lassign $key name side
+    lassign $value direction delay
+    set ends [expr {$direction eq "input" ? "-to" : "-through"}]
+    set_${side}_delay $ends [get_pins $name] $delay
+  }
+  puts "Slice budgets: $added pins taken up, [dict size $::budget_held] held"
+}
+
+# Report the worst excess of the held pins over the slice's own slack, setup and hold, and
+# fail where one lies below -guard, a need past the budget itself
+proc report_slice_budgets {stage {strict 0}} {
+  set_mode func
+  foreach side {max min} {
+    set worst 1e9
+    set where -
+    dict for {key value} $::budget_held {
+      lassign $key name found
+      if {$found ne $side} {
+        continue
+      }
+      set slack [get_property [get_pins $name] slack_$side]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+        set where $name
+      }
+    }
+    set guard [expr {$side eq "max" ? $::budget_setup_guard : $::budget_hold_guard}]
+    if {$where eq "-"} {
+      puts "$stage: slice budgets: no pin held at $side"
+      continue
+    }
+    puts [format "%s: slice budgets: worst %s excess over the slice's own slack %.1f ps at %s, guard %.1f ps" \
+      $stage $side [expr {$worst + $guard}] $where $guard]
+    if {$strict && $worst + $guard < 0} {
+      error [format "%s: the top's path through %s needs %.1f ps past the slice's %s budget" \
+        $stage $where [expr {-($worst + $guard)}] $side]
+    }
+  }
 }
