@@ -708,32 +708,56 @@ results' minimum rose from -20 ps to -3 ps, and the updates' from 0 to 45 ps,
 which frees the padding on those paths. The figures that each build measures
 stand in the release record.
 
-The budgets bind the top's layout as well, and until release 1.5.2 nothing
-told the engine's flow so: the flow timed the top's paths into a slice
-against the slice's timing view, where they kept well over 100 ps of setup
-slack, and only the check compared them with the budgets. On release 1.5.1's
-layout the update row input ``slice[0]/upd_row[5]`` reached its pin 7.4 ps
-after its 630 ps budget through a chain of five of the smallest inverters,
-and a read-back output's path in the top was 1.0 ps short of its -35 ps
-minimum. From release 1.5.2 the slice's flow writes the slice's own worst
-setup and hold slack of every port at SS and FF, from the check's own session
-for the slice alone on the flow's netlist and extraction
-(``flow/slice_ports.py``). The engine's flow then holds every update,
-read-back, event and reset pin of every copy whose slack in the top lies
-within 40 ps of the slice's own: an input pin gets a maximum delay to it, an
-output pin a maximum delay through it, at the period less the slice's setup
-slack and a guard of 8 ps, and each gets a minimum delay at the slice's hold
-slack and a guard of 3 ps, so that the flow's slack through the pin is its
-excess over the slice's own less the guard. The clock stage, the global
-routes and the routed wires repair against these, and the route stage fails
-where a held pin's excess is below zero, a need past the budget itself
-(``make check-budgets-engine`` judges the routed engine the same way, and
-``make check-budgets-bad-engine`` must fail a ports table whose update row
-setup slack is raised by 400 ps). On release 1.5.1's layout the flow's slack
-through the two short pins read 0.5 ps above the check's at setup and
-0.2 ps at hold. The header, result and scan ports come from the engine's own
-ports, whose delays count from the engine's reference register, and are
-left to the check.
+The budgets bind the top's layout as well. The engine's flow times the top's
+paths into a slice against the slice's timing view, where they keep well over
+100 ps of setup slack, so by that view alone it has no reason to keep them
+inside the budgets. You therefore give the flow the slice's own worst slack of
+every port. The slice's flow writes it at SS and FF in the functional mode and
+at FF in shift mode (``lookup_slice_SS.ports``, ``_FF`` and ``_shift_FF``
+beside the views), from the check's own session for the slice alone on the
+flow's netlist and extraction (``flow/slice_ports.py``). A pin's budget covers
+the top where the top's slack through the pin is at least the slice's own
+slack at its port.
+
+The engine's clock stage, global routes and routed wires hold every update,
+read-back, event and reset pin of every copy whose slack in the top comes
+within a window of the slice's own. An input pin gets a maximum delay to it
+and an output pin a maximum delay through it, at the period less the slice's
+setup slack and a guard. Each also gets a minimum delay at the slice's hold
+slack plus a guard, in both modes. The flow's slack through a held pin then
+reads its excess over the slice's own less the guard, and the repairs work on
+that. The route stage fails where a held pin's excess ends below a gate, and
+where a pin that the slice times has no timed path in the top.
+
+.. list-table:: Holding the top to the slice's budgets (``flow/engine/setup.tcl``)
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``budget_window``
+     - 40 ps
+     - covers the largest move of a pin's setup excess from the global
+       routes to the routed wires (34 ps)
+   * - ``budget_setup_guard``
+     - 8 ps
+     - headroom for the global routes' repair, where setup is repaired
+       with the most freedom; the routed repair takes what moves past it
+   * - ``budget_hold_guard``
+     - 3 ps
+     - the routed hold margin (2 ps) and the flow's reading of hold, 0.2 ps
+       above the check's
+   * - ``budget_gate``
+     - 1 ps
+     - the flow's reading of setup, 0.5 ps above the check's
+
+The figures come from runs/budgets-1.5.2.txt. The header, result and scan
+ports come from the engine's own ports, whose delays the check moves to the
+engine's reference register, so the flow leaves them to the check.
+``make check-budgets-engine`` judges the routed engine as the route stage
+does, and ``make check-budgets-bad-engine`` must fail two bad copies of the
+tables, one with the setup slack of ``upd_row[5]`` raised by 400 ps and one
+with the hold slack of every read-back and event port raised by 30 ps.
 
 Hold repair
 ~~~~~~~~~~~

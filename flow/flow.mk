@@ -89,22 +89,21 @@ $(foreach corner,$(SLICE_CORNERS),$(eval $(call slice_view,$(corner))))
 # slice port slacks
 # The engine's flow holds its paths through the slice pins to the slice's own slack at each
 # port, which the port budget check's session for the slice alone gives on the final layout.
-# The router's timer, asked the same in the views session, read every output port 24.5 ps
-# below that session at SS and 15.2 ps at FF (inputs within 1.1 ps), so the check's session
-# writes the tables, on the flow's netlist and extraction.
-SLICE_PORT_TABLES = $(foreach corner,SS FF,$(SLICE_FINAL)/lookup_slice_$(corner).ports)
+# The router's timer read every output port 24.5 ps lower at SS and 15.2 ps at FF than that
+# session (tools/README.rst), so the check's session writes the tables.
+SLICE_PORT_TABLES = $(foreach name,SS FF shift_FF,$(SLICE_FINAL)/lookup_slice_$(name).ports)
 
 $(SLICE_FINAL)/ports.sha256: flow/slice_ports.py scripts/flat_timing.py scripts/flat_timing.tcl scripts/port_budget.tcl \
 	scripts/runner.py $(SLICE_FINAL)/lookup_slice.v $(SLICE_FINAL)/lookup_slice_SS.spef $(SLICE_FINAL)/lookup_slice_FF.spef \
-	$(SLICE_FUNC_SDC) $$(SLICE_BUDGETS) FORCE | build
+	$(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) $$(SLICE_BUDGETS) FORCE | build
 	$(call stamp_content,sta -version)
 
 $(SLICE_PORT_TABLES) &: $(SLICE_FINAL)/ports.sha256
 	python3 flow/slice_ports.py --top lookup_slice --netlist $(SLICE_FINAL)/lookup_slice.v \
-		--spef '$(SLICE_FINAL)/lookup_slice_{corner}.spef' $(addprefix --sdc ,$(SLICE_FUNC_SDC)) \
-		--kit-lib $(PLATFORM_DIR)/lib/NLDM --macro fakeram_256x128 --macro fakeram7_64x28 \
-		--script scripts/port_budget.tcl --sta "$(STA)" --out $(SLICE_FINAL)/ports \
-		--table '$(SLICE_FINAL)/lookup_slice_{corner}.ports' 2>&1 | tee $(SLICE_FINAL)/ports.log; \
+		--spef '$(SLICE_FINAL)/lookup_slice_{corner}.spef' $(addprefix --func-sdc ,$(SLICE_FUNC_SDC)) \
+		$(addprefix --shift-sdc ,$(SLICE_SHIFT_SDC)) --kit-lib $(PLATFORM_DIR)/lib/NLDM \
+		--macro fakeram_256x128 --macro fakeram7_64x28 --script scripts/port_budget.tcl --sta "$(STA)" \
+		--out $(SLICE_FINAL)/ports --table '$(SLICE_FINAL)/lookup_slice_{name}.ports' 2>&1 | tee $(SLICE_FINAL)/ports.log; \
 		exit $${PIPESTATUS[0]}
 
 # GDS merge

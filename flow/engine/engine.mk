@@ -11,11 +11,12 @@ ENGINE_NETLIST = build/engine/synth/forwarding_engine.v
 # slice views
 # The slice's final abstract and its Liberty view of every corner come from the slice flow.
 SLICE_VIEW_FILES = $(SLICE_FINAL)/lookup_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL)/lookup_slice_$(corner).lib \
-	$(SLICE_FINAL)/lookup_slice_$(corner).mean) $(SLICE_PORT_TABLES)
+	$(SLICE_FINAL)/lookup_slice_$(corner).mean)
 
 # engine stages
 # Every stage reads the slice's views of its corners, so each one reruns when they change. The
-# clock tree stage also repairs hold in shift mode. The tool include may name a hook for the
+# clock tree and route stages also read the slice's port slacks. The clock tree stage also
+# repairs hold in shift mode. The tool include may name a hook for the
 # clock trunk, which the clock and route stages use.
 PNR_CLOCK_HOOK ?=
 
@@ -28,8 +29,8 @@ $(eval $(call pnr_stage,engine,2_scan_swap,flow/scan/swap.tcl,$(ENGINE_PNR)/1_fl
 $(eval $(call pnr_stage,engine,3_1_global,flow/engine/place.tcl,flow/spares.tcl flow/engine/spares.tcl $(ENGINE_PNR)/2_scan_swap.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,3_2_scan_stitch,flow/engine/stitch.tcl,$(ENGINE_PNR)/3_1_global.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,3_3_place,flow/engine/detail.tcl,flow/engine/repeaters.tcl $(ENGINE_PNR)/3_2_scan_stitch.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
-$(eval $(call pnr_stage,engine,4_clock,flow/engine/clock.tcl,flow/scan/order.tcl $(ENGINE_PNR)/3_3_place.odb $(SLICE_VIEW_FILES) $$$$(ENGINE_SHIFT_SDC) $$$$(PNR_CLOCK_HOOK),,ENGINE_FUNC_SDC))
-$(eval $(call pnr_stage,engine,5_2_route,flow/engine/route.tcl,$(ENGINE_PNR)/4_clock.odb $(SLICE_VIEW_FILES) $$$$(PNR_CLOCK_HOOK),,ENGINE_FUNC_SDC))
+$(eval $(call pnr_stage,engine,4_clock,flow/engine/clock.tcl,flow/scan/order.tcl $(ENGINE_PNR)/3_3_place.odb $(SLICE_VIEW_FILES) $(SLICE_PORT_TABLES) $$$$(ENGINE_SHIFT_SDC) $$$$(PNR_CLOCK_HOOK),,ENGINE_FUNC_SDC))
+$(eval $(call pnr_stage,engine,5_2_route,flow/engine/route.tcl,$(ENGINE_PNR)/4_clock.odb $(SLICE_VIEW_FILES) $(SLICE_PORT_TABLES) $$$$(PNR_CLOCK_HOOK),,ENGINE_FUNC_SDC))
 $(eval $(call pnr_stage,engine,6_1_fill,flow/engine/fill.tcl,$(ENGINE_PNR)/5_2_route.odb $(SLICE_VIEW_FILES),,ENGINE_FUNC_SDC))
 
 floorplan-engine: $(ENGINE_PNR)/1_floorplan.odb
@@ -93,11 +94,11 @@ $(ENGINE_PNR)/engine_cells.png: $(ENGINE_PNR)/engine_cells.sha256
 SIGNOFF_BUILD += gds-engine picture-engine-cells
 
 # slice budgets on the routed engine
-# The route stage fails where the top's path through a slice pin needs more than the slice's
-# port budget. The check judges the routed engine alone, and its bad input raises the slice's
-# own setup slack of the update row bit that the top's routes once took past its budget by
-# 400 ps, which the check must fail.
-.PHONY: check-budgets-engine check-budgets-bad-engine
+# The route stage fails where the top's path through a slice pin keeps less than budget_gate over
+# the slice's own slack. The check judges the routed engine alone. Its two bad inputs raise the
+# slice's own setup slack of the update row bit that once went past its budget by 400 ps, and the
+# hold slack of every read-back and event port by 30 ps, and the check must fail each.
+.PHONY: check-budgets-engine check-budgets-bad-engine check-budgets-bad-setup-engine check-budgets-bad-hold-engine
 
 BUDGETS_ENGINE_RUN = FLOW_RESULTS=$(ENGINE_PNR) FLOW_SETUP=flow/engine/setup.tcl FLOW_SLICE_VIEWS=$(SLICE_FINAL) \
 	FLOW_SDC="$(ENGINE_FUNC_SDC)" FLOW_SHIFT_SDC="$(ENGINE_SHIFT_SDC)" FLOW_HOOK=$(PNR_HOOK) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -106,19 +107,30 @@ BUDGETS_BAD = $(ENGINE_PNR)/budgets_bad
 
 check-budgets-engine: $(ENGINE_PNR)/5_2_route.odb $(SLICE_PORT_TABLES) flow/engine/budgets.tcl
 	$(BUDGETS_ENGINE_RUN) > $(ENGINE_PNR)/budgets.log 2>&1 || { grep -e 'slice budgets' -e '^Error' $(ENGINE_PNR)/budgets.log; exit 1; }
-	@grep 'slice budgets' $(ENGINE_PNR)/budgets.log
+	@grep -e 'Slice budgets' -e 'slice budgets' $(ENGINE_PNR)/budgets.log
 
-check-budgets-bad-engine: $(ENGINE_PNR)/5_2_route.odb $(SLICE_PORT_TABLES) flow/engine/budgets.tcl
-	mkdir -p $(BUDGETS_BAD)
-	cp $(SLICE_FINAL)/lookup_slice_FF.ports $(BUDGETS_BAD)/
-	awk -F '\t' -v OFS='\t' '$$1 == "upd_row[5]" { $$6 += 400; changed++ } { print } END { exit changed != 1 }' \
-		$(SLICE_FINAL)/lookup_slice_SS.ports > $(BUDGETS_BAD)/lookup_slice_SS.ports
-	@if FLOW_SLICE_PORTS=$(BUDGETS_BAD) $(BUDGETS_ENGINE_RUN) > $(BUDGETS_BAD)/budgets.log 2>&1; then \
-		grep 'slice budgets' $(BUDGETS_BAD)/budgets.log; echo "slice budgets check passed a bad ports table"; exit 1; fi
-	@grep -q "needs .* ps past the slice's max budget" $(BUDGETS_BAD)/budgets.log || \
-		{ tail -n 5 $(BUDGETS_BAD)/budgets.log; echo "slice budgets check failed for another reason"; exit 1; }
-	@grep -e 'slice budgets' -e 'past the slice' $(BUDGETS_BAD)/budgets.log
-	@echo "slice budgets check failed the bad ports table, as it must"
+# Write a bad copy of the port tables and run the check on it: side, table, column, awk pattern
+# of the ports, raise in ps
+define budgets_bad
+	mkdir -p $(BUDGETS_BAD)/$(1)
+	cp $(SLICE_PORT_TABLES) $(BUDGETS_BAD)/$(1)/
+	awk -F '\t' -v OFS='\t' '$$1 ~ /$(4)/ { $$$(3) += $(5); changed++ } { print } END { exit !changed }' \
+		$(SLICE_FINAL)/lookup_slice_$(2).ports > $(BUDGETS_BAD)/$(1)/lookup_slice_$(2).ports
+	@if FLOW_SLICE_PORTS=$(BUDGETS_BAD)/$(1) $(BUDGETS_ENGINE_RUN) > $(BUDGETS_BAD)/$(1)/budgets.log 2>&1; then \
+		grep 'slice budgets' $(BUDGETS_BAD)/$(1)/budgets.log; echo "slice budgets check passed a bad $(1) table"; exit 1; fi
+	@grep -q "keeps .* ps over the slice's own $(1) slack" $(BUDGETS_BAD)/$(1)/budgets.log || \
+		{ tail -n 5 $(BUDGETS_BAD)/$(1)/budgets.log; echo "slice budgets check failed for another reason"; exit 1; }
+	@grep -e 'slice budgets' -e "over the slice's own" $(BUDGETS_BAD)/$(1)/budgets.log
+	@echo "slice budgets check failed the bad $(1) table, as it must"
+endef
+
+check-budgets-bad-engine: check-budgets-bad-setup-engine check-budgets-bad-hold-engine
+
+check-budgets-bad-setup-engine: $(ENGINE_PNR)/5_2_route.odb $(SLICE_PORT_TABLES) flow/engine/budgets.tcl
+	$(call budgets_bad,max,SS,6,^upd_row\[5\]$$,400)
+
+check-budgets-bad-hold-engine: $(ENGINE_PNR)/5_2_route.odb $(SLICE_PORT_TABLES) flow/engine/budgets.tcl
+	$(call budgets_bad,min,FF,7,^(rbk|evt)_,30)
 
 SIGNOFF_CHECKS += check-budgets-engine check-budgets-bad-engine
 

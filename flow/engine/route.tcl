@@ -211,10 +211,11 @@ foreach inst [$block getInsts] {
 # leaves scan shift paths into them short. Read-back outputs of a slice cross it on M7 alone,
 # and sign-off has read their slew 10% above the flow's extraction, so the repair keeps 15%.
 # Setup is met everywhere else here, so its repair takes only the paths through slice pins that
-# have come within the guard of the slice's own slack on the routed wires.
+# have come within the guard of the slice's own slack on the routed wires. It neither swaps pins
+# nor removes buffers, which would leave routed wires on pins that changed nets.
 global_route -start_incremental
 repair_slew 15
-repair_timing -setup
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_hold $routed_hold_margin
 detailed_placement
 check_placement -verbose

@@ -68,24 +68,14 @@ set hold_margin 5
 set routed_hold_margin 2
 
 # slice port budgets
-# The slice is signed off alone with its port budgets, and the port budget check measures what
-# the top's routes need of them: a slice pin's budget covers the top where the top's path
-# through the pin has at least the slack that the slice alone gives its port. Nothing else
-# tells the flow this, and on release 1.5.1's layout an update row input reached a slice 7.4 ps
-# after its budget through a chain of the smallest inverters, with 135 ps of slack left in the
-# top. The slice's flow writes its own slack of every port at SS and FF from the check's session
-# for the slice alone (flow/slice_ports.py), and every slice pin of the classes below whose
-# slack in the top lies within budget_window of the slice's own gets a path delay at which the
-# flow's slack through it is that excess less the guard: a maximum to an input pin or through
-# an output pin at the period less the slice's setup slack and budget_setup_guard, and a
-# minimum at the slice's hold slack and budget_hold_guard. The repairs then speed up or pad
-# those paths. On that layout the flow's slack through the two short pins read 0.5 ps above
-# the check's flat session at setup and 0.2 ps at hold. The headers, results and scan ports
-# come from the engine's ports, whose delays count from another reference, and are left out.
+# The flow holds the top's paths through these slice pins to the slice's own slack, which keeps
+# them within the port budgets (doc/plan.rst, Port budgets). The window, guards and gate are
+# derived there.
 set budget_ports {upd_* rbk_* evt_* rst_n}
 set budget_window 40.0
 set budget_setup_guard 8.0
 set budget_hold_guard 3.0
+set budget_gate 1.0
 
 # clock offset between the levels
 # The taps are trimmed this much after the slices' mean register arrival at FF. In the two
@@ -267,15 +257,15 @@ proc slice_mean_arrival {inst} {
   return [expr {$arrival + [slice_insertion FF [fast_slew $pin]]}]
 }
 
-# Return the slice's own worst slack of each port at a corner, as a dict of {direction max min}
-# by port, each slack in ps or - where the port is on no timed path. The tables lie beside the
-# slice's views, or in FLOW_SLICE_PORTS.
-proc slice_port_slacks {corner} {
+# Return the slice's own worst slack of each port in one table (SS, FF or shift_FF), as a dict
+# of {direction max min} by port, each slack in ps or - where the port is on no timed path. The
+# tables lie beside the slice's views, or in FLOW_SLICE_PORTS.
+proc slice_port_slacks {name} {
   set folder $::slice_views
   if {[info exists ::env(FLOW_SLICE_PORTS)] && $::env(FLOW_SLICE_PORTS) ne ""} {
     set folder $::env(FLOW_SLICE_PORTS)
   }
-  set path $folder/lookup_slice_$corner.ports
+  set path $folder/lookup_slice_$name.ports
   set file [open $path]
   if {[gets $file] ne "port\tdirection\tkind\tbudget_max_ps\tbudget_min_ps\tslack_max_ps\tslack_min_ps"} {
     error "$path has no header"
@@ -297,18 +287,31 @@ proc slice_port_slacks {corner} {
   return $slacks
 }
 
-# Hold the top's paths through the slice pins to the slice's port budgets in the functional
-# mode, as described at budget_ports. A pin held once in a session stays held at the same delay,
-# since its slack then reads the excess over the slice's own; the others are taken up when
-# their slack comes within the window.
+# Return a pin's worst slack in ps on one side over every scene, or - where none times it
+proc pin_slack {pin side} {
+  set value [get_property $pin slack_$side]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return -
+  }
+  return $value
+}
+
+# Hold the top's paths through the slice pins of the budget classes to the slice's own slack
+# A pin whose slack in the top comes within budget_window of the slice's own gets a path delay
+# at which its slack reads the excess less the guard: in the functional mode a maximum to an
+# input or through an output at the period less the setup slack at SS, and a minimum at the hold
+# slack at FF, and in shift mode a minimum at the shift hold slack. A pin held once stays held
+# at the same delay for the session. The top's slack is the worst over every scene, so a pin is
+# taken up for either mode's minimum by the larger of the two.
 proc hold_slice_budgets {} {
+  set tables [dict create max [slice_port_slacks SS] min [slice_port_slacks FF] shift [slice_port_slacks shift_FF]]
   set_mode func
   set period [get_property [get_clocks core_clk] period]
-  set sides [dict create max [slice_port_slacks SS] min [slice_port_slacks FF]]
   if {![info exists ::budget_held]} {
     set ::budget_held {}
   }
   set added 0
+  set untimed {}
   foreach inst [find_slices [ord::get_db_block]] {
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
       set port [get_property $pin lib_pin_name]
@@ -319,18 +322,25 @@ proc hold_slice_budgets {} {
       if {!$matched} {
         continue
       }
-      foreach side {max min} {
-        set key [list [get_full_name $pin] $side]
-        if {[dict exists $::budget_held $key]} {
+      foreach {side table index} {max max 1 min min 2 min shift 2} {
+        if {![dict exists $tables $table $port]} {
+          error "the slice's $table port table has no row for $port"
+        }
+        set row [dict get $tables $table $port]
+        set own [lindex $row $index]
+        set key [list [get_full_name $pin] $side $table]
+        if {$own eq "-" || [dict exists $::budget_held $key]} {
           continue
         }
-        if {![dict exists [dict get $sides $side] $port]} {
-          error "the slice's view gives no slack for its port $port"
+        if {$own < 0} {
+          error "the slice alone misses its $table $side budget at $port by [expr {-$own}] ps"
         }
-        lassign [dict get $sides $side $port] direction own_max own_min
-        set own [expr {$side eq "max" ? $own_max : $own_min}]
-        set top [get_property $pin slack_$side]
-        if {$own eq "-" || ![string is double -strict $top] || abs($top) > 1e6 || $top - $own >= $::budget_window} {
+        set top [pin_slack $pin $side]
+        if {$top eq "-"} {
+          lappend untimed "[get_full_name $pin] $side"
+          continue
+        }
+        if {$top - $own >= $::budget_window} {
           continue
         }
         if {$side eq "max"} {
@@ -338,48 +348,55 @@ proc hold_slice_budgets {} {
         } else {
           set delay [expr {$own + $::budget_hold_guard}]
         }
-        dict set ::budget_held $key [list $direction $delay]
+        dict set ::budget_held $key [list [lindex $row 0] $delay]
         incr added
       }
     }
   }
-  dict for {key value} $::budget_held {
-    lassign $key name side
-    lassign $value direction delay
-    set ends [expr {$direction eq "input" ? "-to" : "-through"}]
-    set_${side}_delay $ends [get_pins $name] $delay
+  if {[llength $untimed]} {
+    error "[llength $untimed] slice pins that the slice alone times have no timed path in the top, such as [lindex $untimed 0]"
   }
+  dict for {key value} $::budget_held {
+    lassign $key name side table
+    lassign $value direction delay
+    set_mode [expr {$table eq "shift" ? "shift" : "func"}]
+    set_${side}_delay [expr {$direction eq "input" ? "-to" : "-through"}] [get_pins $name] $delay
+  }
+  set_mode func
   puts "Slice budgets: $added pins taken up, [dict size $::budget_held] held"
 }
 
-# Report the worst excess of the held pins over the slice's own slack, setup and hold, and
-# fail where one lies below -guard, a need past the budget itself
+# Report the worst excess of the held pins over the slice's own slack on each side, and with
+# strict set fail where one lies below budget_gate or a held pin reads no slack
 proc report_slice_budgets {stage {strict 0}} {
-  set_mode func
   foreach side {max min} {
-    set worst 1e9
+    set worst ""
     set where -
     dict for {key value} $::budget_held {
       lassign $key name found
       if {$found ne $side} {
         continue
       }
-      set slack [get_property [get_pins $name] slack_$side]
-      if {[string is double -strict $slack] && $slack < $worst} {
+      set slack [pin_slack [get_pins $name] $side]
+      if {$slack eq "-"} {
+        error "$stage: the held slice pin $name reads no $side slack"
+      }
+      if {$worst eq "" || $slack < $worst} {
         set worst $slack
         set where $name
       }
     }
-    set guard [expr {$side eq "max" ? $::budget_setup_guard : $::budget_hold_guard}]
     if {$where eq "-"} {
-      puts "$stage: slice budgets: no pin held at $side"
+      puts "$stage: slice budgets: no pin held at $side, every one $::budget_window ps or more above the slice's own slack"
       continue
     }
+    set guard [expr {$side eq "max" ? $::budget_setup_guard : $::budget_hold_guard}]
+    set excess [expr {$worst + $guard}]
     puts [format "%s: slice budgets: worst %s excess over the slice's own slack %.1f ps at %s, guard %.1f ps" \
-      $stage $side [expr {$worst + $guard}] $where $guard]
-    if {$strict && $worst + $guard < 0} {
-      error [format "%s: the top's path through %s needs %.1f ps past the slice's %s budget" \
-        $stage $where [expr {-($worst + $guard)}] $side]
+      $stage $side $excess $where $guard]
+    if {$strict && $excess < $::budget_gate} {
+      error [format "%s: the top's path through %s keeps %.1f ps over the slice's own %s slack, below %.1f ps" \
+        $stage $where $excess $side $::budget_gate]
     }
   }
 }
