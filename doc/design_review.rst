@@ -25,9 +25,12 @@ Scan, and ``constraints/slice_budgets.toml``) against the requirements and
 those sections alone. Rows U1 to U10 come from a review of release 1.5.1's
 specification (doc/plan.rst, the rebuilt Engine clock distribution and the
 update budgets in Port budgets) against the requirements and those sections
-alone. Each fault below was shown with a
-concrete case, and the specification and the design carry every fix. The
-last column names the test or run that shows the fix holds. Bench runs are
+alone. Rows B1 to B10 come from a review of release 1.5.2's change, the
+engine's flow holding the top to the slice's port budgets (doc/plan.rst, Port
+budgets, and the flow's scripts), against the requirements alone. Each fault
+below was shown with a concrete case. The fourth column says what was done,
+and where a row was left open it says so. The last column names the test or
+run that shows the result. Bench runs are
 named by their plusargs, runs by their record in runs/, and the project's
 own checks by their make target.
 
@@ -946,3 +949,83 @@ own checks by their make target.
      - The history is in runs/, and the plan keeps the rule and its
        derivation.
      - runs/trunk-1.5.1.txt
+   * - B1
+     - The flow reads a pin's slack with no scene named in a mode that has
+       two, so setup might not be read at SS nor hold at FF, and the held
+       setup excess read 291.8 to 329.7 ps against a 40 ps window.
+     - high
+     - Checked, not a fault. On the route stage's database the pin's slack
+       equals the scene reports: ``upd_row[5]`` 490.979 ps setup (SS) and
+       146.432 ps hold (FF). The large excess is the update row bus after
+       the global routes' repair replaced its five inverters (slack 135.6 to
+       491.0 ps). The 1,245 held pins came from a first session of the check
+       that read the wires before defining the shift scene, mended before
+       the check was committed.
+     - runs/budgets-1.5.2.txt
+   * - B2
+     - A negative slack in the slice's table gives a delay looser than the
+       clock check, and the exceptions stay in the flow's slack reports.
+     - medium
+     - A held class with a negative slack in the slice stops the flow. The
+       route stage's worst slack lines include the held pins' excess, and
+       every slack in the record comes from sign-off.
+     - ``make check-budgets-engine``
+   * - B3
+     - Only the functional mode was held, and release 1.5.1 also failed a
+       shift row.
+     - medium
+     - The slice's tables include shift mode at FF, and every held pin gets
+       its minimum in both modes. The shift hold slacks equal the
+       functional ones at every port.
+     - runs/budgets-1.5.2.txt; ``make check-port-budgets``
+   * - B4
+     - The header, result and scan classes are left to the check, although
+       they keep the thinnest hold margins.
+     - medium
+     - Left open. The check judges them on every build. The flow's slack
+       at those pins has not been compared with the check's moved slack.
+     - ``make check-port-budgets``
+   * - B5
+     - The window, guards and gate were asserted, and the gate at 0 passed
+       a pin that the flow reads 0.5 ps optimistic.
+     - medium
+     - The plan derives each from a measured figure, and the gate is 1 ps.
+     - doc/plan.rst, Port budgets; runs/budgets-1.5.2.txt
+   * - B6
+     - The bad input moved one setup row by 400 ps and never tried the
+       hold side or the output pins.
+     - medium
+     - A second bad copy raises every read-back and event hold slack by
+       30 ps, and the check fails it at ``rbk_data[28]``.
+     - ``make check-budgets-bad-engine``
+   * - B7
+     - A pin without a slack, or timed in the slice but not the top, passed
+       silently.
+     - medium
+     - Both stop the flow and the check. A side with no held pin is
+       reported with the window that every pin clears.
+     - ``make check-budgets-engine``
+   * - B8
+     - The routed setup repair could swap pins or remove buffers and leave
+       wires on pins that changed nets.
+     - medium
+     - It swaps no pins and removes no buffers, and a resized cell's nets are
+       routed again. The routed repair found nothing to repair in the trial
+       and release builds, so the path is not exercised.
+     - the engine's route-stage log
+   * - B9
+     - The figures named no run, and the passing check ran on the flow's
+       extraction.
+     - high
+     - The figures are in a run record, which says which extraction each
+       came from. The release record gives the check on sign-off's.
+     - runs/budgets-1.5.2.txt; runs/recovery.rst
+   * - B10
+     - The plan's paragraph opened with history and repeated the settings,
+       two files opened with summaries, and the port tables reran every
+       engine stage.
+     - low
+     - The plan gives the rule and a table of the settings, the files begin
+       with their titles, and only the clock and route stages read the
+       tables.
+     - doc/plan.rst, Port budgets

@@ -388,3 +388,11 @@ figure that the run did not produce.
      - -
      - 3 (ECO round 1)
      - 105.2 x 104.22 and 940.6 x 131.2
+   * - `budgets-1.5.2 <budgets-1.5.2.txt>`_, trial engine holding the top to the slice's budgets, release 1.5.1's slice
+     - engine to GDS and its metal-only ECO; held setup excess 291.8 ps, hold excess 5.3 ps; the port budget check on the flow's extraction passes
+     - +50.5 (flow)
+     - 0
+     - +2.3 (flow)
+     - 0
+     - 0
+     - 940.6 x 131.2
