@@ -726,8 +726,9 @@ and an output pin a maximum delay through it, at the period less the slice's
 setup slack and a guard. Each also gets a minimum delay at the slice's hold
 slack plus a guard, in both modes. The flow's slack through a held pin then
 reads its excess over the slice's own less the guard, and the repairs work on
-that. The route stage fails where a held pin's excess ends below a gate, and
-where a pin that the slice times has no timed path in the top.
+that. The route stage fails where a held pin's excess ends more than a gate
+below its guard, and where a pin that the slice times has no timed path in
+the top.
 
 .. list-table:: Holding the top to the slice's budgets (``flow/engine/setup.tcl``)
    :header-rows: 1
@@ -737,23 +738,28 @@ where a pin that the slice times has no timed path in the top.
      - Reason
    * - ``budget_window``
      - 40 ps
-     - covers the largest move of a pin's setup excess from the global
-       routes to the routed wires (34 ps)
+     - covers the largest move of a held pin's setup excess from the global
+       routes to the routed wires (33.7 ps)
    * - ``budget_setup_guard``
-     - 8 ps
-     - headroom for the global routes' repair, where setup is repaired
-       with the most freedom; the routed repair takes what moves past it
+     - 17 ps
+     - the flow reads setup through these pins up to 15.1 ps above the
+       check (read-back outputs; the update inputs within 0.7 ps), and the
+       gate leaves 1 ps to the repairs
    * - ``budget_hold_guard``
-     - 3 ps
-     - the routed hold margin (2 ps) and the flow's reading of hold, 0.2 ps
-       above the check's
+     - 7 ps
+     - the flow reads hold through these pins up to 5.0 ps above the check
+       (read-back outputs), and the gate leaves 1 ps
    * - ``budget_gate``
      - 1 ps
-     - the flow's reading of setup, 0.5 ps above the check's
+     - how far below its guard a held pin may end on the routed wires
+       before the route stage fails
 
 The figures come from runs/budgets-1.5.2.txt. The header, result and scan
 ports come from the engine's own ports, whose delays the check moves to the
-engine's reference register, so the flow leaves them to the check.
+engine's reference register, so the flow leaves them to the check. The flow
+reads the result and scan outputs 21 to 49 ps below the check for that
+reason, and the header and scan inputs within 0.7 ps at setup and 0.8 to
+8.5 ps below it at hold.
 ``make check-budgets-engine`` judges the routed engine as the route stage
 does, and ``make check-budgets-bad-engine`` must fail two bad copies of the
 tables, one with the setup slack of ``upd_row[5]`` raised by 400 ps and one

@@ -73,8 +73,8 @@ set routed_hold_margin 2
 # derived there.
 set budget_ports {upd_* rbk_* evt_* rst_n}
 set budget_window 40.0
-set budget_setup_guard 8.0
-set budget_hold_guard 3.0
+set budget_setup_guard 17.0
+set budget_hold_guard 7.0
 set budget_gate 1.0
 
 # clock offset between the levels
@@ -367,7 +367,8 @@ proc hold_slice_budgets {} {
 }
 
 # Report the worst excess of the held pins over the slice's own slack on each side, and with
-# strict set fail where one lies below budget_gate or a held pin reads no slack
+# strict set fail where one lies more than budget_gate below its guard or a held pin reads no
+# slack
 proc report_slice_budgets {stage {strict 0}} {
   foreach side {max min} {
     set worst ""
@@ -394,9 +395,9 @@ proc report_slice_budgets {stage {strict 0}} {
     set excess [expr {$worst + $guard}]
     puts [format "%s: slice budgets: worst %s excess over the slice's own slack %.1f ps at %s, guard %.1f ps" \
       $stage $side $excess $where $guard]
-    if {$strict && $excess < $::budget_gate} {
+    if {$strict && $excess < $guard - $::budget_gate} {
       error [format "%s: the top's path through %s keeps %.1f ps over the slice's own %s slack, below %.1f ps" \
-        $stage $where $excess $side $::budget_gate]
+        $stage $where $excess $side [expr {$guard - $::budget_gate}]]
     }
   }
 }
