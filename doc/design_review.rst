@@ -982,14 +982,19 @@ own checks by their make target.
      - The header, result and scan classes are left to the check, although
        they keep the thinnest hold margins.
      - medium
-     - Left open. The check judges them on every build. The flow's slack
-       at those pins has not been compared with the check's moved slack.
-     - ``make check-port-budgets``
+     - Left open. The check judges them on every build. Against its moved
+       slack, the flow reads the result and scan outputs 21 to 49 ps low,
+       and the header and scan inputs within 0.7 ps at setup and 0.8 to
+       8.5 ps low at hold, so the rule would need an offset for each class.
+     - ``make check-port-budgets``; runs/budgets-1.5.2.txt
    * - B5
      - The window, guards and gate were asserted, and the gate at 0 passed
        a pin that the flow reads 0.5 ps optimistic.
      - medium
-     - The plan derives each from a measured figure, and the gate is 1 ps.
+     - The plan derives each from a measured figure. The flow read setup
+       through the read-back outputs up to 15.1 ps above the check and hold
+       up to 5.0 ps above it, so the guards are 17 and 7 ps, and the route
+       stage fails 1 ps below a guard.
      - doc/plan.rst, Port budgets; runs/budgets-1.5.2.txt
    * - B6
      - The bad input moved one setup row by 400 ps and never tried the
@@ -1010,9 +1015,9 @@ own checks by their make target.
        wires on pins that changed nets.
      - medium
      - It swaps no pins and removes no buffers, and a resized cell's nets are
-       routed again. The routed repair found nothing to repair in the trial
-       and release builds, so the path is not exercised.
-     - the engine's route-stage log
+       routed again. In trial 2 it took ``slice[2]/upd_row[6]`` from 15.8 to
+       73.2 ps of excess, and the router then ended with no violation.
+     - runs/budgets-1.5.2.txt; sign-off routing and drc
    * - B9
      - The figures named no run, and the passing check ran on the flow's
        extraction.
