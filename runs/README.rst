@@ -388,11 +388,19 @@ figure that the run did not produce.
      - -
      - 3 (ECO round 1)
      - 105.2 x 104.22 and 940.6 x 131.2
-   * - `budgets-1.5.2 <budgets-1.5.2.txt>`_, trial engine holding the top to the slice's budgets, release 1.5.1's slice
-     - engine to GDS and its metal-only ECO; held setup excess 291.8 ps, hold excess 5.3 ps; the port budget check on the flow's extraction passes
+   * - `budgets-1.5.2 <budgets-1.5.2.txt>`_, trial 1, the top held to the slice's budgets (guards 8 and 3 ps), release 1.5.1's slice
+     - engine to GDS and its metal-only ECO; held setup excess 291.8 ps, hold excess 5.3 ps; the port budget check on the flow's extraction passes (read-back minimum +5.0 ps)
      - +50.5 (flow)
      - 0
      - +2.3 (flow)
+     - 0
+     - 0
+     - 940.6 x 131.2
+   * - `budgets-1.5.2 <budgets-1.5.2.txt>`_, trial 2, guards 17 and 7 ps
+     - engine to GDS and its metal-only ECO; the routed setup repair acts once; held setup excess 73.2 ps, hold excess 10.3 ps; the port budget check on the flow's extraction passes (read-back minimum +10.0 ps)
+     - +52.6 (flow)
+     - 0
+     - +2.4 (flow)
      - 0
      - 0
      - 940.6 x 131.2
