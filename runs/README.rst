@@ -404,3 +404,19 @@ figure that the run did not produce.
      - 0
      - 0
      - 940.6 x 131.2
+   * - `recovery <recovery.rst>`_, clean make signoff of 47f3fba and of 6bfe129, the first forms of the budget holding
+     - stopped by hand during their sign-off runs when review findings changed the flow; no verdict
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 105.2 x 104.22 and 940.6 x 131.2
+   * - `signoff-release <signoff-release.rst>`_, clean make signoff of 81d6ee5 (release 1.5.2)
+     - all eight whole sign-offs SIGNOFF PASS at both grades; every own check passes, port budgets 30 of 30 rows
+     - +18.4 (sign-off, slice_eco_1100)
+     - 0
+     - +2.4 (sign-off, engine)
+     - 0
+     - 0
+     - 105.2 x 104.22 and 940.6 x 131.2

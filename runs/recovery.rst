@@ -453,22 +453,151 @@ check and the port-register window count from the common mean at each corner. Bo
 inside their windows of 5% of the period (45.45 ps at 909 ps). The top's logic power rose by
 0.06 mW with the eight slice buffers and the taps' extra delay cells.
 
+Release 1.5.2: the top held to the slice's budgets
+--------------------------------------------------
+
+Release 1.5.1 failed one own check, ``make check-port-budgets``: on its layout the update row
+input ``slice[0]/upd_row[5]`` needed 637.4 ps against its 630 ps budget, and the read-back
+output ``slice[6]/rbk_data[18]`` -36.0 ps against its -35 ps minimum. Widening those budgets
+had rebuilt the slice and broken its metal-only ECO (above). Release 1.5.2 leaves the slice and
+its budgets as they were and mends the top instead. The route-stage lines, the timer comparisons
+and the check's tables of both trial builds are in runs/budgets-1.5.2.txt.
+
+**Cause.** The engine's flow times the top's paths into a slice against the slice's timing
+view. There the update row's path kept 135.6 ps of setup slack at 909 ps, so no repair touched
+it, although it ran through five INVx1 cells in a row, about 100 ps each, and reached the pin
+7.4 ps past its budget. The check's need is the budget plus the slice's own slack at the port
+less the flat slack through the pin, so a path whose slack in the top falls below the slice's
+own is past its budget, whatever its slack. Nothing in the flow knew the slice's own slack.
+
+**Fix.** The slice's flow now writes the slice's own worst setup and hold slack of every port,
+from the check's own session on the flow's netlist and extraction (``flow/slice_ports.py``),
+and the engine's flow holds every update, read-back, event and reset pin whose slack in the
+top comes within 40 ps of that by a path delay, so that its repairs see the excess over the
+slice's own less a guard (doc/plan.rst, Port budgets). The router's timer was first asked for
+the slice's own slacks in the views session, and read every output port 24.5 ps low at SS and
+15.2 ps at FF against the check's session, so the check's session writes them. In the first
+trial, with guards of 8 ps (setup) and 3 ps (hold), the global routes' repair rebuilt the
+update row bus (``upd_row[5]`` from 135.6 to 491.0 ps of slack) and the check passed on the
+flow's extraction, but the read-back minimum kept only +5.0 ps, and a table by pin class
+showed the flow reading setup through the read-back outputs up to 15.1 ps above the check and
+hold up to 5.0 ps above it. The guards went to 17 and 7 ps, and the route stage now fails 1 ps
+below a guard (commit 81d6ee5). In the second trial the routed setup repair acted once, on
+``slice[2]/upd_row[6]`` (15.8 to 73.2 ps of excess), and the read-back minimum kept +10.0 ps.
+The release build repeated the second trial exactly.
+
+.. list-table:: Release 1.5.2 against release 1.5.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.5.1 (eeede38)
+     - release 1.5.2 (81d6ee5)
+     - from
+   * - update row and control maximum: need, margin
+     - 637.4 ps, -7.4 ps at ``slice[0]/upd_row[5]``
+     - 557.0 ps, +73.0 ps at ``slice[2]/upd_row[6]``
+     - ``make check-port-budgets``
+   * - update data maximum: need, margin
+     - 627.2 ps, +92.8 ps
+     - 656.1 ps, +63.9 ps
+     - ``make check-port-budgets``
+   * - read-back and event minimum: allowed, margin
+     - -36.0 ps, -1.0 ps at ``slice[6]/rbk_data[18]``
+     - -25.0 ps, +10.0 ps at ``slice[6]/rbk_data[28]``
+     - ``make check-port-budgets``
+   * - result minimum, functional / shift margin
+     - +3.3 / +2.7 ps
+     - +1.2 / +2.7 ps
+     - ``make check-port-budgets``
+   * - rows covered
+     - 27 of 30
+     - 30 of 30
+     - ``make check-port-budgets``
+   * - setup at SS, engine, 1.0 / 1.1 GHz
+     - +140.9 / +49.9 ps
+     - +143.6 / +52.6 ps
+     - sign-off slack
+   * - hold at FF, engine
+     - +2.9 ps
+     - +2.4 ps
+     - sign-off slack
+   * - flat timing, setup at 1.0 / 1.1 GHz, hold
+     - +148.6 / +57.6, +2.5 ps
+     - +150.7 / +59.7, +2.4 ps
+     - ``make check-flat-timing``
+   * - skew over every level, SS / FF
+     - 67.7 / 47.8 ps
+     - 59.9 / 47.1 ps
+     - ``make check-clock-skew``
+   * - slice clock pins, SS / FF
+     - 2.2 / 1.6 ps
+     - 1.8 / 2.1 ps
+     - ``make check-clock-pins``
+   * - offset of the top's mean from each copy's, FF
+     - +0.8 to +2.5 ps
+     - +1.0 to +3.2 ps
+     - the engine's route stage
+   * - the top's port registers from its mean
+     - 35.8 ps
+     - 34.8 ps
+     - sign-off clocks
+   * - top padding, cells and area
+     - 98, 7.5 um2
+     - 107, 8.1 um2
+     - ``make report-hold-classes-engine``
+   * - the top's own logic power at TT, 1.0 / 1.1 GHz
+     - 2.55 / 2.80 mW
+     - 2.58 / 2.83 mW
+     - ``make report-power-groups``
+   * - placed cells, engine
+     - 16,616
+     - 16,624
+     - sign-off placement
+   * - SLVT share, engine
+     - 1.4%
+     - 2.8%
+     - ``make check-slvt``
+   * - engine ECO: cells added, moved, removed; nets rerouted
+     - 0, 0, 0; 2
+     - 0, 0, 0; 2
+     - sign-off frozen
+
+The slice is the same layout as release 1.5.1's, and every slice figure (slack at both grades,
+utilization 56.5%, padding 1,380 cells and 102.3 um2, logic power 2.933 / 3.221 mW, IR, the
+metal-only ECO and its timing through the spares) is unchanged. The engine's SLVT share doubled
+because the repair of the update paths used SLVT cells and an SDFHx4 SLVT flop. The top's
+padding grew by 9 cells, all in the class of register to register across leaves: 16 of its 20
+cells now pad paths from ``slice[6]``'s read-back outputs into ``u_readback_chain.link[0]``,
+which carry the hold guard (runs/recovery-1.5.2/hold_classes_engine.rst). The engine's hold
+slack fell from +2.9 to +2.4 ps, still above the routed margin of 2 ps, on a scan hop into the
+read-back chain. The results' functional minimum keeps only +1.2 ps; the flow leaves that class to the
+check (runs/budgets-1.5.2.txt gives the flow's reading of it, 21 to 32 ps below the check's at
+hold), so a later build can miss it.
+
 What failed or was not run
 --------------------------
 
-Release 1.5.1 is the clean ``make signoff`` of commit eeede38 (runs/signoff-release.rst). All
-eight configurations gave SIGNOFF PASS, and every own check passed but one:
+Release 1.5.2 is the clean ``make signoff`` of commit 81d6ee5 (runs/signoff-release.rst). All
+eight configurations gave SIGNOFF PASS, every own check passed, and every check that must fail
+on a bad input did. These were not run or did not pass:
+
+* ``make report-flat-block-hold`` refused the release layouts: its session of the slice alone
+  differed from sign-off's report by 0.106 ps at ``u_table_port.command_table[2]`` (its limit
+  is tighter). Its flat and alone sessions read the slice's worst hold at 2.40 and 2.54 ps.
+* Two clean builds of earlier commits of this release (47f3fba and 6bfe129) were stopped by
+  hand in their sign-off runs, when review findings changed the flow (doc/design_review.rst,
+  rows B1 to B10); they gave no verdict.
+
+Release 1.5.1 is the clean ``make signoff`` of commit eeede38. All eight configurations gave
+SIGNOFF PASS, and every own check passed but one:
 
 * ``make check-port-budgets``: 27 of 30 rows covered. The maximum of the entry that holds the
-  update row and operation needed 637.4 ps against 630 ps, and the read-back and event minimum -36.0 ps against
-  -35 ps in both modes (above). Flat timing, which times those paths whole, passes.
+  update row and operation needed 637.4 ps against 630 ps, and the read-back and event minimum
+  -36.0 ps against -35 ps in both modes (above). Flat timing, which times those paths whole,
+  passes.
 
 ``make report-spares-bad-engine``, which must fail on an engine without one spare cluster,
 stopped in that build on a full disk, which a copy of the build folder made beside it had
 filled, before it reached its verdict. Run again on the same build, it failed the bad input as
 it must. The first build of the rebuilt trunk (commit 5a72bcb) failed sign-off's electrical
 check in engine and engine_eco on the scan enable's slew (above), and was not released.
-
-The correlation and flat-against-block reports give the figures that the 2 ps margins rest on,
-but do not fail when a build exceeds them. The flat-against-block report was not run on
-release 1.5.1's layouts.
