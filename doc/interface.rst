@@ -1021,7 +1021,10 @@ together, the bit is not set, but ``STATUS.reload`` still reads 1.
 
 In assertion numbering, the last handshake before a control reset can fall at
 the control edge ending cycle 4, and none falls from cycle 5 until the
-release cycle above.
+release cycle above. This holds for the responses too. A write response or
+read data that is not taken by the last control edge before the reset,
+including one that this edge would load, is dropped, and the write takes
+effect all the same.
 
 Headers, results and events around a core reset follow from the depth D. In
 assertion numbering, with the pin low in cycles 1 to L, the results in

@@ -63,7 +63,9 @@ module axi_lite_slave (
 
   assign address_held_next = !reset && (address_taken || (address_held && !write_enable));
   assign data_held_next = !reset && (data_taken || (data_held && !write_enable));
-  assign bvalid_next = !reset && (write_enable || (axi_bvalid && !response_taken));
+  // Drop the response two core cycles ahead of the reset, as the readies do, so that none is
+  // handshaken at a control edge inside the reset.
+  assign bvalid_next = !reset_early && (write_enable || (axi_bvalid && !response_taken));
 
   always_ff @(posedge ctrl_clk) begin
     address_held <= address_held_next;
@@ -106,7 +108,7 @@ module axi_lite_slave (
   assign read_enable = read_held && !reset;
 
   assign read_held_next = !reset && (read_taken || (read_held && !read_enable));
-  assign rvalid_next = !reset && (read_enable || (axi_rvalid && !read_response_taken));
+  assign rvalid_next = !reset_early && (read_enable || (axi_rvalid && !read_response_taken));
 
   always_ff @(posedge ctrl_clk) begin
     read_held <= read_held_next;

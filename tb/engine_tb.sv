@@ -1094,7 +1094,7 @@ module engine_tb;
 
     // Responses
     if (axi_bvalid === 1'b1 && axi_bready) begin
-      if (control_edges_in_reset > 1) begin
+      if (in_reset) begin
         fail("B response during a control reset");
       end
       if (write_active >= 0 && address_taken && data_taken) begin
@@ -1107,7 +1107,7 @@ module engine_tb;
       end
     end
     if (axi_rvalid === 1'b1 && axi_rready) begin
-      if (control_edges_in_reset > 1) begin
+      if (in_reset) begin
         fail("R response during a control reset");
       end
       if (read_active >= 0 && read_taken) begin
@@ -1207,7 +1207,7 @@ module engine_tb;
   endfunction
 
   function automatic void run_master();
-    if (control_pins[RESET_DEPTH] && !control_pins[RESET_DEPTH + 1]) begin
+    if (!control_pins[RESET_DEPTH] && control_pins[RESET_DEPTH + 1]) begin
       drop_unanswered();
     end
     if (ctrl_phase === 1'b1) begin
