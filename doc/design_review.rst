@@ -87,10 +87,12 @@ own checks by their make target.
      - medium
      - Each table is rated under steady churn, with software moving stash
        entries back to freed slots by the rules of doc/table_load.rst. The
-       CRC polynomials are chosen by Monte Carlo on random and structured ID
-       sets.
+       random IDs are new at every insert, and the consecutive IDs come from
+       fixed blocks. The CRC polynomials are chosen by Monte Carlo on random
+       and structured ID sets.
      - run table-load (the model's table-load Monte Carlo), and slice bench,
-       +test=load
+       +test=load (consecutive IDs, 384 forwarding entries, above the rated
+       358, and 90 zoning entries)
    * - R5
      - Reset crossed the engine through about four register stages to slice 0
        and none to slice 7, so slice 0 left reset three cycles later and
@@ -201,8 +203,9 @@ own checks by their make target.
      - The table rating ignored stash occupancy under churn.
      - medium
      - Each table is rated by the share of inserts that find both buckets
-       and the stash full under steady churn with move-back
-       (doc/table_load.rst).
+       and the stash full under steady churn with move-back, with a new
+       random key at every insert. The share plus two standard errors must
+       stay below 1e-4 (doc/table_load.rst).
      - run table-load
    * - E1
      - The fourth flag register could sit after the zone decision, or be

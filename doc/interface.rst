@@ -588,12 +588,13 @@ Slice reset
 
 ``rst_n`` low at an edge clears all valid registers at that edge. Lookups
 and commands in flight are dropped without a result or read-back, nothing is
-written to an SRAM or a stash at that edge, both stashes are emptied and the
-slice becomes not ready. The SRAMs keep their rows. A result or read-back
-due in the cycle after that edge does not appear, and ``res_valid``,
-``rbk_valid`` and the event outputs stay low until a header or read taken
-after the reset produces one. One cycle of ``rst_n`` low is enough. A beat
-or command in the first cycle with ``rst_n`` high is taken.
+written to an SRAM or a stash at that edge, both stashes are emptied (the
+valid bit of every entry is cleared, and a ``READ`` returns the other bits as
+they were) and the slice becomes not ready. The SRAMs keep their rows. A
+result or read-back due in the cycle after that edge does not appear, and
+``res_valid``, ``rbk_valid`` and the event outputs stay low until a header or
+read taken after the reset produces one. One cycle of ``rst_n`` low is
+enough. A beat or command in the first cycle with ``rst_n`` high is taken.
 
 Forwarding engine
 -----------------
@@ -759,8 +760,8 @@ otherwise:
 * a read of ``RBK_DATA0`` to ``RBK_DATA3`` while ``STATUS.error`` is 1, which
   returns 0.
 
-Writes to ``INFO``, ``STATUS`` and ``RBK_DATA0`` to ``RBK_DATA3`` are
-ignored and answered ``OKAY``.
+Writes with ``axi_wstrb`` 0xF to ``INFO``, ``STATUS`` and ``RBK_DATA0`` to
+``RBK_DATA3`` are ignored and answered ``OKAY``.
 
 Registers
 ~~~~~~~~~
@@ -818,10 +819,10 @@ reset. ``STATUS.reload`` is set by a core reset and cleared when a
 ``CLEAR_ALL`` completes. ``STATUS.error`` is set when a core reset cuts a
 command and cleared when a command is accepted. ``STATUS.rbk_valid`` is set
 when a ``READ`` completes, and cleared when a ``READ`` is accepted and by a
-core reset, so it stays set through later writes and clears. ``irq`` is the
-OR of ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit by bit, loaded at the same control
-edge as the status bits, so it rises in the cycle after the edge that sets the
-bit it follows.
+core reset, so it stays set through later writes and clears. ``irq`` is high
+when some bit is 1 in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. It is loaded at
+the same control edge as the status bits, so it rises in the cycle after the
+edge that sets the bit it follows.
 
 Commands
 ~~~~~~~~
@@ -854,11 +855,12 @@ effect of each command in a slice are those of the slice's table commands.
 
 A command starts at the control edge W at which its ``CMD`` write takes
 effect, unless it is refused there. Commands never overlap, because a ``CMD``
-write before the running command is done is refused, so no command overtakes
-another. The core finishes a command at a control edge, called done, where
-``STATUS.busy`` falls and ``IRQ_STATUS`` bit 0 is set. Reads that sample at W
-or before see busy 0 (unless something else is running), reads from W + 2 up
-to the done edge see 1, and reads from done + 2 on see 0.
+write that takes effect at or before the done edge of the running command is
+refused, so no command overtakes another. The core finishes a command at a
+control edge, called done, where ``STATUS.busy`` falls and ``IRQ_STATUS``
+bit 0 is set. Reads that sample at W or before see busy 0 (unless something
+else is running), reads from W + 2 up to the done edge see 1, and reads from
+done + 2 on see 0.
 
 .. list-table:: Command timing from W
    :header-rows: 1
@@ -914,7 +916,8 @@ Requests that meet
    * - an ``IRQ_STATUS`` clear and the event that sets the same bit at one
        edge
      - the bit stays set
-   * - a ``CMD`` write while a command runs or the core is in reset
+   * - a ``CMD`` write that takes effect at or before the done edge of the
+       running command, or while the core is in reset
      - refused with ``SLVERR``, and nothing starts
    * - one ``WRITE`` or ``CLEAR`` and lookups in several slices
      - the command is at the pins of slice SLICES - 1 first and of slice 0
@@ -985,12 +988,17 @@ While the top sees the core reset (release cycles up to 4),
 ``STATUS.busy`` reads 1 and a ``CMD`` write is refused. A command that is
 running when the core reset reaches the top is cut. ``STATUS.error`` and
 ``IRQ_STATUS`` bit 0 are set at the first control edge inside the core reset,
-``STATUS.reload`` is set, and ``RBK_DATA`` reads answer ``SLVERR`` until the
-next command is accepted. ``IRQ_STATUS`` bit 1 is set at the first control
-edge at which the control domain sees the core out of reset after seeing it
-in reset (release cycle 5 or 6). When the control domain is in reset at that
-edge or at the control edge before it, as when both resets are released
-together, the bit is not set, but ``STATUS.reload`` still reads 1.
+unless the control domain is in reset at that edge or a control reset has
+cleared the record of the running command, in which case neither is set.
+When ``STATUS.error`` is set, ``RBK_DATA`` reads answer ``SLVERR`` until the
+next command is accepted. A core reset sets ``STATUS.reload`` and clears
+``STATUS.rbk_valid`` at the edge that ends assertion cycle 5 (D + 1), so a
+read that samples at that edge still sees their old values. ``IRQ_STATUS``
+bit 1 is set at the first control edge at which the control domain sees the
+core out of reset after seeing it in reset (release cycle 5 or 6). When the
+control domain is in reset at that edge or at the control edge before it, as
+when both resets are released together, the bit is not set, but
+``STATUS.reload`` still reads 1.
 
 .. list-table:: First transfer after each reset, in release numbering
    :header-rows: 1

@@ -22,8 +22,8 @@ engine as a whole.
      - Bank 1 polynomial
    * - forwarding
      - 1,024
-     - 0.375
-     - 384
+     - 0.350
+     - 358
      - 0xDF
      - 0x4D
    * - zoning
@@ -104,28 +104,32 @@ random older entry, moving a stashed key back into the freed slot. An insert
 that fails leaves the table as it was. The run records, for every insert,
 whether both buckets were full, how many stash entries were busy and
 whether the insert failed. It uses four processes and fixed seeds, so every
-rerun gives the same report, in about two minutes.
+rerun gives the same report, in about eight minutes.
 
 .. list-table:: Monte Carlo settings
    :header-rows: 1
 
    * - Setting
      - Value
-   * - keys drawn per run
-     - 2n, with n of them live at a time
+   * - keys of a random set
+     - a new key at every insert
+   * - keys of a structured set
+     - a fixed block of 2n, with n of them live at a time
    * - burn-in after the fill
      - 5n inserts
    * - measured inserts per run
-     - 200,000
+     - 500,000
    * - runs per load and key set
-     - 10
+     - 40
    * - failure limit
-     - 1e-4 per insert
+     - 1e-4 per insert, bound included
 
-The random key sets draw the fabric, the D_ID and, for zoning, the S_ID at
-random. The structured sets are the consecutive IDs to which a linear hash
-is least kind, all in one fabric. The runs of a structured set cycle through
-five splits of the IDs.
+A random set draws the fabric, the D_ID and, for zoning, the S_ID at random
+for every insert, so a deleted key does not come back. The structured sets
+are the consecutive IDs to which a linear hash is least kind, all in one
+fabric. New keys would break the run of consecutive IDs, so each structured
+run keeps a fixed block of 2n of them and inserts the absent half again.
+The runs of a structured set cycle through five splits of the IDs.
 
 .. list-table:: Structured key sets
    :header-rows: 1
@@ -178,35 +182,35 @@ that it chose.
    * - 0xDF
      - 0x4D
      - 1 / 3 / 0
-     - 2.7e-3
+     - 1.0e-2
      - 3.3e-6
      - random
-     - 2.7e-3
-   * - 0x31
-     - 0x91
-     - 13 / 3 / 7
-     - 2.1e-3
-     - 2.8e-5
+     - 1.0e-2
+   * - 0x9B
+     - 0xDD
+     - 14 / 3 / 0
+     - 9.7e-3
+     - 0
      - random
-     - 2.1e-3
+     - 9.7e-3
    * - 0x1D
      - 0x2F
      - 25 / 11 / 0
-     - 2.7e-3
-     - 7.2e-4
-     - p = 64
-     - 3.6e-3
+     - 1.0e-2
+     - 8.7e-4
+     - random
+     - 1.0e-2
    * - 0x9B
      - 0x1D
      - 14 / 25 / 0
-     - 2.3e-3
-     - 4.7e-3
+     - 1.0e-2
+     - 4.6e-3
      - p = 64
      - 2.3e-2
    * - 0x07
      - 0x9B
      - 49 / 14 / 0
-     - 2.5e-3
+     - 1.0e-2
      - 2.8e-2
      - p = 64
      - 1.1e-1
@@ -224,56 +228,61 @@ that it chose.
    * - 0x6F
      - 0x7F
      - 2 / 3 / 0
-     - 2.2e-3
-     - 1.1e-4
+     - 5.8e-3
+     - 1.3e-4
      - random
-     - 2.2e-3
-   * - 0x6F
-     - 0x13
-     - 2 / 4 / 1
-     - 1.5e-3
-     - 8.3e-6
+     - 5.8e-3
+   * - 0x31
+     - 0x1F
+     - 16 / 4 / 3
+     - 5.6e-3
+     - 2.0e-4
      - random
-     - 1.5e-3
+     - 5.6e-3
    * - 0x07
      - 0x9B
      - 11 / 46 / 0
-     - 2.3e-3
+     - 5.8e-3
      - 1.3e-2
      - t = 8
      - 5.9e-2
    * - 0x1D
      - 0x2F
      - 46 / 35 / 0
-     - 1.7e-3
+     - 5.6e-3
      - 8.3e-2
      - t = 32
      - 2.4e-1
    * - 0x9B
      - 0x1D
      - 46 / 46 / 0
-     - 1.4e-3
+     - 5.7e-3
      - 2.9e-1
      - t = 16
-     - 6.7e-1
+     - 6.6e-1
 
-All pairs fail alike on random IDs. On consecutive IDs the common CRC-8
-polynomials fail ten to a few hundred times more often than the chosen
-pairs, because 0x07, 0x9B and 0x1D have a large deficiency. The chosen
-forwarding pair and 0x6F/0x13 in zoning have lower measured rates than
-0x6F/0x7F in some cells, but the differences lie within the spread of the
-runs, and the rule then prefers the least deficiency. The report in
-runs/table_load.txt lists all 45 pairs of each table.
+All pairs fail alike on random IDs, within 15 percent of one another.
+On consecutive IDs the pairs of large deficiency, such as 0x07/0x9B and
+0x9B/0x1D, fail far more often, up to 24 times the worst rate of the chosen
+forwarding pair and 115 times that of the chosen zoning pair. The pairs
+0x9B/0xDD and 0x31/0x1F have the lowest measured rates, but they differ from
+the pairs in use by less than the spread of the runs, and the rule then keeps
+the pair in use. The report in runs/table_load.txt lists all 45 pairs of
+each table.
 
 Load rating
 -----------
 
 The tables below give, for each load, the blocking estimate L^d, the
 measured fraction of inserts that found both buckets full, the mean number
-of busy stash entries, the failure estimate from the formula above and the
-measured failure rate. Each measured figure comes from 2,000,000 inserts, so
-a rate of 0 means no failure in that run, and a single failure would read
-5e-7.
+of busy stash entries, the failure estimate from the formula above, the
+measured failure rate and its bound. Each measured figure comes from 40
+runs of 500,000 inserts (20,000,000 in all), so a rate of 0 means no failure
+at that load, and a single failure would read 5e-8. The bound is the failure
+rate plus two standard errors of the mean over the 40 runs, which gives
+about 97.5 percent confidence that the true rate lies below it. Failures
+come in bursts while the stash is full, so the spread is taken from the
+runs, and never below the Poisson error of the failure count.
 
 .. list-table:: Forwarding, polynomials 0xDF and 0x4D
    :header-rows: 1
@@ -287,77 +296,93 @@ a rate of 0 means no failure in that run, and a single failure would read
      - Stash, structured
      - Failure estimate
      - Failure, random
+     - Bound, random
      - Failure, structured
+     - Bound, structured
    * - 0.300
      - 307
      - 8.1e-3
-     - 1.2e-3
-     - 1.4e-5
-     - 0.07
+     - 4.0e-3
+     - 1.9e-5
+     - 0.24
      - 0.00
      - 1.3e-5
+     - 1.0e-6
+     - 1.5e-6
      - 0
-     - 0
+     - 1.0e-7
    * - 0.325
      - 333
      - 1.1e-2
-     - 2.3e-3
-     - 9.8e-5
-     - 0.15
-     - 0.01
+     - 6.5e-3
+     - 5.5e-5
+     - 0.43
+     - 0.00
      - 6.7e-5
-     - 5.0e-7
+     - 9.5e-6
+     - 1.1e-5
      - 0
+     - 1.0e-7
    * - 0.350
      - 358
      - 1.5e-2
-     - 4.1e-3
-     - 1.2e-4
-     - 0.29
+     - 9.9e-3
+     - 1.7e-4
+     - 0.71
      - 0.01
      - 2.9e-4
-     - 1.5e-6
+     - 7.3e-5
+     - 7.8e-5
      - 0
+     - 1.0e-7
    * - 0.375
      - 384
      - 2.0e-2
-     - 7.2e-3
-     - 6.0e-4
-     - 0.55
-     - 0.05
+     - 1.5e-2
+     - 4.5e-4
+     - 1.11
+     - 0.03
      - 9.8e-4
-     - 3.3e-5
+     - 3.9e-4
+     - 4.0e-4
      - 0
+     - 1.0e-7
    * - 0.400
      - 410
      - 2.6e-2
-     - 1.1e-2
-     - 9.3e-4
-     - 0.90
-     - 0.08
+     - 2.1e-2
+     - 1.3e-3
+     - 1.61
+     - 0.10
      - 2.7e-3
-     - 1.5e-4
-     - 0
+     - 1.5e-3
+     - 1.6e-3
+     - 3.0e-7
+     - 8.1e-7
    * - 0.425
      - 435
      - 3.3e-2
-     - 1.5e-2
-     - 2.5e-3
-     - 1.24
-     - 0.22
+     - 2.8e-2
+     - 2.7e-3
+     - 2.12
+     - 0.23
      - 6.1e-3
-     - 5.5e-4
-     - 1.5e-6
+     - 4.4e-3
+     - 4.4e-3
+     - 1.2e-6
+     - 2.0e-6
    * - 0.450
      - 461
      - 4.1e-2
-     - 2.3e-2
-     - 3.7e-3
-     - 1.86
-     - 0.34
+     - 3.8e-2
+     - 4.4e-3
+     - 2.60
+     - 0.41
      - 1.2e-2
-     - 2.5e-3
-     - 2.5e-6
+     - 1.0e-2
+     - 1.0e-2
+     - 7.4e-6
+     - 1.5e-5
 
 .. list-table:: Zoning, polynomials 0x6F and 0x7F
    :header-rows: 1
@@ -371,91 +396,112 @@ a rate of 0 means no failure in that run, and a single failure would read
      - Stash, structured
      - Failure estimate
      - Failure, random
+     - Bound, random
      - Failure, structured
+     - Bound, structured
    * - 0.100
      - 51
      - 1.0e-2
-     - 2.8e-3
+     - 5.3e-3
      - 0
-     - 0.05
+     - 0.09
      - 0.00
      - 3.0e-7
      - 0
+     - 1.0e-7
      - 0
+     - 1.0e-7
    * - 0.125
      - 64
      - 1.6e-2
-     - 5.6e-3
+     - 9.7e-3
      - 0
-     - 0.12
+     - 0.20
      - 0.00
      - 5.8e-6
+     - 5.0e-7
+     - 8.4e-7
      - 0
-     - 0
+     - 1.0e-7
    * - 0.150
      - 77
      - 2.3e-2
-     - 8.1e-3
-     - 5.1e-4
-     - 0.21
-     - 0.01
+     - 1.5e-2
+     - 1.0e-3
+     - 0.39
+     - 0.03
      - 5.8e-5
+     - 7.6e-6
+     - 8.9e-6
      - 0
-     - 0
+     - 1.0e-7
    * - 0.175
      - 90
      - 3.1e-2
-     - 1.7e-2
+     - 2.3e-2
      - 5.2e-4
-     - 0.49
+     - 0.67
      - 0.02
      - 3.6e-4
-     - 2.0e-5
+     - 8.2e-5
+     - 8.6e-5
      - 0
+     - 1.0e-7
    * - 0.200
      - 102
      - 4.0e-2
-     - 2.4e-2
-     - 2.4e-3
-     - 0.79
-     - 0.08
+     - 3.1e-2
+     - 1.4e-3
+     - 1.01
+     - 0.05
      - 1.5e-3
-     - 1.5e-4
-     - 0
+     - 4.5e-4
+     - 4.6e-4
+     - 9.5e-7
+     - 2.3e-6
    * - 0.225
      - 115
      - 5.1e-2
-     - 2.5e-2
-     - 3.2e-3
-     - 0.92
-     - 0.12
+     - 4.0e-2
+     - 4.8e-3
+     - 1.48
+     - 0.18
      - 4.5e-3
-     - 2.4e-4
-     - 5.0e-7
+     - 1.9e-3
+     - 2.0e-3
+     - 7.4e-5
+     - 2.0e-4
    * - 0.250
      - 128
      - 6.3e-2
-     - 3.8e-2
-     - 6.9e-3
-     - 1.52
-     - 0.27
+     - 5.2e-2
+     - 7.0e-3
+     - 1.97
+     - 0.28
      - 1.1e-2
-     - 1.9e-3
-     - 5.8e-4
+     - 5.8e-3
+     - 5.9e-3
+     - 3.5e-4
+     - 9.4e-4
 
-The measured blocking is well below L^d, because the placement rule keeps the
-busy slots of a bucket pair from lining up. With the chosen polynomials the
-consecutive IDs block less often than random ones, because each bank spreads
-them evenly over its rows. The random IDs therefore set the rating. The
-estimate overstates the failure rate for the same reason that L^d overstates
-the blocking, but it rises with load at the same steep rate.
+The measured blocking of random IDs is below L^d, by a quarter to a third at
+the rated loads and by less at higher loads, because the placement rule
+evens out the buckets of a pair. With the chosen polynomials the consecutive
+IDs block far less often than random ones, because each bank spreads them
+evenly over its rows. The random IDs therefore set the rating. The estimate
+overstates the failure rate for the same reason that L^d overstates the
+blocking, by about four times at the rated loads and by less at higher
+loads.
 
-The rated load of a table is the highest load at which this and every lower
-load fail fewer than 1e-4 inserts. A failed insert costs a table rebuild, and
-at this limit a full forwarding table can turn over about 26 times (10,000
-inserts of 384 entries) before one rebuild is expected. Because the failure
-rate rises at least tenfold for every 0.05 of load, a limit of 1e-3 would rate
-only 435 forwarding and 115 zoning entries.
+The rated load of a table is the highest load at which the bound of this and
+every lower load is below 1e-4 for both key sets. At the rated loads the
+bound is 7.8e-5 for forwarding and 8.6e-5 for zoning, and at the next load
+up the measured rate is 3.9e-4 and 4.5e-4. A failed insert costs a table
+rebuild, and at this limit a full forwarding table can turn over about 28
+times (10,000 inserts of 358 entries) before one rebuild is expected.
+Because the failure rate rises more than twentyfold between the rated load
+and 0.05 above it, a limit of 1e-3 would rate only 384 forwarding and 102
+zoning entries.
 
 What the rating leaves out
 --------------------------

@@ -44,8 +44,8 @@ EXTRA_CANDIDATES = 3
 BURN_IN = 5
 SCREEN_RUNS = 15
 SCREEN_STEPS = 40_000
-RATING_RUNS = 10
-RATING_STEPS = 200_000
+RATING_RUNS = 40
+RATING_STEPS = 500_000
 
 
 class PairHash:
@@ -71,18 +71,16 @@ def random_id(chooser):
     return chooser.randrange(1, 240) << 16 | chooser.getrandbits(16)
 
 
-def universe(table, kind, split, entries, chooser):
-    """Return 2 x entries distinct hash messages of one key set."""
+def random_message(table, chooser):
+    if table == "forwarding":
+        return chooser.randrange(1, 128) << 24 | chooser.getrandbits(24)
+    return chooser.randrange(1, 128) << 96 | chooser.getrandbits(48)
+
+
+def structured_set(table, split, entries, chooser):
+    """Return 2 x entries distinct hash messages of consecutive IDs."""
     size = 2 * entries
     fabric = chooser.randrange(1, 128)
-    if kind == "random":
-        messages = set()
-        while len(messages) < size:
-            if table == "forwarding":
-                messages.add(chooser.randrange(1, 128) << 24 | chooser.getrandbits(24))
-            else:
-                messages.add(chooser.randrange(1, 128) << 96 | chooser.getrandbits(48))
-        return sorted(messages)
 
     # Consecutive ports in consecutive areas of one domain, in one fabric
     if table == "forwarding":
@@ -111,68 +109,78 @@ def churn(task):
     setup = TABLES[table]
     capacity = setup["slots"]
     hasher = PairHash(polys, setup["width"])
-    messages = universe(table, kind, split, entries, chooser)
-    rows0 = []
-    rows1 = []
-    for message in messages:
-        first, second = hasher.rows(message)
-        rows0.append(first)
-        rows1.append(second)
-
-    occupancy0 = [0] * ROWS
-    occupancy1 = [0] * ROWS
-    where = [None] * len(messages)
+    occupancy = ([0] * ROWS, [0] * ROWS)
+    placed = {}
     stash = []
-    absent = list(range(len(messages)))
-    chooser.shuffle(absent)
     live = []
 
-    def insert(key):
-        """Place a key in its freer bucket (bank 0 on a tie); return 0 placed, 1 stashed, 2 failed."""
-        row0 = rows0[key]
-        row1 = rows1[key]
-        free0 = capacity - occupancy0[row0]
-        free1 = capacity - occupancy1[row1]
-        if free0 and free0 >= free1:
-            occupancy0[row0] += 1
-            where[key] = 0
-            return 0
-        if free1:
-            occupancy1[row1] += 1
-            where[key] = 1
-            return 0
-        if len(stash) < STASH:
-            stash.append(key)
-            where[key] = 2
-            return 1
-        return 2
+    # Random keys are new at every insert. A structured set is a fixed block of
+    # consecutive IDs, of which the absent half waits to be inserted again.
+    if kind == "structured":
+        absent = structured_set(table, split, entries, chooser)
+        chooser.shuffle(absent)
+        known = {message: hasher.rows(message) for message in absent}
+        rows_of = known.__getitem__
+    else:
+        absent = None
+        rows_of = hasher.rows
 
-    def delete(key):
+    def draw():
+        """Return a key that is not in the table, and its place in the absent list."""
+        if absent is None:
+            while True:
+                message = random_message(table, chooser)
+                if message not in placed:
+                    return message, None
+        slot = chooser.randrange(len(absent))
+        return absent[slot], slot
+
+    def insert(message):
+        """Place a key in its freer bucket (bank 0 on a tie); return 0 placed, 1 stashed, 2 failed."""
+        rows = rows_of(message)
+        free0 = capacity - occupancy[0][rows[0]]
+        free1 = capacity - occupancy[1][rows[1]]
+        if free0 and free0 >= free1:
+            bank = 0
+        elif free1:
+            bank = 1
+        elif len(stash) < STASH:
+            stash.append((message, rows))
+            placed[message] = (2, None)
+            return 1
+        else:
+            return 2
+        occupancy[bank][rows[bank]] += 1
+        placed[message] = (bank, rows[bank])
+        return 0
+
+    def delete(message):
         """Remove a key and move the oldest stashed key that can use the freed slot."""
-        bank = where[key]
-        where[key] = None
+        bank, row = placed.pop(message)
         if bank == 2:
-            stash.remove(key)
+            stash.remove(next(entry for entry in stash if entry[0] == message))
             return
-        rows, occupancy = (rows0, occupancy0) if bank == 0 else (rows1, occupancy1)
-        row = rows[key]
-        occupancy[row] -= 1
-        for waiting in stash:
-            if rows[waiting] == row:
-                stash.remove(waiting)
-                occupancy[row] += 1
-                where[waiting] = bank
+        occupancy[bank][row] -= 1
+        for entry in stash:
+            if entry[1][bank] == row:
+                stash.remove(entry)
+                occupancy[bank][row] += 1
+                placed[entry[0]] = (bank, row)
                 return
 
-    # Fill from empty; a key set that cannot reach the load fails every insert
-    rejected = []
-    while len(live) < entries and absent:
-        key = absent.pop()
-        if insert(key) == 2:
-            rejected.append(key)
-        else:
-            live.append(key)
-    absent += rejected
+    def take(slot):
+        if slot is not None:
+            absent[slot] = absent[-1]
+            absent.pop()
+
+    # Fill from empty; a table that cannot reach the load fails every insert
+    for _ in range(20 * entries):
+        if len(live) == entries:
+            break
+        message, slot = draw()
+        if insert(message) != 2:
+            live.append(message)
+            take(slot)
     if len(live) < entries:
         return task, 1, 1, 1, STASH
 
@@ -180,24 +188,23 @@ def churn(task):
     inserts = blocked = failed = stash_sum = 0
     for step in range(BURN_IN * entries + steps):
         measured = step >= BURN_IN * entries
-        slot = chooser.randrange(len(absent))
-        key = absent[slot]
+        message, slot = draw()
         if measured:
             inserts += 1
             stash_sum += len(stash)
-        outcome = insert(key)
+        outcome = insert(message)
         if outcome:
             blocked += measured
             if outcome == 2:
                 failed += measured
                 continue
-        absent[slot] = absent[-1]
-        absent.pop()
+        take(slot)
         victim = chooser.randrange(entries)
         old = live[victim]
-        live[victim] = key
+        live[victim] = message
         delete(old)
-        absent.append(old)
+        if absent is not None:
+            absent.append(old)
     return task, inserts, blocked, failed, stash_sum
 
 
@@ -262,6 +269,15 @@ def summarize(results):
 
 def standard_error(total):
     return statistics.stdev(total["rates"]) / math.sqrt(len(total["rates"]))
+
+
+def upper_bound(total):
+    """Return the failure rate plus two standard errors, about 97.5 % one-sided."""
+    spread = standard_error(total)
+
+    # Floor the spread at the Poisson count, because runs with few failures understate it
+    spread = max(spread, math.sqrt(max(total["failed"], 1)) / total["inserts"])
+    return total["failed"] / total["inserts"] + 2 * spread
 
 
 # GF(2) algebra for the structured deficiency
@@ -408,7 +424,8 @@ def rate_tables(chosen):
                      f"per key set")
         lines.append(f"{'load':>6} {'entries':>7} {'L^d':>9} {'block rnd':>9} "
                      f"{'block str':>9} {'stash rnd':>9} {'stash str':>9} "
-                     f"{'fail est':>9} {'fail rnd':>9} {'fail str':>9}")
+                     f"{'fail est':>9} {'fail rnd':>9} {'bound rnd':>9} "
+                     f"{'fail str':>9} {'bound str':>9}")
         rated[table] = None
         below = True
         for load in setup["loads"]:
@@ -417,9 +434,10 @@ def rate_tables(chosen):
             totals = {kind: sums[(table, kind, polys, entries)] for kind in KINDS}
             figures = {kind: (total["blocked"] / total["inserts"],
                               total["stash"] / total["inserts"],
-                              total["failed"] / total["inserts"])
+                              total["failed"] / total["inserts"],
+                              upper_bound(total))
                        for kind, total in totals.items()}
-            below = below and max(figure[2] for figure in figures.values()) < FAILURE_LIMIT
+            below = below and max(figure[3] for figure in figures.values()) < FAILURE_LIMIT
             if below:
                 rated[table] = (load, entries)
             lines.append(
@@ -427,14 +445,15 @@ def rate_tables(chosen):
                 f"{figures['random'][0]:>9.2e} {figures['structured'][0]:>9.2e} "
                 f"{figures['random'][1]:>9.3f} {figures['structured'][1]:>9.3f} "
                 f"{failure_estimate:>9.2e} {figures['random'][2]:>9.2e} "
-                f"{figures['structured'][2]:>9.2e}")
+                f"{figures['random'][3]:>9.2e} {figures['structured'][2]:>9.2e} "
+                f"{figures['structured'][3]:>9.2e}")
         if rated[table] is None:
-            lines.append(f"No load fails fewer than {FAILURE_LIMIT:.0e} inserts")
+            lines.append(f"No load fails fewer than {FAILURE_LIMIT:.0e} inserts, bound included")
         else:
             load, entries = rated[table]
             lines.append(f"Rated load {load:.3f} ({entries} entries): the highest load at "
                          f"which this and every lower load fail fewer than "
-                         f"{FAILURE_LIMIT:.0e} inserts")
+                         f"{FAILURE_LIMIT:.0e} inserts, bound included")
         lines.append("")
     return rated, lines
 
@@ -457,8 +476,10 @@ def main():
         f"# Generated by {COMMAND_LINE}; do not edit.",
         "# Churn at constant load: insert a new key, delete a random older one, and move a",
         "# stashed key back as soon as one of its candidate slots frees.",
-        "# Each run draws 2 x entries keys and keeps half of them live. Structured runs cycle",
-        "# through the splits (ports per area, targets per host) of each table.",
+        "# Random runs draw a new key at every insert. Structured runs draw from a block of",
+        "# 2 x entries consecutive IDs, half of them live, and cycle through the splits",
+        "# (ports per area, targets per host) of each table.",
+        "# bound: failure rate plus two standard errors over the runs, about 97.5 % one-sided.",
         "",
     ]
     for table, setup in TABLES.items():

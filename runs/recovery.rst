@@ -349,7 +349,8 @@ router's timer gives a net that case analysis holds constant a slew of its own (
 and the route stage repaired slew with the scan enable held, so it never saw the net. With the
 case lifted, the router's timer read 324.5 ps on the same layout, as sign-off did. The
 placement stage already lifted it, and both route-stage repairs now do (commit eeede38). The
-slice's route stage still repairs with the enable held; its worst slew at SS is 211 ps.
+slice's route stage has lifted it before its slew repair since the first slice layout, and its
+repair on extracted wires repairs hold only; its worst slew at SS is 211 ps.
 
 **Flow against sign-off behind the slice's clock gates.** The flow's setup of -7.3 ps at the
 slice's read-back outputs against sign-off's +17.4 ps (release 1.5, slice_1100) is the

@@ -121,9 +121,9 @@ Nothing in `signoff/pending`. These are known and left:
   that they feed on each build. The balance's SLVT cells only speed a buffer up, and it times
   each choice from the sum of single moves, which agreed with the built spread within 0.1 ps
   in every build.
-- The slice's route stage repairs slew with the scan enable held by case analysis, which the
-  router's timer does not time, as the engine's route stage did until release 1.5.1. The
-  slice's worst slew at SS is 211 ps against 320 ps.
+- The slice's route stage lifts the case on the scan enable and repairs slew and load on the
+  global routes, but the repair on extracted wires that follows repairs hold only, so no slew
+  is repaired on the detailed routes. The slice's worst slew at SS is 211 ps against 320 ps.
 - The correlation and flat-against-block reports give the figures that the 2 ps hold margins
   rest on, but do not fail when a build exceeds them. The flat-against-block report refused
   release 1.5.2's layouts, as it did release 1.5's: its slice session differed from sign-off's
