@@ -562,6 +562,14 @@ on a leaf 28.8 ps early, against two in release 1.4. No other leaf is lifted,
 because that would raise the top's mean, from which every port budget of the
 engine counts, and the release layout needed none.
 
+The taps are balanced at FF, and their delay cells leave them up to 22 ps
+late at SS. The few registers of a tap that take no clock gate are spread
+along the north strip and reached over long wires, whose delay grows more
+from FF to SS than that of the gated branches. Before the taps are balanced,
+the engine's clock flow therefore sizes every buffer from a tap down to a
+leaf that arrives more than 15 ps after the tap's mean at SS to BUFx12, so
+that no such leaf falls outside the 45.45 ps window.
+
 .. list-table:: Clock arrivals of the release layout (runs/signoff-release.rst)
    :header-rows: 1
 

@@ -226,6 +226,70 @@ proc tree_arrival_first {net corner} {
   lindex [tree_arrival $net $corner] 0
 }
 
+# speed the late leaves below each tap
+# A tap's registers that take no clock gate are few and spread along the north strip, and the
+# tree builder reaches them through BUFx4 cells over long wires, whose delay grows more from FF
+# to SS than that of the gated branches. The taps are balanced at FF, where their delay cells
+# leave them up to 22 ps late at SS, so such a leaf can fall outside the 45.45 ps skew window of
+# the 1.1 GHz grade. Every buffer from the tap down to a leaf that arrives more than late_window
+# after its tap's mean at SS is sized to the largest tree buffer.
+set late_window 15.0
+set late_cell BUFx12_ASAP7_75t_L
+
+# Return the leaf nets that a clock net reaches through buffers alone
+proc buffer_leaves {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential]} {
+      incr registers
+    } elseif {[string match BUF* [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[buffer_leaves [$output getNet]]
+        }
+      }
+    }
+  }
+  if {$registers > 0} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+set sized 0
+foreach net $tap_nets {
+  set tap_mean [tree_arrival_first $net SS]
+  foreach leaf [buffer_leaves $net] {
+    set arrival [lindex [tree_arrival $leaf SS] 0]
+    if {$arrival - $tap_mean <= $late_window} {
+      continue
+    }
+    set driver [[$leaf getFirstOutput] getInst]
+    while {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]] && ![$driver isDoNotTouch]} {
+      if {[[$driver getMaster] getName] ne $late_cell} {
+        replace_cell [get_cells [$driver getName]] $late_cell
+        incr sized
+      }
+      set input [[$driver findITerm A] getNet]
+      if {$input eq "NULL" || [$input getName] eq [$net getName]} {
+        break
+      }
+      set driver [[$input getFirstOutput] getInst]
+    }
+    estimate_parasitics -placement
+    puts [format "Late leaf %s: %.1f ps after the mean of %s at SS, %.1f ps after sizing" [$leaf getName] \
+      [expr {$arrival - $tap_mean}] [$net getName] [expr {[lindex [tree_arrival $leaf SS] 0] - [tree_arrival_first $net SS]}]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Late leaves took $sized sized buffers"
+
 # latency target of the top's registers
 # It is the slices' mean register arrival at FF, each the top's delay to the slice's clock pin
 # and the slice's mean insertion at that pin's slew, and the lead that the routed wires give the
