@@ -579,20 +579,23 @@ that no such leaf falls outside the 45.45 ps window.
    * - farthest register from the common mean at SS, and the spread
        (``make check-clock-skew``)
      - 50 / 45.45 ps
-     - 29.9 ps, spread 55.7 ps
+     - 30.8 ps, spread 58.0 ps
    * - farthest register from the common mean at FF, and the spread
      - 50 / 45.45 ps
-     - 21.4 ps, spread 33.5 ps
+     - 30.5 ps, spread 50.4 ps
    * - farthest port register of the slice from the slice's mean
        (sign-off)
      - 50 / 45.45 ps
-     - 10.9 ps (``u_result_builder.evt_hit``, SS)
+     - 12.5 ps (``u_table_port.command_data[114]``, SS)
    * - farthest port register of the engine from the top's mean (sign-off)
      - 50 / 45.45 ps
-     - 22.4 ps (``u_update_pipeline.stage[0].data[42]``, SS)
+     - 32.9 ps (``u_broadcaster.clearing``, SS)
    * - delay buffers on early leaves of port registers
      -
-     - 1, on a leaf 28.8 ps before the mean
+     - 1, on a leaf 30.8 ps before the mean
+   * - buffers sized on late leaves below the taps
+     -
+     - 7, under three leaves 15.7 to 22.4 ps after their tap's mean at SS
 
 Port budgets
 ~~~~~~~~~~~~

@@ -60,8 +60,16 @@ figure that the run did not produce.
      - 0
      - 0
      - 940.6 x 130.7
-   * - `table-load <table-load.rst>`_
+   * - `table-load <table-load.rst>`_, first run, fixed sets of 2n keys
      - model Monte Carlo
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `table-load <table-load.rst>`_, a new random key at every insert
+     - model Monte Carlo; forwarding rated at 358 entries, zoning at 90
      - -
      - -
      - -
@@ -417,6 +425,30 @@ figure that the run did not produce.
      - +18.4 (sign-off, slice_eco_1100)
      - 0
      - +2.4 (sign-off, engine)
+     - 0
+     - 0
+     - 105.2 x 104.22 and 940.6 x 131.2
+   * - `axi-reset-1.5.3 <axi-reset-1.5.3.rst>`_, clean make signoff of e90ba05, the AXI mend
+     - all eight whole sign-offs SIGNOFF PASS; clock skew check fails at both grades (14 and 18 registers late at SS, skew 87.7 ps); every other own check passes
+     - +18.4 (sign-off, slice_eco_1100)
+     - 0
+     - +2.2 (sign-off, engine)
+     - 0
+     - 0
+     - 105.2 x 104.22 and 940.6 x 131.2
+   * - `axi-reset-1.5.3 <axi-reset-1.5.3.rst>`_, late clock leaves sized at SS, on the same netlist
+     - engine to GDS and views; flat timing, clock skew (58.0 ps at SS), port budgets and clock pins pass on the flow's extraction
+     - +47.6 (flow)
+     - 0
+     - +2.3 (flow)
+     - 0
+     - 0
+     - 940.6 x 131.2
+   * - `signoff-release <signoff-release.rst>`_, clean make signoff of 409a159 (release 1.5.3)
+     - all eight whole sign-offs SIGNOFF PASS at both grades; every own check passes, skew 58.0 ps at SS, port budgets 30 of 30 rows
+     - +18.4 (sign-off, slice_eco_1100)
+     - 0
+     - +2.2 (sign-off, engine)
      - 0
      - 0
      - 105.2 x 104.22 and 940.6 x 131.2

@@ -12,18 +12,18 @@ chain, the per-slice counters and the interrupt. The engine carries 4 G headers/
 revision, which permits frames to the well-known fabric addresses (D_ID FFFFF0 to FFFFFF)
 whatever the zoning table holds (`doc/interface.rst`, ECO revision).
 
-![The routed engine of release 1.5.2 by cell class: the whole die above its east half, slices in blue, top logic in grey, port buffers in green, hold cells in purple, update repeaters in orange at the channel tops, clock tree cells in red, spare cells in teal along the north strip and in the east region, revision ties in yellow, and the clock trunk in magenta from the root at the die's north centre through the half and pair buffers, with a tap beside each pair buffer, to a slice buffer over each slice clock pin and its drop to the pin](runs/engine_layout.png)
+![The routed engine of release 1.5.3 by cell class: the whole die above its east half, slices in blue, top logic in grey, port buffers in green, hold cells in purple, update repeaters in orange at the channel tops, clock tree cells in red, spare cells in teal along the north strip and in the east region, revision ties in yellow, and the clock trunk in magenta from the root at the die's north centre through the half and pair buffers, with a tap beside each pair buffer, to a slice buffer over each slice clock pin and its drop to the pin](runs/engine_layout.png)
 
-**Status: release 1.5.2, all eight configurations SIGNOFF PASS and every own check passing.**
-One `make signoff` from a clean checkout of commit 81d6ee5 gave SIGNOFF PASS for all eight
+**Status: release 1.5.3, all eight configurations SIGNOFF PASS and every own check passing.**
+One `make signoff` from a clean checkout of commit 409a159 gave SIGNOFF PASS for all eight
 configurations: `slice`, `engine`, `slice_eco` and `engine_eco` at 1.0 GHz, and `slice_1100`,
 `engine_1100`, `slice_eco_1100` and `engine_eco_1100` at 1.1 GHz, on one layout of each
 revision, and every own check passed and failed its bad inputs (`runs/signoff-release.rst`).
-The port budget check, which failed in release 1.5.1, now covers all 30 rows: the engine's flow
-holds the top's paths through the slice pins to the slice's own slack at each port
-(`runs/recovery.rst`, `runs/budgets-1.5.2.txt`). The slice is release 1.5.1's layout, rebuilt
-unchanged. Each configuration then passed with `--release` on that build. `signoff/pending` is
-empty. The commits after 81d6ee5 add only run records and documents.
+Release 1.5.3 drops the AXI write response and read data two core cycles ahead of a control
+reset, as the readies already were, so that no response is handshaken inside the reset
+(`doc/interface.rst`, Resets). The engine was laid out again with that change, and its clock
+stage now sizes the buffers of clock leaves that arrive late at SS (`runs/axi-reset-1.5.3.rst`).
+The slice is release 1.5.2's layout, rebuilt unchanged. `signoff/pending` is empty.
 
 | release | commit | date | what changed | signed off by |
 |---|---|---|---|---|
@@ -34,12 +34,13 @@ empty. The commits after 81d6ee5 add only run records and documents.
 | 1.4 | 82f8980 | 2026-12-26 | the 1.1 GHz speed grade: the layout closed at 909 ps and signed off at both grades; the slice's port budgets derived in ps on the layout (`runs/speed-grade.rst`) | clean `make signoff`, then `--release` on all eight, `runs/signoff-release.rst` as of commit 4f437f2 |
 | 1.5 | ba4990a | 2026-12-26 | hold padding removed at its causes: scan order after the tree, sign-off's extraction in the flow, derived margins and budgets from one source, the levels' offset held; slice padding 142.7 to 108.2 um2, top 47.6 to 8.9 um2 (`runs/recovery.rst`) | clean `make signoff` (all eight PASS, three own checks failing), then `--release` on all eight, `runs/signoff-release.rst` as of commit 5cc2f42 |
 | 1.5.1 | eeede38 | 2026-12-26 | the slice clock pins held by a trunk with every run in the port band and a buffer over each pin, balanced on the routed wires; the top's spare flops kept; the update data's budget at 720 ps; the engine's route stage repairs the scan enable's slew (`runs/recovery.rst`, `runs/trunk-1.5.1.txt`) | clean `make signoff` (all eight PASS, the port budget check failing), then `--release` on all eight, `runs/signoff-release.rst` as of commit 8ca2340 |
-| 1.5.2 | 81d6ee5 | 2026-12-26 | the engine's flow holds the top's paths through the slice pins to the slice's port budgets, from the slice's own slack at each port; the slice unchanged (`runs/recovery.rst`, `runs/budgets-1.5.2.txt`) | clean `make signoff` (all eight PASS, every own check passing), then `--release` on all eight, `runs/signoff-release.rst` |
+| 1.5.2 | 81d6ee5 | 2026-12-26 | the engine's flow holds the top's paths through the slice pins to the slice's port budgets, from the slice's own slack at each port; the slice unchanged (`runs/recovery.rst`, `runs/budgets-1.5.2.txt`) | clean `make signoff` (all eight PASS, every own check passing), then `--release` on all eight, `runs/signoff-release.rst` as of commit e0afed2 |
+| 1.5.3 | 409a159 | 2026-12-27 | AXI write responses and read data dropped ahead of a control reset; the engine laid out again, its clock stage sizing the buffers of late leaves at SS; the slice unchanged (`runs/axi-reset-1.5.3.rst`) | clean `make signoff` (all eight PASS, every own check passing), `runs/signoff-release.rst` |
 
 ## Targets and results
 
-Every figure below comes from that run on commit 81d6ee5, and release 1.5.1's figure (the clean
-`make signoff` of eeede38) follows in brackets where the two differ. "Sign-off" is
+Every figure below comes from that run on commit 409a159, and release 1.5.2's figure (the clean
+`make signoff` of 81d6ee5) follows in brackets where the two differ. "Sign-off" is
 `signoff run signoff/CONFIG.toml`, whole; the own checks are make targets. Slack is setup at
 SS and hold at FF, the worst over the functional and scan shift modes. The 1.1 GHz column
 gives the `*_1100` configurations on the same layouts, as slice / engine, and the ECO
@@ -51,15 +52,15 @@ revision's where it differs.
 | core clock | 1,000 ps; 909 ps at 1.1 GHz | 1,000 ps | 1,000 ps | 1,000 ps | 1,000 ps | 909 ps | sign-off sdc |
 | throughput | 500 headers / kcycle a slice | 500 | 4000 (8 slices) | 500 | 4000 | 500 / 4000 (4.4 G headers/s) | sign-off bench |
 | latency | at most 12 cycles | 11 | 11 | 11 | 11 | 11 / 11 | sign-off bench |
-| setup at SS, 5% OCV | slack >= 0 | +112.8 ps | +143.6 ps (+140.9) | +109.4 ps | +142.5 ps (+139.8) | +21.8 / +52.6 ps, ECO +18.4 / +51.5 ps (engine +49.9, ECO +48.8) | sign-off slack |
-| hold at FF | slack >= 0 | +2.5 ps | +2.4 ps (+2.9) | +2.6 ps | +2.4 ps (+2.9) | +2.5 / +2.4 ps | sign-off slack |
-| flat timing across the levels | slack >= 0 | | +150.7 ps setup SS (+148.6), +2.4 ps hold FF (+2.5), +2.4 ps shift hold | | the same | engine +59.7 ps setup (+57.6), +2.4 ps hold | `make check-flat-timing`, `check-flat-timing-eco` |
-| clock skew over every level | within 5% of the period of the mean (50 / 45.45 ps) | | 59.9 ps SS (67.7), 47.1 ps FF (47.8) spread, pass | | the same, pass | the same layout, pass at 45.45 ps | `make check-clock-skew`, `check-clock-skew-eco` |
-| port registers | within 5% of the period of their level's mean | 12.5 ps | 34.8 ps (35.8) | 12.4 ps | 34.8 ps (35.8) | the same, within 45.45 ps | sign-off clocks |
-| slice clock pins | within 5 ps of each other | | 1.8 ps SS, 2.1 ps FF, pass (2.2, 1.6) | | the same, pass | | `make check-clock-pins`, `check-clock-pins-eco` |
-| the levels' offset at FF | within 5 ps at every slice copy | | +1.0 to +3.2 ps (+0.8 to +2.5) | | | | the engine's route stage |
-| slice port budgets | cover what each class needs on the flat layout, both modes | 30 of 30 rows covered (27 of 30), thinnest the results' minimum at +1.2 ps | | | | the same budgets | `make check-port-budgets` |
-| the top held to the slice's budgets (the flow's own rule) | every held pin's excess at least its guard less 1 ps | | read-back hold excess 10.3 ps against a 7 ps guard, no setup pin within 40 ps | | | | `make check-budgets-engine` |
+| setup at SS, 5% OCV | slack >= 0 | +112.8 ps | +136.9 ps (+143.6) | +109.4 ps | +135.8 ps (+142.5) | +21.8 / +45.9 ps, ECO +18.4 / +44.8 ps (engine +52.6, ECO +51.5) | sign-off slack |
+| hold at FF | slack >= 0 | +2.5 ps | +2.2 ps (+2.4) | +2.6 ps | +2.2 ps (+2.4) | +2.5 / +2.2 ps | sign-off slack |
+| flat timing across the levels | slack >= 0 | | +146.0 ps setup SS (+150.7), +2.2 ps hold FF (+2.4), +2.2 ps shift hold (+2.4) | | +136.6 ps setup SS, +2.2 ps hold FF | engine +55.0 ps setup (+59.7), ECO +45.6 ps, +2.2 ps hold | `make check-flat-timing`, `check-flat-timing-eco` |
+| clock skew over every level | within 5% of the period of the mean (50 / 45.45 ps) | | 58.0 ps SS (59.9), 50.4 ps FF (47.1) spread, farthest register 30.8 ps SS and 30.5 ps FF from the mean, pass | | the same, pass | the same layout, pass at 45.45 ps | `make check-clock-skew`, `check-clock-skew-eco` |
+| port registers | within 5% of the period of their level's mean | 12.5 ps | 32.9 ps (34.8) | 12.4 ps | 32.9 ps (34.8) | the same, within 45.45 ps | sign-off clocks |
+| slice clock pins | within 5 ps of each other | | 1.6 ps SS, 1.9 ps FF, pass (1.8, 2.1) | | the same, pass | | `make check-clock-pins`, `check-clock-pins-eco` |
+| the levels' offset at FF | within 5 ps at every slice copy | | -0.0 to +1.8 ps | | | | `make check-port-budgets` (clock of each copy) |
+| slice port budgets | cover what each class needs on the flat layout, both modes | 30 of 30 rows covered, thinnest the results' minimum at +4.3 ps (+1.2) | | | | the same budgets | `make check-port-budgets` |
+| the top held to the slice's budgets (the flow's own rule) | every held pin's excess at least its guard less 1 ps | | read-back hold excess 10.5 ps against a 7 ps guard (10.3), no setup pin within 40 ps | | | | `make check-budgets-engine` |
 | static IR drop (estimate) | slice 0.5%, engine 2.5% a rail | 0.32% | 2.02% | 0.32% | 2.02% | 0.35% / 2.22% (SRAMs at 6.6 and 1.65 mW) | sign-off ir |
 | DRC | no class beyond a stock block's | pass | pass | pass | pass | pass | sign-off drc |
 | routing | no overflow, no router violation | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off routing |
@@ -67,17 +68,17 @@ revision's where it differs.
 | slice utilization, specification's measure | 56% +- 2; 56.0% aimed | 56.5%, spares included | | 56.5% | | the same layout | `make check-floorplan-slice`, `check-floorplan-slice-eco` |
 | die area | slice at most 10,964 um2, engine at most 123,429 um2 | 10,963.9 um2 (105.200 x 104.220 um) | 123,428.9 um2 (940.626 x 131.220 um) | same | same | same | sign-off goals |
 | channels between slices | at most 10 um | | 10.000 um | | | | `make check-engine-floorplan` |
-| scan chains | at most 600 flops | 5 x 568-578 | 40 slice chains, 5 top chains of 543-553 | as base | as base | | `make check-scan`, `check-scan-slice-eco` |
-| SLVT share | at most 25% of cells | 1.1% | 2.8% (1.4%) | 1.1% | as base | the same cells | `make check-slvt`, `check-slvt-eco` |
-| spare cells | every register and gate within 20 um of a cluster | 349 in 23 clusters, pass | 495 in 33 clusters, 18.7 um farthest, every spare flop at SDFHx1, pass | | | | `make report-spares-slice`, `report-spares-engine` |
+| scan chains | at most 600 flops | 5 x 568-578 | 40 slice chains, 5 top chains of 543-554 (543-553) | as base | as base | | `make check-scan`, `check-scan-slice-eco` |
+| SLVT share | at most 25% of cells | 1.1% | 1.1% (2.8%) | 1.1% | as base | the same cells | `make check-slvt`, `check-slvt-eco` |
+| spare cells | every register and gate within 20 um of a cluster | 349 in 23 clusters, pass | 495 in 33 clusters, 18.6 um farthest (18.7), every spare flop at SDFHx1, pass | | | | `make report-spares-slice`, `report-spares-engine` |
 | ECO cells | at most 150 added or moved a slice, 0 at the engine | | | 0 added, 0 moved, 0 removed; 49 nets rerouted | 0; 2 nets rerouted | the same ECO | sign-off frozen and goals |
 | ECO through the used spares | timed at 909 ps | | | setup +330.3 ps at SS, hold +15.2 ps at FF, slew 175.5 ps | | | the ECO's own timing, `runs/metal-eco.rst` |
 | ECO masks | metal and via layers only | | | | M2 to M6, V1 to V5 differ; no front-end layer | | `make mask-changes` |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | the same RTL | sign-off mutants |
-| placed cells | | 10,484 | 16,624 (16,616) | 10,484 | as base | the same | sign-off placement |
-| hold padding | | 1,380 cells, 102.3 um2 | 107 cells, 8.1 um2 (98, 7.5) | | | the same | `make report-hold-classes-slice`, `-engine` |
-| power at TT (estimate) | | 51.5 mW, of which 2.9 mW standard cells | 414.2 mW, the top's own cells 2.58 mW (2.55) | 51.5 mW | 414.2 mW | 56.5 / 454.8 mW | sign-off power, `make report-power-groups` |
-| cells at synthesis | about 212,000 in all | 7,774 | 9,731; 71,963 in all | 7,790 (reference netlist) | | the same netlists | sign-off size |
+| placed cells | | 10,484 | 16,473 (16,624) | 10,484 | as base | the same | sign-off placement |
+| hold padding | | 1,380 cells, 102.3 um2 | 103 cells, 8.7 um2 (107, 8.1) | | | the same | `make report-hold-classes-slice`, `-engine` |
+| power at TT (estimate) | | 51.5 mW, of which 2.9 mW standard cells | 414.2 mW, the top's own cells 2.55 mW (2.58) | 51.5 mW | 414.2 mW | 56.5 / 454.8 mW | sign-off power, `make report-power-groups` |
+| cells at synthesis | about 212,000 in all | 7,774 | 9,709 (9,731); 71,813 in all (71,963) | 7,790 (reference netlist) | | the same netlists | sign-off size |
 
 The slice came out at about 7,700 cells against the planned 25,000, so the design is about
 72,000 cells, not 212,000. The sizing rule (SLICES from 6 to 8, nearest 212,000) gives 8, and
@@ -94,8 +95,8 @@ Nothing in `signoff/pending`. These are known and left:
   budgets. The header, result and scan ports reach the slice from the engine's own ports, whose
   delays the port budget check moves to the engine's reference register, and the flow reads
   the result and scan outputs 21 to 49 ps below the check, so they are left to the check. The
-  results' functional minimum keeps only +1.2 ps on this build (+3.3 ps in release 1.5.1), and
-  a later build can miss it (`runs/budgets-1.5.2.txt`).
+  results' functional minimum keeps +4.3 ps on this build (+1.2 ps in release 1.5.2), and a
+  later build can miss it (`runs/budgets-1.5.2.txt`).
 - The budget guards (17 ps setup, 7 ps hold) rest on one trial build's comparison of the flow
   with the check, where the flow read the read-back outputs up to 15.1 ps above the check at
   setup and 5.0 ps at hold.
@@ -107,9 +108,13 @@ Nothing in `signoff/pending`. These are known and left:
 - The logic power fell only a little: 2.933 mW a slice at TT against 2.965 mW in release 1.4.
   The clock network is the largest group (0.81 mW); gating the banks that load every cycle
   would save about 0.02 mW a slice and is left to a later revision of the RTL.
-- The skew over every level is 59.9 ps at SS and 47.1 ps at FF (55.7 and 33.5 ps in release
-  1.5), and the top's port registers lie 34.8 ps from its mean, because the trunk's balance
-  speeds the slices' clocks more at SS than at FF. Both stay inside their 45.45 ps.
+- The skew over every level is 58.0 ps at SS and 50.4 ps at FF (59.9 and 47.1 ps in release
+  1.5.2), and the top's port registers lie 32.9 ps from its mean. The engine's taps are balanced
+  at FF, and their delay cells leave them up to 22 ps late at SS, so a leaf that is late within
+  its tap can fall outside the 45.45 ps window. The clock stage sizes the buffers of leaves more
+  than 15 ps after their tap's mean at SS, which took the farthest register at SS from 53.5 ps
+  in this release's first build to 30.8 ps (`runs/axi-reset-1.5.3.rst`), but nothing bounds
+  the taps' own lateness at SS.
 - The router's timer reads setup at the slice's registers behind clock gates, and at the
   outputs whose budgets count from one, about 23 ps worse than sign-off's on the same files,
   because it takes their capture clock 31 ps earlier (`tools/README.rst`,
@@ -117,7 +122,7 @@ Nothing in `signoff/pending`. These are known and left:
   metal-only ECO's own whole-slice timing reads a few ps of negative setup there. Nothing in
   the flow corrects for it.
 - The trunk's routed balance holds the copies' offsets at FF only. At SS the offsets run +8.1
-  to +10.1 ps (+7 to +9 ps in release 1.5.1), and the port budget check judges the maximums
+  to +9.8 ps (+8.1 to +10.1 ps in release 1.5.2), and the port budget check judges the maximums
   that they feed on each build. The balance's SLVT cells only speed a buffer up, and it times
   each choice from the sum of single moves, which agreed with the built spread within 0.1 ps
   in every build.
@@ -127,7 +132,7 @@ Nothing in `signoff/pending`. These are known and left:
 - The correlation and flat-against-block reports give the figures that the 2 ps hold margins
   rest on, but do not fail when a build exceeds them. The flat-against-block report refused
   release 1.5.2's layouts, as it did release 1.5's: its slice session differed from sign-off's
-  by 0.106 ps (0.469 ps in release 1.5). It was not run on release 1.5.1's.
+  by 0.106 ps (0.469 ps in release 1.5). It was not run on release 1.5.1's or 1.5.3's.
 - The scan order keeps 10 ps of estimated hold slack on each link, 5 ps more than the
   routed margin needs, at the cost of chain wire.
 - The spares are 3% of the placed cells at each level, over the planned 2%, because the 20 um
@@ -142,6 +147,11 @@ Nothing in `signoff/pending`. These are known and left:
   states of trunk and zone hash registers, on random cycles rather than a proof. The
   equivalence tool proves the same netlists equal to their RTL in full (`make equivalence`,
   `make equiv-slice-eco`). No pending row is written, since nothing fails under them.
+- The forwarding table is rated at 358 entries (`doc/table_load.rst`), but the slice
+  testbench's load run, which is part of the specification's limits, fills 384 entries of
+  consecutive IDs and its comment names 384 as the rated load. It places all 384. No bench run
+  fills the table to 358 entries or inserts random IDs under churn, which only the model's
+  Monte Carlo covers (`runs/table-load.rst`).
 - The engine bench's `counter_carry` run, which catches the last mutant, is the longest bench
   run (132,794 cycles, about 10 s a start on the final netlist; `runs/counter-carry.rst`).
 
@@ -158,7 +168,9 @@ The outlines are fixed at RTL freeze (commit 4eac092).
 
 The RTL is frozen from commit 4eac092; release 1.3 added the wrapper of the revision field
 (`rtl/revision_ties.sv`), whose tie cells let a later revision change `INFO[31:16]` by metal
-alone. The ECO revision's RTL and testbench changes are patches in `eco/`, which make applies
+alone, and release 1.5.3 changed the AXI slave's response valids at a control reset
+(`rtl/axi_lite_slave.sv`, commit e90ba05), for which the engine was laid out again by a new
+run of its flow. The slice's RTL has not changed since the freeze. The ECO revision's RTL and testbench changes are patches in `eco/`, which make applies
 to copies under `build/eco`, so `rtl/` and `tb/` keep building the base revision.
 
 The base slice and the engine's top carry spare cell clusters (`flow/spares.tcl`,
@@ -195,7 +207,7 @@ configurations and then every own check (scan shift, four-state reset, SLVT shar
 and clock skew at both grades, slice clock pins, the slice's port budgets, engine channels and
 pin sides, slice floorplan, spare reports, spare map, mask change list, ECO equivalence), each
 also shown failing on a bad input, and fails at the end if any of them failed. It took
-94 minutes. `make handoff` builds the views that `doc/integration.rst` lists. Other
+113 minutes for release 1.5.3. `make handoff` builds the views that `doc/integration.rst` lists. Other
 targets: `make synth`, `make gds-slice`, `make gds-engine`, `make eco-slice`,
 `make gds-engine-eco`, `make picture-engine-cells`, `make bench`, `make early`, and on demand
 `make report-grade-timing` (failing endpoints by class at `GRADE_PERIOD_PS`), `make
