@@ -98,7 +98,8 @@ clock stage.
 
 **Release build (commit 409a159).** A clean ``make signoff SIGNOFF_FLAGS=--record`` gave
 SIGNOFF PASS on all eight configurations, and every own check passed and failed its bad
-inputs (runs/signoff-release.rst). Its engine layout is the same, DEF for DEF, as the trial of
+inputs, and each configuration then passed with ``--release`` on that build
+(runs/signoff-release.rst). Its engine layout is the same, DEF for DEF, as the trial of
 the fix on the first build's netlist. At SS the latest register of the top now lies 27.1 ps
 after the mean of every level and the earliest 30.8 ps before it.
 

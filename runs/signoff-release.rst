@@ -207,10 +207,11 @@ Release runs
 ------------
 
 After the recorded run, each configuration was run whole with ``--release`` on the same
-build, in the order slice, engine, slice_eco, engine_eco, slice_1100, engine_1100,
-slice_eco_1100, engine_eco_1100, on 2026-12-26, which took 75 minutes. Each record item
-compared the figures with runs/signoff.csv of the recorded run and passed (18 of 18 items in
-the engine's run).
+build, each into a report folder of its own (``--out``) so that the recovery reports could
+still read the recorded run's, in the order slice, engine, slice_eco, engine_eco, slice_1100,
+engine_1100, slice_eco_1100, engine_eco_1100, on 2026-12-27, which took 78 minutes. Each
+record item compared the figures with runs/signoff.csv of the recorded run and passed
+(18 of 18 items in the engine's run).
 
 .. code-block:: text
 

@@ -23,7 +23,9 @@ Release 1.5.3 drops the AXI write response and read data two core cycles ahead o
 reset, as the readies already were, so that no response is handshaken inside the reset
 (`doc/interface.rst`, Resets). The engine was laid out again with that change, and its clock
 stage now sizes the buffers of clock leaves that arrive late at SS (`runs/axi-reset-1.5.3.rst`).
-The slice is release 1.5.2's layout, rebuilt unchanged. `signoff/pending` is empty.
+The slice is release 1.5.2's layout, rebuilt unchanged. Each configuration then passed with
+`--release` on that build. `signoff/pending` is empty. The commits after 409a159 add only run
+records and documents.
 
 | release | commit | date | what changed | signed off by |
 |---|---|---|---|---|
@@ -35,7 +37,7 @@ The slice is release 1.5.2's layout, rebuilt unchanged. `signoff/pending` is emp
 | 1.5 | ba4990a | 2026-12-26 | hold padding removed at its causes: scan order after the tree, sign-off's extraction in the flow, derived margins and budgets from one source, the levels' offset held; slice padding 142.7 to 108.2 um2, top 47.6 to 8.9 um2 (`runs/recovery.rst`) | clean `make signoff` (all eight PASS, three own checks failing), then `--release` on all eight, `runs/signoff-release.rst` as of commit 5cc2f42 |
 | 1.5.1 | eeede38 | 2026-12-26 | the slice clock pins held by a trunk with every run in the port band and a buffer over each pin, balanced on the routed wires; the top's spare flops kept; the update data's budget at 720 ps; the engine's route stage repairs the scan enable's slew (`runs/recovery.rst`, `runs/trunk-1.5.1.txt`) | clean `make signoff` (all eight PASS, the port budget check failing), then `--release` on all eight, `runs/signoff-release.rst` as of commit 8ca2340 |
 | 1.5.2 | 81d6ee5 | 2026-12-26 | the engine's flow holds the top's paths through the slice pins to the slice's port budgets, from the slice's own slack at each port; the slice unchanged (`runs/recovery.rst`, `runs/budgets-1.5.2.txt`) | clean `make signoff` (all eight PASS, every own check passing), then `--release` on all eight, `runs/signoff-release.rst` as of commit e0afed2 |
-| 1.5.3 | 409a159 | 2026-12-27 | AXI write responses and read data dropped ahead of a control reset; the engine laid out again, its clock stage sizing the buffers of late leaves at SS; the slice unchanged (`runs/axi-reset-1.5.3.rst`) | clean `make signoff` (all eight PASS, every own check passing), `runs/signoff-release.rst` |
+| 1.5.3 | 409a159 | 2026-12-27 | AXI write responses and read data dropped ahead of a control reset; the engine laid out again, its clock stage sizing the buffers of late leaves at SS; the slice unchanged (`runs/axi-reset-1.5.3.rst`) | clean `make signoff` (all eight PASS, every own check passing), then `--release` on all eight, `runs/signoff-release.rst` |
 
 ## Targets and results
 
